@@ -9,6 +9,8 @@ package rri_pkg;
   localparam int WORDS = 4;
   localparam int CHECK_BITS = 8 * WORDS;
   localparam int CREDIT_BITS = 5;
+  localparam int BEATS = 4;
+  localparam int TAG_BITS = 7;
 
   // beat status
   localparam logic [1:0] STATUS_CORRECTED = 2'b01;
