@@ -79,7 +79,7 @@ module rri_repack
 
   logic [REQUESTERS-1:0][BANKS-1:0][BEATS-1:0] read_select;
   logic [REQUESTERS-1:0][BANKS-1:0][BEATS-1:0] present;
-  logic [REQUESTERS-1:0][BANKS-1:0][SLOT_BITS-3:0] line_slot;
+  logic [REQUESTERS-1:0][BANKS-1:0][SLOT_BITS-1:0] line_slot;
   logic [REQUESTERS-1:0][BANKS-1:0][BEATS-1:0][SECTOR_BITS-1:0] entry_data;
   logic [REQUESTERS-1:0][BANKS-1:0][BEATS-1:0][1:0] entry_status;
   logic [REQUESTERS-1:0][BANKS-1:0] line_free;
@@ -146,9 +146,7 @@ module rri_repack
   assign req_credit = {req3_credit, req2_credit, req1_credit, req0_credit};
 
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_port
-    rri_repack_port #(
-      .REQUESTER (requester)
-    ) u_port (
+    rri_repack_port u_port (
       .clock          (ctrl_clk),
       .rst            (rst_local),
       .credit_in      (req_credit[requester]),

@@ -1,13 +1,11 @@
 module rri_repack_port
   import rri_pkg::*;
-#(
-  parameter int REQUESTER = 0
-) (
+(
   input  logic                                         clock,
   input  logic                                         rst,
   input  logic                                         credit_in,
   input  logic [BANKS-1:0][BEATS-1:0]                  present,
-  input  logic [BANKS-1:0][SLOT_BITS-3:0]              line_slot,
+  input  logic [BANKS-1:0][SLOT_BITS-1:0]              line_slot,
   input  logic [BANKS-1:0][BEATS-1:0][SECTOR_BITS-1:0] entry_data,
   input  logic [BANKS-1:0][BEATS-1:0][1:0]             entry_status,
   output logic [BANKS-1:0][BEATS-1:0]                  read_select,
@@ -48,8 +46,8 @@ module rri_repack_port
   logic [1:0] beat_status;
   logic [1:0] beat_bank;
   logic [1:0] beat_index;
-  logic [SLOT_BITS-3:0] beat_slot;
-  logic [SLOT_BITS-3:0] tag_slot;
+  logic [SLOT_BITS-1:0] beat_slot;
+  logic [SLOT_BITS-1:0] tag_slot;
   logic [1:0] tag_bank;
 
   // credit input register
@@ -204,7 +202,7 @@ module rri_repack_port
     tag_bank <= beat_bank;
   end
 
-  assign req_tag = {tag_slot, 2'(REQUESTER), tag_bank};
+  assign req_tag = {tag_slot, tag_bank};
 
   // staging line free
   always_ff @(posedge clock) begin

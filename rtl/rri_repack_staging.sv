@@ -11,7 +11,7 @@ module rri_repack_staging
   input  logic [BANKS-1:0][1:0]                                        write_status,
   input  logic [REQUESTERS-1:0][BANKS-1:0][BEATS-1:0]                  read_select,
   output logic [REQUESTERS-1:0][BANKS-1:0][BEATS-1:0]                  present,
-  output logic [REQUESTERS-1:0][BANKS-1:0][SLOT_BITS-3:0]              line_slot,
+  output logic [REQUESTERS-1:0][BANKS-1:0][SLOT_BITS-1:0]              line_slot,
   output logic [REQUESTERS-1:0][BANKS-1:0][BEATS-1:0][SECTOR_BITS-1:0] entry_data,
   output logic [REQUESTERS-1:0][BANKS-1:0][BEATS-1:0][1:0]             entry_status
 );
@@ -45,12 +45,12 @@ module rri_repack_staging
         assign entry_data[requester][bank][beat] = stored_data;
         assign entry_status[requester][bank][beat] = stored_status;
 
-        // only the upper slot bits are stored because slot[1:0] is the line's requester
+        // the whole slot is kept, requester bits too, so every tag bit at the port leaves a register
         if (beat == 0) begin : g_slot
-          logic [SLOT_BITS-3:0] stored_slot;
+          logic [SLOT_BITS-1:0] stored_slot;
 
           always_ff @(posedge beat_clock) begin
-            stored_slot <= write_slot[bank][SLOT_BITS-1:2];
+            stored_slot <= write_slot[bank];
           end
 
           assign line_slot[requester][bank] = stored_slot;
