@@ -1,0 +1,29 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := check
+
+include flow/flow.mk
+include tools/equivalence.mk
+-include models/model.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+.PHONY: check test-model bench early floorplan-check equivalence
+
+# everything that runs on a landing
+check: test-model bench place-rri_bank equivalence floorplan-check early
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+bench:
+	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --only lock,design,bench,mutants --out build/ci/bench
+
+floorplan-check: build/rri_bank/report.done
+	$(PYTHON) scripts/check_floorplan.py rri_bank
+
+early: synth
+	$(SIGNOFF) run signoff/rri_bank.toml -j $(JOBS) --early build/rri_bank/place.def --out build/ci/early_rri_bank
+	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/synth.v --out build/ci/early_rri_repack
+	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/synth.v --out build/ci/early_rri

@@ -1,0 +1,27 @@
+source flow/$level/clock.tcl
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
+
+# port budgets count from the mean clock arrival once the tree stands, so the constraints are read again
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+set reports $build_dir/reports
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/clock_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/clock_hold.rpt
+report_clock_skew > $reports/clock_skew.rpt
+set figures [open $reports/clock_figures.txt w]
+puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $figures [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+close $figures

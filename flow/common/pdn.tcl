@@ -1,0 +1,5 @@
+source flow/$level/pdn.tcl
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS

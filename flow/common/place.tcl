@@ -1,0 +1,101 @@
+source flow/$level/place.tcl
+
+global_placement -timing_driven -density $place_density
+
+# tie cells and port buffers
+# every tied pin, such as the SRAM write masks, gets a tie cell of its own beside it, and the
+# port buffers stand before the spares are spread, so that they count for the reach
+repair_tie_fanout -separation 1
+buffer_ports
+
+# spare clusters
+# a grid over the rows sized for the planned share of the cell area, then clusters on a finer
+# grid wherever a cell is still beyond the reach that the level asks for, then one beside
+# each anchor group
+set cells [std_cells]
+set logic_area [cell_area $cells]
+set cluster_area [cell_area_of_cluster]
+set wanted [expr {int(ceil($spare_share * $logic_area / $cluster_area))}]
+
+set dbu [ord::microns_to_dbu 1.0]
+set boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+set x_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+set y_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+set x_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+set y_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+set width [expr {$x_high - $x_low}]
+set height [expr {$y_high - $y_low}]
+set columns [expr {max(1, round($width / sqrt($width * $height / $wanted)))}]
+set rows [expr {int(ceil(double($wanted) / $columns))}]
+set pitch_x [expr {$width / $columns}]
+set pitch_y [expr {$height / $rows}]
+
+set clusters {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$x_low + ($column + 0.5) * $pitch_x}]
+    set y [expr {$y_low + ($row + 0.5) * $pitch_y}]
+    set spot [nearest_row_point $boxes $x $y 1.0]
+    if {$spot ne ""} {
+      lappend clusters $spot
+    }
+  }
+}
+
+if {$spare_reach > 0} {
+  set reach_columns [expr {int(ceil($width / ($spare_reach * sqrt(2))))}]
+  set reach_rows [expr {int(ceil($height / ($spare_reach * sqrt(2))))}]
+  set reach_x [expr {$width / $reach_columns}]
+  set reach_y [expr {$height / $reach_rows}]
+  foreach inst $cells {
+    lassign [inst_center $inst] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set covered 0
+    foreach spot $clusters {
+      if {hypot($x - [lindex $spot 0], $y - [lindex $spot 1]) <= $spare_reach - 2} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} continue
+    set grid_x [expr {$x_low + (floor(($x - $x_low) / $reach_x) + 0.5) * $reach_x}]
+    set grid_y [expr {$y_low + (floor(($y - $y_low) / $reach_y) + 0.5) * $reach_y}]
+    set spot [nearest_row_point $boxes $grid_x $grid_y $spare_reach]
+    if {$spot eq "" || hypot($x - [lindex $spot 0], $y - [lindex $spot 1]) > $spare_reach - 2} {
+      set spot [list $x $y]
+    }
+    lappend clusters $spot
+  }
+}
+
+foreach pattern $spare_anchors {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst $cells {
+    if {![regexp $pattern [$inst getName]]} continue
+    lassign [inst_center $inst] x y
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+    incr count
+  }
+  if {$count} {
+    lappend clusters [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  } else {
+    error "spares: no cell matches the anchor $pattern"
+  }
+}
+
+set index 0
+foreach spot $clusters {
+  make_spare_cluster $index {*}$spot
+  incr index
+}
+puts [format "spares: %d clusters, grid %d x %d at %.1f x %.1f um, %.2f%% of the cell area" \
+  $index $columns $rows $pitch_x $pitch_y [expr {100.0 * $index * $cluster_area / $logic_area}]]
+global_connect

@@ -1,0 +1,33 @@
+source flow/common/setup.tcl
+source flow/$level/setup.tcl
+source flow/common/libraries.tcl
+source flow/common/cells.tcl
+
+if {$stage eq "views"} {
+  source flow/common/views.tcl
+  exit
+}
+
+read_libraries $slow_corner
+set_dont_use $layout_dont_use
+if {$stage eq "floorplan"} {
+  read_verilog $build_dir/synth.v
+  link_design $level
+} else {
+  read_db $build_dir/[dict get $previous_stage $stage].odb
+}
+read_sdc constraints/${level}_func.sdc
+
+# parasitics
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+if {$stage ne "floorplan"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+set block [ord::get_db_block]
+source flow/common/$stage.tcl
+
+if {$stage in $stages} {
+  write_db $build_dir/$stage.odb
+}

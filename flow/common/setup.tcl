@@ -1,0 +1,37 @@
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set build_dir build/$level
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set_thread_count $::env(THREADS)
+
+# kit
+set site asap7sc7p5t
+set vts {R L SL}
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set sram_master fakeregfile_64x64
+set partitions {rri_bank rri_repack}
+
+# stages and the database that each starts from
+set stages {floorplan pdn place scan repair clock}
+set previous_stage {pdn floorplan place pdn scan place repair scan report repair clock repair}
+
+# cells that layout may add or size to
+# repairs keep to RVT and LVT, so that the SLVT share stays where synthesis left it, and flops
+# keep the one scan flop size that the chains and spares use
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL ICG* DFF* DHL* DLL* SDFL* SDFHx2* SDFHx3* SDFHx4*}
+
+# scan cells
+set plain_flop DFFHQNx1
+set scan_flop SDFHx1
+
+# spare cluster, with an inverter in place of the MUX2 that the kit lacks
+set spare_cells {INVx1 NAND2x1 NOR2x1 AOI21x1 AO22x1 INVx1}
+set spare_share 0.028
+
+# timing
+# clock wires are estimated as M5, on which the tree is routed, since the platform's figure is
+# nearly three times the resistance of M5
+set slow_corner SS
+set clock_wire_layer M5

@@ -1,0 +1,23 @@
+set corner $::env(CORNER)
+read_libraries $corner
+read_db $build_dir/repair.odb
+
+# constraints without driving cells, which the timing model would fold into every arc, and
+# with scan_en free, so that the scan ports keep their arcs for the top in either mode
+set source [open constraints/${level}_func.sdc]
+set lines [split [read $source] \n]
+close $source
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis .*scan_en}]
+set target [open $build_dir/views.sdc w]
+puts $target [join $lines \n]
+close $target
+read_sdc $build_dir/views.sdc
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
+
+if {[info exists ::env(WRITE_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}

@@ -1,0 +1,5 @@
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 10

@@ -1,0 +1,37 @@
+include = "signoff/rri.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rri/synth.v"
+def = "build/rri/final.def"
+gds = "build/rri/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rri_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rri_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rri_bank"
+lef = "build/rri_bank/rri_bank.lef"
+gds = "build/rri_bank/final.gds"
+lib = { slow = "build/rri_bank/rri_bank_slow.lib", fast = "build/rri_bank/rri_bank_fast.lib", typical = "build/rri_bank/rri_bank_typical.lib" }
+
+[[macro]]
+name = "rri_repack"
+lef = "build/rri_repack/rri_repack.lef"
+gds = "build/rri_repack/final.gds"
+lib = { slow = "build/rri_repack/rri_repack_slow.lib", fast = "build/rri_repack/rri_repack_fast.lib", typical = "build/rri_repack/rri_repack_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after placement"
