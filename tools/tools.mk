@@ -1,0 +1,2 @@
+SYNTH = gatesyn tools/synth.tcl
+PNR = laypnr -exit
