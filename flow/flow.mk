@@ -12,7 +12,7 @@ LEVELS := rri_bank rri_repack rri
 PARTITIONS := rri_bank rri_repack
 CORNERS := SS TT FF
 RTL := $(sort $(wildcard rtl/*.sv))
-BASE := flow/common/run.tcl flow/common/setup.tcl flow/common/libraries.tcl flow/common/cells.tcl
+BASE := flow/common/run.tcl flow/common/setup.tcl flow/common/libraries.tcl flow/common/cells.tcl flow/common/read_constraints.tcl
 
 .PHONY: synth place views FORCE
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix clock-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))

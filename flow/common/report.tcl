@@ -71,6 +71,41 @@ if {[llength $unconstrained]} {
   lappend problems "[llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
 }
 
+if {[llength $empty_queries]} {
+  lappend problems "[llength $empty_queries] constraint queries match nothing, such as [lindex $empty_queries 0]"
+}
+
+# macros inside the core, on the manufacturing grid, in R0 or MY, and apart
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    lappend problems "macro $name is not placed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend problems "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend problems "macro $name is [$inst getOrient], not R0 or MY"
+  }
+  foreach {other other_box} $macro_boxes {
+    if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+        [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+      lappend problems "macro $name overlaps $other"
+    }
+  }
+  lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 set open_supplies 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -16,7 +16,7 @@ if {$stage eq "floorplan"} {
 } else {
   read_db $build_dir/[dict get $previous_stage $stage].odb
 }
-read_sdc constraints/${level}_func.sdc
+source flow/common/read_constraints.tcl
 
 # parasitics
 source $platform/setRC.tcl
