@@ -23,7 +23,7 @@ bench:
 floorplan-check: build/rri_bank/report.done
 	$(PYTHON) scripts/check_floorplan.py rri_bank
 
-early: synth
+early: place
 	$(SIGNOFF) run signoff/rri_bank.toml -j $(JOBS) --early build/rri_bank/place.def --out build/ci/early_rri_bank
-	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/synth.v --out build/ci/early_rri_repack
-	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/synth.v --out build/ci/early_rri
+	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/place.def --out build/ci/early_rri_repack
+	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/place.def --out build/ci/early_rri

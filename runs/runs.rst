@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - every level
+     - synthesis
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 799, 6,832, 650
+   * - 002
+     - ``rri_bank``
+     - placement
+     - 49.8
+     - 0
+     - 3.3 (SS)
+     - not routed
+     - not run
+     - 1,056
+   * - 002
+     - ``rri_repack``
+     - placement
+     - 47.3
+     - 0
+     - 15.4 (SS)
+     - not routed
+     - not run
+     - 8,927
+   * - 002
+     - ``rri``
+     - placement
+     - 72.4
+     - 0
+     - 5.6 (SS)
+     - not routed
+     - not run
+     - 1,858
