@@ -205,7 +205,7 @@ module rri
     .rel_slot      (bank_release_slot[0]),
     .ev_corr       (bank_corrected[0]),
     .ev_uncorr     (bank_uncorrectable[0]),
-    .ev_dup        (bank_duplicate[2 * 0 +: 2])
+    .ev_dup        (bank_duplicate[1:0])
   );
 
   // slot bank 1
@@ -235,7 +235,7 @@ module rri
     .rel_slot      (bank_release_slot[1]),
     .ev_corr       (bank_corrected[1]),
     .ev_uncorr     (bank_uncorrectable[1]),
-    .ev_dup        (bank_duplicate[2 * 1 +: 2])
+    .ev_dup        (bank_duplicate[3:2])
   );
 
   // slot bank 2
@@ -265,7 +265,7 @@ module rri
     .rel_slot      (bank_release_slot[2]),
     .ev_corr       (bank_corrected[2]),
     .ev_uncorr     (bank_uncorrectable[2]),
-    .ev_dup        (bank_duplicate[2 * 2 +: 2])
+    .ev_dup        (bank_duplicate[5:4])
   );
 
   // slot bank 3
@@ -295,7 +295,7 @@ module rri
     .rel_slot      (bank_release_slot[3]),
     .ev_corr       (bank_corrected[3]),
     .ev_uncorr     (bank_uncorrectable[3]),
-    .ev_dup        (bank_duplicate[2 * 3 +: 2])
+    .ev_dup        (bank_duplicate[7:6])
   );
 
   // repack partition

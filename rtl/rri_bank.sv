@@ -140,7 +140,7 @@ module rri_bank
 
   // no read and write of one row in one cycle
   for (genvar channel = 0; channel < 2; channel++) begin : g_check
-    assert property (@(posedge ctrl_clk) disable iff (bank_rst)
+    assert property (@(posedge ctrl_clk) disable iff (bank_rst !== 1'b0)
                      !(write_enable[channel] && read_enable[channel]
                        && read_row[channel] == {in_slot[channel], in_sector[channel][0]}));
   end

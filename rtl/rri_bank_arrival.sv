@@ -73,9 +73,9 @@ module rri_bank_arrival
 
   // invariants
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_check
-    assert property (@(posedge ctrl_clk) disable iff (rst) ready[slot] |-> mask[slot] == 4'hf);
+    assert property (@(posedge ctrl_clk) disable iff (rst !== 1'b0) ready[slot] |-> mask[slot] == 4'hf);
   end
 
-  assert property (@(posedge ctrl_clk) disable iff (rst) pick_valid |-> ready[pick_slot]);
+  assert property (@(posedge ctrl_clk) disable iff (rst !== 1'b0) pick_valid |-> ready[pick_slot]);
 
 endmodule

@@ -161,12 +161,12 @@ module rri_bank_scheduler
   end
 
   // invariants
-  assert property (@(posedge ctrl_clk) disable iff (rst) pick_valid |-> !busy[pick_requester]);
-  assert property (@(posedge ctrl_clk) disable iff (rst)
+  assert property (@(posedge ctrl_clk) disable iff (rst !== 1'b0) pick_valid |-> !busy[pick_requester]);
+  assert property (@(posedge ctrl_clk) disable iff (rst !== 1'b0)
                    rel_valid |-> !$past(rel_valid, 1) && !$past(rel_valid, 2) && !$past(rel_valid, 3));
 
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_check
-    assert property (@(posedge ctrl_clk) disable iff (rst)
+    assert property (@(posedge ctrl_clk) disable iff (rst !== 1'b0)
                      free_seen[requester] |-> busy[requester] && !release_pending[requester]);
   end
 

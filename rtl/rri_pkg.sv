@@ -46,22 +46,27 @@ package rri_pkg;
     return count;
   endfunction
 
-  function automatic logic [7:0] secded_column(input int data_bit);
+  function automatic logic [63:0][7:0] secded_column_table();
     int found;
-    logic [7:0] column;
+    logic [63:0][7:0] table_out;
     found = 0;
-    column = '0;
+    table_out = '0;
     for (int weight = 3; weight <= 5; weight += 2) begin
       for (int value = 0; value < 256; value++) begin
-        if (ones_in_byte(value) == weight) begin
-          if (found == data_bit) begin
-            column = value[7:0];
-          end
+        if (ones_in_byte(value) == weight && found < 64) begin
+          table_out[found] = value[7:0];
           found++;
         end
       end
     end
-    return column;
+    return table_out;
+  endfunction
+
+  // the table is built once at elaboration, so simulation does not redo the search per word
+  localparam logic [63:0][7:0] SECDED_COLUMNS = secded_column_table();
+
+  function automatic logic [7:0] secded_column(input int data_bit);
+    return SECDED_COLUMNS[data_bit];
   endfunction
 
   function automatic logic [7:0] secded_encode(input logic [63:0] data);
@@ -69,7 +74,7 @@ package rri_pkg;
     check = '0;
     for (int data_bit = 0; data_bit < 64; data_bit++) begin
       if (data[data_bit]) begin
-        check = check ^ secded_column(data_bit);
+        check = check ^ SECDED_COLUMNS[data_bit];
       end
     end
     return check;

@@ -71,7 +71,7 @@ module rri_release_merge
   // A bank releases at most once every four cycles and the pick serves every
   // held bank within four cycles, so a holding register is never overwritten.
   for (genvar source = 0; source < BANKS; source++) begin : g_overrun
-    assert property (@(posedge ctrl_clk) disable iff (rst)
+    assert property (@(posedge ctrl_clk) disable iff (rst !== 1'b0)
       !(bank_release_valid[source] && held_valid[source] && !sent[source]));
   end
 

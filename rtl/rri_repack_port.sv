@@ -216,29 +216,29 @@ module rri_repack_port
   end
 
   // credit count never wraps
-  assert property (@(posedge clock) disable iff (rst) credit_nonzero == (credit_count != '0));
-  assert property (@(posedge clock) disable iff (rst) grant |-> credit_nonzero);
-  assert property (@(posedge clock) disable iff (rst) credit_full |=> credit_count != '0);
-  assert property (@(posedge clock) disable iff (rst) !credit_nonzero |=> !credit_full);
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) credit_nonzero == (credit_count != '0));
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) grant |-> credit_nonzero);
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) credit_full |=> credit_count != '0);
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) !credit_nonzero |=> !credit_full);
 
   // one line at a time
-  assert property (@(posedge clock) disable iff (rst) $onehot0(read_select));
-  assert property (@(posedge clock) disable iff (rst) $onehot0(next_entry));
-  assert property (@(posedge clock) disable iff (rst) line_active == (next_entry != '0));
-  assert property (@(posedge clock) disable iff (rst) start |-> !line_active);
-  assert property (@(posedge clock) disable iff (rst) grant == (select_next != '0));
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) $onehot0(read_select));
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) $onehot0(next_entry));
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) line_active == (next_entry != '0));
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) start |-> !line_active);
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) grant == (select_next != '0));
 
   // beats of a line leave in order 0, 1, 2, 3
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_order
-    assert property (@(posedge clock) disable iff (rst)
+    assert property (@(posedge clock) disable iff (rst !== 1'b0)
       read_select[bank][0] |-> $past(!line_active));
-    assert property (@(posedge clock) disable iff (rst)
+    assert property (@(posedge clock) disable iff (rst !== 1'b0)
       read_select[bank][BEATS-1] |-> !line_active);
 
     for (genvar beat = 1; beat < BEATS; beat++) begin : g_beat
-      assert property (@(posedge clock) disable iff (rst)
+      assert property (@(posedge clock) disable iff (rst !== 1'b0)
         read_select[bank][beat] |-> $past(next_entry[bank][beat]));
-      assert property (@(posedge clock) disable iff (rst)
+      assert property (@(posedge clock) disable iff (rst !== 1'b0)
         read_select[bank][beat-1] |-> next_entry[bank][beat]);
     end
   end

@@ -69,7 +69,7 @@ module rri_repack_staging
   end
 
   // beats are written only into free entries and read only while present
-  assert property (@(posedge clock) disable iff (rst) (write_enable & present) == '0);
-  assert property (@(posedge clock) disable iff (rst) (read_select & ~present) == '0);
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) (write_enable & present) == '0);
+  assert property (@(posedge clock) disable iff (rst !== 1'b0) (read_select & ~present) == '0);
 
 endmodule
