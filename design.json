@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rri_func.sdc",
-      "constraints/rri_shift.sdc"
+      "constraints/rri_func.sdc"
     ]
   },
   "goal": {

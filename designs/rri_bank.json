@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rri_bank_func.sdc",
-      "constraints/rri_bank_shift.sdc"
+      "constraints/rri_bank_func.sdc"
     ]
   },
   "goal": {

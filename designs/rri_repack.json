@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rri_repack_func.sdc",
-      "constraints/rri_repack_shift.sdc"
+      "constraints/rri_repack_func.sdc"
     ]
   },
   "goal": {
