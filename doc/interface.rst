@@ -184,7 +184,7 @@ Input and output delays are given against the port's clock. Their minimum is zer
      - shift clock
      - shift mode only
 
-The DFI pins of pseudo-channel 0 take the west half of the south edge and those of pseudo-channel 1 the east half. The requester ports run west to east in port order.
+The DFI pins of pseudo-channel 0 take the west half of the south edge and those of pseudo-channel 1 the east half. The requester ports run west to east in port order. The budgets assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF.
 
 DFI inputs
 ~~~~~~~~~~
@@ -196,7 +196,7 @@ Pseudo-channel 0 may carry sectors 0 and 1 and pseudo-channel 1 sectors 2 and 3.
 Requester ports
 ~~~~~~~~~~~~~~~
 
-A line leaves on the port of its requester as four beats in sector order 0, 1, 2, 3. ``reqR_valid`` is high for one cycle per beat, and the beats of one line are not interleaved with another line on that port. ``reqR_tag`` is the line's tag, ``reqR_sector`` the beat's sector index and ``reqR_data`` its 256 bits. While valid is low the other outputs of the port carry no meaning.
+A line leaves on the port of its requester as four beats in sector order 0, 1, 2, 3. ``reqR_valid`` is high for one cycle per beat, and the beats of one line are not interleaved with another line on that port. ``reqR_tag`` is the line's tag, ``reqR_sector`` the beat's sector index and ``reqR_data`` its 256 bits. While valid is low the other outputs of the port are undefined and must not be used.
 
 .. list-table:: Beat status
    :header-rows: 1
@@ -218,14 +218,14 @@ A line leaves on the port of its requester as four beats in sector order 0, 1, 2
      - not used
      -
 
-Credits count beats. A pulse of one cycle on ``reqR_credit`` returns one credit, and a high level for n cycles returns n credits. Port R has a five-bit counter, which is zero after reset. A credit pulse sampled at edge n can pay for a beat at the earliest when that beat is loaded into the port output register at edge n+3.
+Credits count beats. A pulse of one cycle on ``reqR_credit`` returns one credit, and a high level for n cycles returns n credits. Port R has a five-bit counter, which is zero after reset. A credit pulse sampled at edge n is counted at edge n+1 and can pay for a beat at the earliest when that beat is loaded into the port output register at edge n+3.
 
 In stepping A0 a line starts with one credit, and each later beat waits until a credit is available. Cycles without valid can therefore separate the beats of a line, and the port sends nothing else meanwhile. In stepping A1 a line starts only when the port holds at least four credits, and its four beats leave in four consecutive cycles.
 
 Slot release
 ~~~~~~~~~~~~
 
-``rel_valid`` is high for one cycle with a freed tag on ``rel_tag``. At most one tag is released per cycle. The tag of each delivered line is released once, in a later cycle than its line's beat 3 at the requester pins. Releases from different banks leave in an order that is not specified. A line that does not receive all four sectors is not released.
+``rel_valid`` is high for one cycle with a freed tag on ``rel_tag``. At most one tag is released per cycle. The tag of each delivered line is released once, after its line's beat 3 has been at the requester pins (section Event timing). Releases from different banks leave in an order that is not specified. A line that does not receive all four sectors is not released. While ``rel_valid`` is low, ``rel_tag`` is undefined.
 
 Scan
 ~~~~
@@ -245,7 +245,7 @@ Scan
    * - 10 to 17
      - repack partition
 
-In the shift mode both clock ports carry the shift clock, ``scan_en`` is high and both resets are held high.
+In the shift mode both clock ports carry the shift clock, ``scan_en`` is high and both resets are held high. While ``scan_en`` is low every ``scan_out`` bit is low. The chain lengths are given in Falun-RRI specification, section Modes and scan.
 
 Outputs during reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -359,9 +359,42 @@ The register slave decodes 4 KB and accepts word accesses only. All registers ar
 
 Writing one to a ``STATUS`` bit clears it, and writing zero leaves it unchanged.
 
-Each counter adds the number of its events in a cycle and saturates at 0xFFFF. ``CORR_COUNT`` counts beats with status 01 and ``UNCORR_COUNT`` beats with status 10, from all banks. A beat is counted when its bank reads it, which can be before the beat leaves its port. ``PROTO_COUNT`` counts dropped sectors, once per sector even when it has two faults. A write to a counter loads bits 15 to 0 of the write data. A read whose address phase comes 16 ``ctrl_clk`` cycles or more after a sector was sampled at the DFI pins, or after a beat was at its requester pins, includes the events of that sector or beat. ``CREDITR`` reads the current value of port R's counter.
+Each counter adds the number of its events in a cycle and saturates at 0xFFFF. ``CORR_COUNT`` counts beats with status 01 and ``UNCORR_COUNT`` beats with status 10, from all banks. A beat is counted when its bank reads it, which can be before the beat leaves its port. ``PROTO_COUNT`` counts dropped sectors, once per sector even when it has two faults. A write to a counter loads bits 15 to 0 of the write data. A read whose address phase comes 16 ``ctrl_clk`` cycles or more after a sector was sampled at the DFI pins, or after a beat was at its requester pins, includes the events of that sector or beat. ``CREDITR`` returns port R's counter as it was one ``ctrl_clk`` cycle before the read is performed.
 
 ``STATUS``, the counters and the credit counters are reset by ``ctrl_rst_n`` only. ``fab_rst_n`` does not change them.
+
+Event timing
+~~~~~~~~~~~~
+
+The registers and ``rel_tag`` change at the edges below. Each edge is counted from the edge that samples or loads the cause, which is edge 1, as in the pipeline table of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Cause at edge 1
+     - Effect
+     - Edge
+   * - credit pulse sampled on ``reqR_credit``
+     - port R's counter increments
+     - 2
+   * - credit pulse sampled with port R's counter at 31, and no credit taken for a beat in that cycle
+     - ``STATUS.CREDIT_OVF`` set
+     - 5
+   * - sector sampled on the wrong pseudo-channel, or with its slot at or above SLOTS
+     - ``PROTO_COUNT`` and ``STATUS.PROTO``
+     - 5
+   * - duplicate sector sampled
+     - ``PROTO_COUNT`` and ``STATUS.PROTO``
+     - 7
+   * - last sector of a line sampled, the line read at once, and an error in beat b
+     - ``CORR_COUNT`` or ``UNCORR_COUNT``
+     - 11 + b
+   * - beat 3 of a line loaded into the port output register
+     - ``rel_valid`` with the line's tag, at the earliest
+     - 6
+
+A register access is performed on the ctrl side some cycles after its address phase, so a read sees these values through the crossing and not at a fixed edge.
 
 
 Register slave
@@ -371,12 +404,12 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
 
 An access to the map crosses to ``ctrl_clk`` and back, and the slave holds ``ahb_hreadyout`` low meanwhile. The number of wait states depends on the phase between the clocks and is not fixed. A transfer completes at most 16 ``fab_clk`` cycles after its address phase while the ctrl domain stays out of reset, including the wait for the previous handshake to finish.
 
-A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]`` not zero gets an ERROR response and has no effect. ERROR uses the two-cycle AHB response. Read data is valid only with an OKAY response.
+A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]`` not zero gets an ERROR response and has no effect. ERROR uses the two-cycle AHB response. Read data is valid only with the OKAY response of a read. ``ahb_hrdata`` has no reset, so it is unknown until the first read completes, and it is undefined after a write or an ERROR response.
 
 Register access around resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fab side sees the ctrl domain enter or leave reset within the window given in Falun-RRI specification, section Resets.
+The edges A1, A5, E1, E5 and F1 are those of Falun-RRI specification, section Resets. The fab side learns of a ctrl reset through a ready flag, which is low from A5 until E5 and passes a two-flop synchronizer on ``fab_clk``. The fab side therefore sees the flag change at the second or third ``fab_clk`` edge after A5 or E5.
 
 .. list-table::
    :header-rows: 1
@@ -384,20 +417,20 @@ The fab side sees the ctrl domain enter or leave reset within the window given i
 
    * - Access
      - Outcome
-   * - during ``fab_rst_n``
-     - not taken. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY.
+   * - address phase while ``fab_rst_n`` is asserted
+     - not a transfer. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY.
    * - address phase at F1, the first edge after ``fab_rst_n``
      - taken and completed normally if the ctrl domain is out of reset
-   * - during ``ctrl_rst_n``, once the fab side sees the reset
+   * - address phase after A5 and before the third ``fab_clk`` edge after E5
      - ERROR, no effect
-   * - address phase at the first ``fab_clk`` edge after E1
-     - ERROR, no effect
-   * - address phase after that window, following E1
+   * - address phase at the third ``fab_clk`` edge after E5
+     - ERROR with no effect, or completed normally. Which one is free.
+   * - address phase at the fourth ``fab_clk`` edge after E5 or later
      - completed normally
-   * - ``ctrl_rst_n`` asserted in any cycle of a transfer
-     - ERROR when the fab side sees the reset before the acknowledge or in the same cycle. Otherwise OKAY, and a read returns the value taken before the reset. A write may have been done before the reset, which then clears its register.
-   * - ``fab_rst_n`` asserted in any cycle of a transfer
-     - the transfer is abandoned. A write takes effect in full or not at all. The first transfer at F1 completes normally.
+   * - ``ctrl_rst_n`` asserted during a transfer whose address phase came before A5
+     - the ctrl side takes no access from A5 on. The transfer ends with OKAY when the fab side sees the acknowledge before it sees the ready flag low, and with ERROR otherwise, also when it sees both in one cycle. An OKAY read returns the value read before the reset. A write that the ctrl side performed before A5 takes effect and is then cleared by the reset.
+   * - ``fab_rst_n`` asserted during a transfer
+     - the transfer gets no response, because the master is reset with the bus. A write takes effect in full or not at all.
    * - first transfer after any of the above
      - completes normally, with no leftover request or acknowledge from the interrupted transfer
 
@@ -424,7 +457,7 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
    * - slot at or above SLOTS
      - dropped at capture, counted once even when the pseudo-channel is also wrong, ``STATUS.PROTO`` set
    * - sector for a slot that was read but not yet released
-     - dropped as a duplicate. A sector that meets the release of its slot in the cycle that clears the mask is either dropped or kept, and the order is free. The scheduler does not issue one there, because the tag reaches ``rel_tag`` later.
+     - dropped as a duplicate, also in the cycle in which the release clears the mask. The scheduler does not issue one there, because the tag reaches ``rel_tag`` later.
    * - two lines complete in one bank in one cycle
      - both are delivered. Lines of different requesters leave in rotating order. Lines of one requester leave in turn, in an order that is free.
    * - two ports want lines from one bank
@@ -436,7 +469,7 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
    * - credit pulse in the cycle of a decrement
      - both take effect and the count is unchanged
    * - credit pulse with the counter at 31
-     - the pulse is dropped, the count stays 31 and ``STATUS.CREDIT_OVF`` is set. With a decrement in the same cycle the pulse is kept and the count stays 31.
+     - the pulse is dropped, the count stays 31 and ``STATUS.CREDIT_OVF`` is set, once also when several ports drop a pulse in one cycle. With a decrement in the same cycle the pulse is kept and the count stays 31.
    * - four banks release in one cycle
      - all four tags are released in four consecutive cycles, in rotating order
    * - write of one to a ``STATUS`` bit in the cycle of its set event

@@ -49,7 +49,7 @@ The 7-bit tag from the scheduler is split into fixed fields, and each level work
      - ``tag[3:2]`` (``slot[1:0]``)
      - requester port that receives the line
 
-SLOTS is a parameter of ``rri_pkg`` with the legal values 24, 28 and 32. It is planned at 32 and is set within that range after the first synthesis. Slot s of a bank belongs to requester ``s[1:0]``. At 32 slots a requester owns eight slots in each bank and 32 tags in all. A slot at or above SLOTS is a protocol error, which can only occur at 24 and 28.
+SLOTS is a parameter of ``rri_pkg`` with the legal values 24, 28 and 32, and it is set to 32 (section Sizes and margins). Slot s of a bank belongs to requester ``s[1:0]``. At 32 slots a requester owns eight slots in each bank and 32 tags in all. A slot at or above SLOTS is a protocol error, which can only occur at 24 and 28.
 
 Pseudo-channel 0 carries sectors 0 and 1 of a line and pseudo-channel 1 carries sectors 2 and 3, and ``sector[1]`` names the pseudo-channel. A bank has one column per pseudo-channel, and ``sector[0]`` selects the row inside the column. Bits 64k+63 to 64k of a sector form word k (k = 0 to 3), which is the unit of SEC-DED.
 
@@ -102,9 +102,9 @@ Edges are rising edges of ``ctrl_clk``. Edge 1 is the edge that samples the last
 
 Beat 0 is loaded into the port output register at edge 11 and is valid at the requester pins in the following cycle. The specification's limit is 13 cycles from a line's last sector at the DFI pins to its first beat at the requester pins. Edges 12 and 13 are kept for a mid-spine register in case placed timing needs one. Adding it changes this table, and no other stage may be added. Beats 1 to 3 follow in the next three cycles when credits allow.
 
-The testbench reports the idle latency as the largest edge number, counted as above, at which the port output register takes beat 0 of an isolated line. By this table it is 11.
+The testbench reports the idle latency as the largest edge number, counted as above, at which the port output register takes beat 0 of an isolated line. It drives and samples the ctrl ports at falling edges of ``ctrl_clk``, so it sees beat 0 half a cycle after that register is loaded. The other timings that a user can see at the ports, such as those of credits, releases and counters, are given in the Falun-RRI interface, section Event timing.
 
-The DFI side accepts two sectors per cycle (64 GB/s), which is more than the channel's 51.2 GB/s. A bank reads at most one line every four cycles (32 GB/s) and a requester port carries one beat per cycle (32 GB/s). The full rate therefore needs the traffic to be spread across banks and requesters. A bank stages one line per requester and frees it only after the line's last beat has left the port. One pair of bank and requester therefore carries about one line every 12 to 13 cycles (about 10 GB/s), an estimate from the edge table. The workload run of the testbench measures the throughput against the specification's 51.2 GB/s.
+The DFI side accepts two sectors per cycle (64 GB/s), which is more than the channel's 51.2 GB/s. A bank reads at most one line every four cycles (32 GB/s) and a requester port carries one beat per cycle (32 GB/s). The full rate therefore needs the traffic to be spread across banks and requesters. A bank stages one line per requester and frees it only after the line's last beat has left the port. One pair of bank and requester therefore carries about one line every 12 to 13 cycles (about 10 GB/s), an estimate from the edge table. The measured throughput is given in section Verification.
 
 
 Slot bank
@@ -191,7 +191,8 @@ Slot bank
      - 2
      - bit p: a duplicate sector on pseudo-channel p was dropped
 
-All outputs come from registers. The ECC event pulses may lag ``bk_valid`` by a fixed number of cycles.
+
+All outputs come from registers. ``ev_corr`` and ``ev_uncorr`` follow the beat on ``bk_valid`` by one cycle, and ``bk_status`` is 00 while ``bk_valid`` is low.
 
 Columns and SRAMs
 ~~~~~~~~~~~~~~~~~
@@ -216,27 +217,27 @@ Column p holds the sectors of pseudo-channel p in five ``fakeregfile_64x64`` mac
      - status word ``{parity, sector[1:0], slot[4:0]}``, with bit 7 equal to the XOR of bits 6 to 0
    * - 4
      - 63:40
-     - written as 0 and not checked
+     - written as 0, and neither registered nor checked on the read side
 
 The Verilog model of the macro in the platform has other ports and ORs new data into the old word. The project therefore models the macro itself, with the Liberty pin names. In this model a write replaces the row, ``wmask`` is tied to ones, a row written at one edge reads back from the next edge, and a read and a write of one row at the same edge is an error. The bank cannot produce that collision because the mask of a slot stays full from its last write until its release, and no sector is written to a full slot.
 
-The ``wclk`` and ``rclk`` of each column are gated by its write and read enables through four ``rri_clock_gate`` cells per bank. The macro view charges energy on each clock transition (section SRAM power).
+The ``wclk`` and ``rclk`` of each column are gated by its write and read enables through four ``rri_clock_gate`` cells per bank. The macro view charges energy on each clock transition (section SRAM power). The gates open whenever ``scan_en`` is high, so the macros' ``wen_in`` and ``ren_in`` are held low while it is high, which keeps scan shifting from writing the SRAMs.
 
 Arrival masks and ready bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slot has a four-bit arrival mask and a ready bit, both zero after reset. Between edges 3 and 4 the bank reads the mask bit of each valid sector. A sector whose bit is already set is a duplicate. It is dropped without an SRAM write and reported on ``ev_dup``.
 
-The accepted sectors of both pseudo-channels are merged into the new mask, also when they name one slot. The result of the previous cycle is forwarded to the lookup, which keeps both sectors of one slot on consecutive cycles. A slot whose mask becomes 1111 through an accepted write sets its ready bit. Any number of slots can become ready in one cycle, because readiness is a bit per slot and is not queued.
+The accepted sectors of both pseudo-channels are merged into the new mask, also when they name one slot. The mask register takes both writes at edge 4, so a sector of the same slot in the next cycle already sees them. A slot sets its ready bit when its mask turns from incomplete to 1111. Any number of slots can become ready in one cycle, because readiness is a bit per slot and is not queued.
 
-The ready bit is cleared when the scheduler picks the slot. Because the mask is cleared only at release, a sector for a slot that was read but not yet released is a duplicate.
+The ready bit is cleared when the scheduler picks the slot. Because the mask is cleared only at release, a sector for a slot that was read but not yet released is a duplicate. This includes a sector checked in the cycle in which the release clears the mask.
 
 Read scheduler
 ~~~~~~~~~~~~~~
 
-For each requester r the bank keeps a busy bit and the number of the staged slot. ``busy[r]`` is set from the pick of a line of requester r until that line's release. A slot s is eligible when ``ready[s]`` is set and ``busy[s[1:0]]`` is clear. The scheduler gives rotating priority to the requesters, starting after the last one picked, and inside a requester it uses a rotating pointer that starts after that requester's last picked slot. A pick sets ``busy[r]`` and the staged slot, and clears the ready bit.
+For each requester r the bank keeps a busy bit and the number of the staged slot. ``busy[r]`` is set from the pick of a line of requester r until that line's release. A slot s is eligible when ``ready[s]`` is set and ``busy[s[1:0]]`` is clear. The scheduler gives rotating priority to the requesters, starting after the last one picked, and inside a requester it uses a rotating pointer that starts after that requester's last picked slot. After reset requester 0 and its lowest slot come first. A pick sets ``busy[r]`` and the staged slot, and clears the ready bit.
 
-A line is read in four consecutive cycles.
+A line is read in four consecutive cycles. Beat b comes from column ``b[1]``, row ``{slot, b[0]}``.
 
 .. list-table::
    :header-rows: 1
@@ -258,21 +259,21 @@ A line is read in four consecutive cycles.
      - 1
      - ``{slot, 1}``
 
-The next line can start in the cycle after the fourth read. A bank therefore reads at most one line every four cycles.
+The next pick is allowed in the cycle after the fourth read. A bank therefore reads at most one line every four cycles.
 
 Read path and SEC-DED
 ~~~~~~~~~~~~~~~~~~~~~
 
-One edge after a read, the SRAM output register takes the selected column (320 bits) with the slot and the beat index. At the next edge four (72,64) decoders and the status compare load the beat register, which drives ``bk_*``. Because the encoders sit in the top, the code also covers the spine.
+One edge after a read, the SRAM output register takes the selected column with the slot and the beat index. It holds 296 bits of the column (data, check bits and status word). At the next edge four (72,64) decoders and the status compare load the beat register, which drives ``bk_*``. Because the encoders sit in the top, the code also covers the spine.
 
 The code is the (72,64) Hsiao code. Data bit i takes the i-th of the odd-weight columns in ascending order, which are the 56 columns of weight three followed by the first eight of weight five, and check bit j takes the column with only bit j set. The functions are in ``rri_pkg``. A single-bit error in the data or the check bits of a word is corrected, and a double-bit error is uncorrectable.
 
-A beat is uncorrectable when a word has an uncorrectable error, or when its status word differs from ``{parity, beat, slot}`` of the line or fails parity. An uncorrectable beat carries the data as read. A beat with a corrected word and an uncorrectable condition reports only the uncorrectable status. Each beat raises at most one event, ``ev_corr`` or ``ev_uncorr``. The status codes are those of the requester ports (Falun-RRI interface, section Requester ports).
+A beat is uncorrectable when a word has an uncorrectable error, or when its status word differs from ``{parity, beat, slot}`` of the line or fails parity. An uncorrectable beat carries all four words as read, without correction. A beat with a corrected word and an uncorrectable condition reports only the uncorrectable status. Each beat raises at most one event, ``ev_corr`` or ``ev_uncorr``. The status codes are those of the requester ports (Falun-RRI interface, section Requester ports).
 
 Staging credit and slot release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repack partition pulses ``stg_free[r]`` when the fourth beat of this bank's line for requester r has left its port. The bank registers the pulse and sets ``rel_pending[r]``. The release arbiter issues at most one release every four cycles, which the top's single holding register per bank relies on. It picks a pending requester in rotating order, drives ``rel_valid`` and ``rel_slot`` with the staged slot from a register, and clears ``rel_pending[r]``, ``busy[r]`` and the slot's arrival mask.
+The repack partition pulses ``stg_free[r]`` when the fourth beat of this bank's line for requester r has left its port. The bank registers the pulse and sets ``rel_pending[r]``. It picks a pending requester in rotating order, drives ``rel_valid`` and ``rel_slot`` with the staged slot from a register, and clears ``rel_pending[r]``, ``busy[r]`` and the slot's arrival mask at the edge that raises ``rel_valid``. A pulse on ``stg_free`` sampled at edge X gives ``rel_valid`` after edge X + 2 at the earliest. After each release the arbiter waits three cycles, so a bank releases at most one slot every four cycles, which the top's single holding register per bank relies on.
 
 A tag is therefore released only after its line has left the block. The arrival mask is already clear when the release reaches the ``rel_tag`` pins, and a sector for the reused tag can follow the release at once.
 
@@ -324,16 +325,16 @@ Repack partition
 Staging
 ~~~~~~~
 
-The partition holds sixteen staging lines, one for each pair of bank and requester. Line (b, r) takes only lines of requester r from bank b. It holds four beats of 256 data bits and 2 status bits, a present bit per beat and the slot number. At edge 8 the repack input register takes the beat of each bank, and at edge 9 the beat is written into line (b, ``slot[1:0]``) at its beat index. Each beat entry has its own clock gate. The input register keeps the staging flops off the ports of the partition. Staging is therefore internal and can be gated.
+The partition holds sixteen staging lines, one for each pair of bank and requester. Line (b, r) takes only lines of requester r from bank b. It holds four beats of 256 data bits and 2 status bits, a present bit per beat and all five bits of the slot number, so every tag bit at the port leaves a register. At edge 8 the repack input register takes the beat of each bank, and at edge 9 the beat is written into line (b, ``slot[1:0]``) at its beat index. Each beat entry has its own clock gate. The input register keeps the staging flops off the ports of the partition. Staging is therefore internal and can be gated.
 
-A requester without credits can fill only its own four lines and does not block another requester. Because a bank stages at most one line per requester, two lines of one tag cannot be staged together.
+A present bit is cleared at the edge that loads its beat into the port output register. A requester without credits can fill only its own four lines and does not block another requester. Because a bank stages at most one line per requester, two lines of one tag cannot be staged together.
 
 Allocator and credits
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each requester port R has a five-bit credit counter of beats, zero after reset. ``reqR_credit`` is registered at the north edge, and a registered pulse adds one at the next edge. An increment and a decrement in one cycle cancel. A pulse that would take the count above 31 is dropped and pulses ``credit_overflow``.
+Each requester port R has a five-bit credit counter of beats, zero after reset. ``reqR_credit`` is registered at the north edge, and a registered pulse adds one at the next edge. An increment and a decrement in one cycle cancel. A pulse that would take the count above 31 is dropped, except in a cycle in which the port also takes a credit for a beat, where the count stays at 31. ``credit_overflow`` is a single registered pulse in the cycle after a drop, also when several ports drop in the same cycle. Whether the count is zero is kept in a flop of its own, which keeps the compare out of the credit loop.
 
-An idle port chooses among the banks whose line for it has beat 0 present and has not started, with rotating priority. At edge 10 the allocator checks the credit, picks the bank, decrements the credit and loads the crossbar select register and the beat counter, so the beats of a line can go out back to back. Each later beat needs its beat present and a credit, which it decrements.
+An idle port chooses among the banks whose line for it has beat 0 present and has not started. After reset bank 0 comes first, and after a start from bank b the order is b + 1 onward, with b last. At edge 10 the allocator checks the credit, picks the bank, decrements the credit and loads the crossbar select register and the beat counter, so the beats of a line can go out back to back. Each later beat needs its beat present and a credit, which it decrements. The start and beat conditions are kept as the named nets ``start_allowed`` and ``beat_allowed``, where the change of stepping A1 lands.
 
 .. list-table:: Credit rules
    :header-rows: 1
@@ -349,12 +350,12 @@ An idle port chooses among the banks whose line for it has beat 0 present and ha
      - the port is idle and the credit is at least 4
      - does not wait
 
-The port output register (edge 11) drives ``reqR_valid`` for one cycle per beat, with the staged data and status, ``reqR_tag = {slot, b}`` and ``reqR_sector`` equal to the beat index. The beats of a line leave in order on one port and are not interleaved with another line. When beat 3 leaves line (b, R) the line is freed, and ``bankb_stg_free[R]`` pulses from a register. Lines of one requester from several banks leave in an order set by the rotating priority. The order within one tag is kept because a tag is not reused before its release.
+The port output register (edge 11) drives ``reqR_valid`` for one cycle per beat, with the staged data and status, ``reqR_tag = {slot, b}`` and ``reqR_sector`` equal to the beat index. While ``reqR_valid`` is low the other outputs of the port read zero, which users must treat as undefined. The beats of a line leave in order on one port and are not interleaved with another line. When beat 3 leaves line (b, R) the line is freed, and ``bankb_stg_free[R]`` is high in the same cycle in which ``reqR_valid`` shows beat 3. Lines of one requester from several banks leave in an order set by the rotating priority. The order within one tag is kept because a tag is not reused before its release.
 
 Credit loop
 ~~~~~~~~~~~
 
-The credit check, bank pick, credit decrement and select registers form a loop of one cycle at the north edge. Change a of stepping A1 enters this loop with up to three spare gates. A0 must keep at least 150 ps of setup slack at the slow corner on each path of the loop (section Sizes and margins). The paths are those from the credit counters, the present bits and the priority pointers to the credit counters, the select registers and the beat counters. The staging lines of port R stand below the pins of that port, which keeps the paths from the present bits to the allocator short.
+The credit check, bank pick, credit decrement and select registers form a loop of one cycle at the north edge. Change a of stepping A1 enters this loop with up to three spare gates. A0 must keep at least 150 ps of setup slack at the slow corner on each path of the loop (section Sizes and margins). The paths are those from the credit counters, the present bits and the priority pointers to the credit counters, the select registers and the beat counters. Every register of the loop except the present bits stands in the band along the north edge (section Repack placement).
 
 
 Top
@@ -368,31 +369,31 @@ The capture registers sit next to the DFI pins and take both pseudo-channels at 
 Spine
 ~~~~~
 
-The launch register drives the four banks through the centre column. Data, check bits, slot and sector of each pseudo-channel go to all four banks on the same wires, and only the valid bits are decoded per bank. The spine therefore carries about 600 wires instead of four copies. The path from the launch register to a bank input register is one cycle long and spans up to about 330 um. Repeaters for it stand in the spine.
+The launch register drives the four banks through the centre column. Data, check bits, slot and sector of each pseudo-channel go to all four banks on the same wires, and only the valid bits are decoded per bank. The spine therefore carries 598 wires instead of four copies. The path from the launch register to a bank input register is one cycle long and spans up to about 300 um. Repeaters for it stand in the spine.
 
 Release merge
 ~~~~~~~~~~~~~
 
-Each bank has a holding register at the top, loaded by its ``rel_valid``. In each cycle one held release is sent in rotating order, and ``rel_valid`` and ``rel_tag = {slot, bank}`` come from an output register. When four banks release in one cycle, all four are held and leave in four consecutive cycles. One holding register per bank is enough because a bank releases at most one slot every four cycles.
+Each bank has a holding register at the top, loaded by its ``rel_valid``. In each cycle one held release is sent in rotating order, starting with bank 0 after reset, and ``rel_valid`` and ``rel_tag = {slot, bank}`` come from an output register. ``rel_tag`` is zero after reset and keeps the last released tag while ``rel_valid`` is low. When four banks release in one cycle, all four are held and leave in four consecutive cycles. One holding register per bank is enough because a bank releases at most one slot every four cycles.
 
 Counters and status
 ~~~~~~~~~~~~~~~~~~~
 
-The bank events, the top's protocol drops and ``credit_overflow`` are registered at the top before they are counted. The three 16-bit saturating counters, the status register and the credit counts are specified in Falun-RRI interface, section Registers. They all live in the ctrl domain. The status bit for stepping A1 is bit 2, and its write data bit, write strobe and read multiplexer bit are present in A0. A counter loads the value written to it, so write data bits 0 to 15 reach the ctrl domain.
+The bank events, the top's protocol drops and ``credit_overflow`` are registered at the top, summed in a second register and counted at the third edge after the edge that raised them. The three 16-bit saturating counters, the status register, the credit counts and the event timing seen from the ports are specified in the Falun-RRI interface, sections Registers and Event timing. They all live in the ctrl domain. The credit counts are registered once before the read multiplexer, so a read returns a value one cycle old. The status bit for stepping A1 is bit 2, and its write data bit, write strobe and read multiplexer bit are present in A0. A counter loads the value written to it, so write data bits 0 to 15 reach the ctrl domain.
 
 Register slave and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave runs on ``fab_clk`` and uses ``fab_rst_n`` directly. A transfer is captured into held address, write data and direction registers, which have no reset, and ``HREADYOUT`` goes low. The request then crosses to the ctrl domain as a four-phase handshake through ``rri_sync``:
+The AHB-Lite slave runs on ``fab_clk`` and uses ``fab_rst_n`` directly. A transfer is captured into held address (``haddr[11:2]``), write data and direction registers, which have no reset, and ``HREADYOUT`` goes low. Only write data bits 15 to 0 are held, because no register takes more. ``htrans[0]`` is not used, so SEQ is taken like NONSEQ. The request then crosses to the ctrl domain as a four-phase handshake through ``rri_sync``:
 
 1. The fab side raises ``req``.
 2. The ctrl side sees ``req``, performs the access in one cycle, holds the read data in a register without reset and raises ``ack``.
 3. The fab side sees ``ack``, completes the transfer and drops ``req``.
 4. The ctrl side sees ``req`` low and drops ``ack``. The fab side waits for ``ack`` low before it raises the next request.
 
-The write data is taken in the data phase. Each domain receives a synchronized copy of the other's reset. A transfer ends with ERROR while the fab side sees the ctrl domain in reset, and so does a transfer in flight when the fab side sees the ctrl reset, also when ``ack`` is seen in the same cycle. After its own reset the ctrl side takes a request only after it has seen ``req`` low once.
+The write data is taken in the data phase. The ctrl side keeps a ready flag, which is low in its reset and rises at the first edge after it at which ``req`` is low. The fab side reads the flag through a synchronizer. While it reads low, a new transfer ends with ERROR, and so does a transfer in flight, also when ``ack`` is seen in the same cycle. After a reset of either domain the ctrl side takes a request only after it has seen ``req`` low once. The ctrl side also receives a synchronized copy of ``fab_rst_n``, which returns its half of the handshake to idle.
 
-The held address, write data and read data are stable for at least two cycles of the receiving clock before they are sampled. Their paths across the domains are therefore constrained to one period of the receiving clock as a maximum delay, which keeps the bits of a word within the synchronizer's delay of each other. The synchronizer inputs are the only other paths between the clocks.
+The held address and write data are stable for at least two ``ctrl_clk`` cycles before the ctrl side samples them, and the held read data for at least two ``fab_clk`` cycles before the fab side samples it. Every path between the clocks is therefore limited to 1.0 ns as a maximum delay with clock latency ignored, and is not checked for hold. The limit keeps the bits of a word well inside the synchronizer's delay of each other. ``ctrl_rst_n`` is limited to 1.0 ns into its synchronizer, and the ctrl copy of ``fab_rst_n`` to 2.25 ns, which is its 1.25 ns input budget and one ``ctrl_clk`` period.
 
 
 Clocks, modes and resets
@@ -415,14 +416,14 @@ Clocks, modes and resets
      - 10 ns
      - AHB-Lite slave and its side of the crossing
 
-Timing is closed at the slow corner (SS, 0.63 V, 100 C) with on-chip variation, and hold also at the fast corner. The clock uncertainty is 30 ps for setup and 8 ps for hold. SLVT cells are at most 32% of the cells at each level. The SRAM macro has only a typical timing view, so its paths carry a 10% derate and their figures are estimates.
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) with on-chip variation, and hold also at the fast corner. The clock uncertainty is 30 ps for setup and 8 ps for hold. SLVT cells are at most 32% of the cells at each level. Layout repair uses RVT and LVT cells only and does not resize flops, so the SLVT share stays where synthesis left it and every flop keeps the one scan flop size. The SRAM macro has only a typical timing view, so its paths carry a 10% derate and their figures are estimates.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``rri_clock_gate`` wrapper, with the test enable on ``scan_en``. The RTL instantiates four per bank for the SRAM clocks and one per staging beat entry in the repack partition (64). Flops use synchronous reset only, because no ASAP7 scan flop has an asynchronous reset. Two-flop synchronizers are behind the ``rri_sync`` wrapper.
 
 Modes and scan
 ~~~~~~~~~~~~~~
 
-The functional mode ``func`` runs the clocks above with ``scan_en`` low. In the scan shift mode ``shift`` both clock ports carry the 100 MHz shift clock, ``scan_en`` is high and both resets are held inactive. Chains stay inside one clock domain, are stitched by location after a first placement, and include every spare flop.
+The functional mode ``func`` runs the clocks above with ``scan_en`` low. In the scan shift mode ``shift`` both clock ports carry the 100 MHz shift clock, ``scan_en`` is high and both resets are held inactive. Chains stay inside one clock domain, are stitched by location after placement, and include every spare flop. Each chain ends in an AND with ``scan_en`` at its ``scan_out``, so the scan outputs stay low in the functional mode.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -431,34 +432,34 @@ The functional mode ``func`` runs the clocks above with ``scan_en`` low. In the 
    * - ``scan_in`` and ``scan_out`` bits
      - Level
      - Domain
-     - Flops per chain (estimate)
+     - Flops per chain
    * - 0
      - top
      - ctrl
-     - about 1,850
+     - about 1,405
    * - 1
      - top
      - fab
-     - about 150
+     - 68
    * - 2 to 9
      - banks 0 to 3, two each
      - ctrl
-     - about 770
+     - 707 and 708, which is 1,415 per bank
    * - 10 to 17
      - repack
      - ctrl
-     - about 2,380
+     - about 2,400, which is about 19,200 in all
+
+The lengths are those of the placed databases. In the repack partition and the top they move by a few flops with the number of spare clusters that the placement needs (section Spare cells and stepping A1).
 
 Resets
 ~~~~~~
 
 ``ctrl_rst_n`` is a channel reset. The scheduler, the PHY read path and the requesters are reset with it, because a reset of the ctrl domain alone loses the credits and the slots in flight. It passes a two-flop synchronizer, then a distribution register at the top for each level, and each level registers it once more before use. The ctrl logic of the top has the same depth, so all ctrl flops enter and leave reset at the same edge.
 
-Let E1 be the first ``ctrl_clk`` edge that samples ``ctrl_rst_n`` high. The ctrl logic works normally from E5. DFI sectors and credit pulses sampled at E5 or later are accepted, and those sampled earlier are dropped without a count. Entry into reset takes the same four edges. If A1 is the first edge that samples ``ctrl_rst_n`` low, the ctrl flops are reset at A5 and stay in reset until E5.
+Let E1 be the first ``ctrl_clk`` edge that samples ``ctrl_rst_n`` high. The ctrl logic works normally from E5. DFI sectors and credit pulses sampled at E5 or later are accepted, and those sampled earlier are dropped without a count. Entry into reset takes the same four edges. If A1 is the first edge that samples ``ctrl_rst_n`` low, the ctrl flops are reset at A5 and stay in reset until E5. The register crossing's ready flag is low from A5 until E5.
 
 ``fab_rst_n`` is the bus HRESETn, which deasserts in step with ``fab_clk``. The slave uses it without a synchronizer, and only its copy in the ctrl domain passes two flops. Let F1 be the first ``fab_clk`` edge that samples ``fab_rst_n`` high. An address phase sampled at F1 is accepted.
-
-The fab side sees the ctrl domain enter or leave reset at most 12 ns after the ``ctrl_clk`` edge that first samples the new level of ``ctrl_rst_n``, and not before the second ``fab_clk`` edge after it. Until then a transfer gets the response of the old state.
 
 .. list-table:: Reset lengths and first accepted inputs
    :header-rows: 1
@@ -469,12 +470,12 @@ The fab side sees the ctrl domain enter or leave reset at most 12 ns after the `
      - First accepted after release
    * - ``ctrl_rst_n``
      - 16 ``ctrl_clk`` cycles
-     - DFI sectors and credit pulses sampled at E5. An AHB transfer whose address phase is sampled at the first ``fab_clk`` edge after E1 ends with ERROR, and one sampled after the window above completes normally.
+     - DFI sectors and credit pulses sampled at E5. AHB address phases as in the Falun-RRI interface, section Register access around resets.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles
      - AHB address phase sampled at F1
 
-The ctrl reset needs four edges to reach the flops and one edge of reset. The fab side must also see it, to end a transfer in flight with ERROR, and its synchronizer needs the level for up to three ``fab_clk`` cycles (7.5 ns). A shorter ctrl reset could leave the fab side waiting for an acknowledge that the reset ctrl side does not send. Sixteen cycles cover both with margin. The fab reset needs four ``fab_clk`` cycles so that the ctrl side of the crossing, reset through its synchronizer within three ``ctrl_clk`` cycles, has dropped ``ack`` and the fab side's synchronizer has flushed it before F1.
+The logic of each domain works with either reset held for two cycles of its own clock, since every flop resets synchronously and the synchronizers carry the level. The minimum lengths are longer for the crossing. The fab side learns of a ctrl reset only from the ready flag, which is low for as many cycles as the reset is asserted, and its two-flop synchronizer on the 2.5 ns clock is certain to see a level only when it lasts more than two ``fab_clk`` cycles. If it missed a reset, a transfer in flight would wait for an acknowledge that the reset ctrl side never sends. Sixteen ``ctrl_clk`` cycles hold the flag low for more than six ``fab_clk`` cycles. Four ``fab_clk`` cycles give the ctrl side of the crossing, which sees the fab reset through two ``ctrl_clk`` flops, ample time to drop its acknowledge before F1, and keep a margin of two cycles over what the slave itself needs.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -493,7 +494,7 @@ The ctrl reset needs four edges to reach the flops and one edge of reset. The fa
      - all registers of the ctrl domain and the data path, which runs on
      - no AHB transfer, ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
 
-After a ctrl reset each requester returns its initial credits again, from E5 on. A write cut off by ``fab_rst_n`` takes effect in full or not at all, because the ctrl side performs it in one cycle from held registers.
+After a ctrl reset each requester returns its initial credits again, from E5 on.
 
 
 Floorplan and clocking
@@ -502,35 +503,72 @@ Floorplan and clocking
 Outline and regions
 ~~~~~~~~~~~~~~~~~~~
 
-The outline is a rectangle, and the data flows from the south edge to the north edge. Sizes below are estimates from section Sizes and margins and will be derived again from the counted cell area of the first synthesis.
+The outline is a rectangle, and the data flows from the south edge to the north edge. Each partition outline is derived from its counted cell area, which is the synthesized cell area with every flop taken as its scan flop, plus 2.8% for the spare clusters. The counted areas are 924.8 um2 for a bank and 8,425.7 um2 for the repack partition (run 002). Rows are 0.27 um tall and sites 0.054 um wide, and each partition keeps a margin of 1.08 um around its core.
 
-.. list-table:: Regions, south to north (estimate)
+.. list-table:: Outline derivation
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 22 56 22
+
+   * - Size
+     - Derivation
+     - Result (um)
+   * - bank core height
+     - five macro pitches of 28.08 um (the 28.0 um macro and the 0.072 um M4 spacing between stacked obstructions, on the 0.048 um track) and two margins, rounded to rows
+     - 142.56
+   * - bank core width
+     - 23.20 for the two stacks (2 x 8.36, a 4.32 channel and a 2.16 halo) plus 924.8 / (0.52 x 142.56) = 12.48 for the logic, rounded to sites
+     - 35.69
+   * - bank outline
+     - core and margins, with the width rounded to the M5 tracks so that the mirrored copies keep their north pins on track
+     - 37.896 x 144.72
+   * - repack width
+     - two bank widths and a spine of about 30 um, which gives the 598 spine wires 55% of the vertical M5 and M7 tracks
+     - 105.84
+   * - repack core height
+     - 8,425.7 / (0.50 x 103.68), rounded to rows
+     - 162.54
+   * - repack outline
+     - core and margins
+     - 105.84 x 164.70
+   * - top outline
+     - the repack width, and the heights of the regions below with the partitions on the M4 track grid, each plus a 2.16 margin all round
+     - 110.16 x 504.36
+
+The top outline covers 55,560 um2 (0.0556 mm2), and the top's own core is 105.84 x 500.04 um.
+
+.. list-table:: Regions, south to north
+   :header-rows: 1
+   :widths: 24 54 22
 
    * - Region
      - Place and contents
-     - Size (um)
+     - Height (um)
    * - top, south strip
-     - full width along the south edge. DFI capture, encoders and launch registers in the middle, register slave and release merge at the west end.
-     - 121 x 25
+     - full width along the south edge. DFI capture, encoders, launch registers, register slave and release merge.
+     - 25.15
    * - ``u_bank0``, ``u_bank1``
      - lower row, west and east of the spine
-     - 44 x 144 each
-   * - spine (top)
-     - centre column from the south strip to the repack partition
-     - 33 x 298
+     - 144.72
+   * - channel
+     - between the bank rows
+     - 4.32
    * - ``u_bank2``, ``u_bank3``
      - upper row, west and east of the spine
-     - 44 x 144 each
+     - 144.72
+   * - channel
+     - between the upper banks and the repack partition
+     - 10.8
+   * - spine (top)
+     - centre column, 30.02 um wide, from the south strip to the repack partition
+     - 304.56
    * - ``u_repack``
      - full width below the north strip
-     - 121 x 139
+     - 164.70
    * - top, north strip
      - full width along the north edge, requester port buffers
-     - 121 x 5
+     - 5.63
 
-Plain channels between partitions are at most 12 um wide and are 5 um in the estimate. The top's logic in the south strip, the spine and the north strip lies outside that limit. Banks 1 and 3 are placed mirrored about the y axis. Each bank then has its input pins on its spine edge and its output pins on its north edge. The outputs of the lower banks cross the upper banks on M7, which the banks leave free. The spine's repeaters, the release holding registers and the event registers that the top places before its counters stand in the spine next to the pins that drive them.
+Plain channels between partitions are at most 12 um wide. The top's logic in the south strip, the spine and the north strip lies outside that limit. Banks 1 and 3 are placed mirrored about the y axis. Each bank then has its input pins on its spine edge and its output pins on its north edge. The outputs of the lower banks cross the upper banks on M7, which the banks leave free. The top's own cells, among them the spine's repeaters, the release holding registers and the event registers, are placed by the timing-driven placer in the strips, the spine and the channels.
 
 Pins
 ~~~~
@@ -544,21 +582,21 @@ Pins
    * - south
      - DFI, pseudo-channel 0 on the west half and pseudo-channel 1 on the east half
    * - north
-     - requester ports, west to east in port order
+     - requester ports, each in its own quarter of the width, west to east in port order
    * - west
      - clocks, resets, slot release, AHB-Lite and scan
 
-In a bank, ``ctrl_clk``, ``rst``, scan, ``sp_*``, ``rel_*`` and ``ev_*`` are on the spine edge, and ``bk_*`` and ``stg_free`` on the north edge. In the repack partition the requester ports are on the north edge above the logic of their port, and the bank inputs are on the south edge above the bank that drives them. Its clock, reset, scan, ``bankB_stg_free``, ``credit_countR`` and ``credit_overflow`` pins are on the south edge beside the spine.
+In a bank, ``ctrl_clk``, ``rst``, scan and ``sp_*`` are on the spine edge. The data pins of each word stand level with the macros that store it, and the check bits, slot, sector, valid and control pins stand level with the check macros in the middle. ``bk_*``, ``rel_*``, ``ev_*`` and ``stg_free`` are on the north edge. In the repack partition the requester ports take the quarters of the north edge above the logic of their port. The pins of each bank (``bankB_*`` and ``bankB_stg_free``) take a quarter of the south edge, banks 0, 2, 3 and 1 from west to east, so the lower banks' beats come straight up over the upper banks. Its clock, reset, scan, ``credit_countR`` and ``credit_overflow`` pins are on the west edge. Pins use M4 on the east and west edges and M5 on the north and south edges, and the repack partition also uses M3 on its north and south edges.
 
 Bank placement
 ~~~~~~~~~~~~~~
 
-A macro is 8.36 um wide and 28 um tall, with its signal pins on M4 along one long edge and obstructions up to M4. The two columns of a bank stand as two stacks of five macros along the bank's outer edge, with the check macro in the middle of each stack. Macros are placed in R0 or MY only, with the pin edge facing the logic. The outer stack reaches the logic over the inner stack on M5 and M6, through a channel between the stacks. The input registers stand along the spine edge, the SRAM output register beside the stacks and the beat register along the north edge.
+A macro is 8.36 um wide and 28 um tall, with its signal pins on M4 along one long edge and obstructions up to M4. The two columns of a bank stand as two stacks of five macros along the bank's outer edge, word 0, word 1, the check macro, word 2 and word 3 from south to north. The macros are placed in MY inside the bank, which turns their pins toward the logic, so in the mirrored banks 1 and 3 they stand in R0. The outer stack reaches the logic over the inner stack on M5 and M6, through the 4.32 um channel between the stacks. The logic is placed by the timing-driven placer without regions.
 
 Repack placement
 ~~~~~~~~~~~~~~~~
 
-The input registers stand along the south edge. The four staging lines of port R are placed in the quarter of the width below that port's pins, so the 16:1 read multiplexer is local and only the write data crosses the partition. The credit counters, the allocators and the port output registers sit against the north edge.
+The credit counters, the allocators and the port output registers are held in a band 12 um tall along the north edge, under the requester pins (run 002). The input registers and the staging lines fill the core below the band and are placed by the timing-driven placer.
 
 Clock tree
 ~~~~~~~~~~
@@ -613,7 +651,7 @@ With free-running clocks the 40 macros would draw 220 mW. The energy of the othe
 Spare cells and stepping A1
 ---------------------------
 
-Spare cells stand in clusters with their inputs tied and their outputs open. Because ASAP7 has no MUX2 cell, a cluster holds an AO22x1 and an extra inverter for the select in its place.
+Spare cells stand in clusters with their inputs on a tie cell of their own and their outputs open. Because ASAP7 has no MUX2 cell, a cluster holds an AO22x1 and an extra inverter for the select in its place.
 
 .. list-table:: Spare cluster
    :header-rows: 1
@@ -622,6 +660,9 @@ Spare cells stand in clusters with their inputs tied and their outputs open. Bec
    * - Cell
      - Count
      - Area (um2)
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.04374
    * - ``INVx1_ASAP7_75t_R``
      - 2
      - 0.08748
@@ -641,10 +682,10 @@ Spare cells stand in clusters with their inputs tied and their outputs open. Bec
      - 1
      - 0.3645
    * - cluster
-     - 7
-     - 0.8748
+     - 8
+     - 0.91854
 
-Clusters fill 2 to 3% of each level's cell area. Each cluster's flop sits on an existing ungated clock leaf and on a scan chain. In the repack partition and the top no cell may be more than 20 um from a cluster. In two dimensions this holds for a grid pitch of at most 28 um. In a strip of height t with one row of clusters along its centre line, it holds for a spacing of at most 2 sqrt(20² - (t/2)²) um, which is 39 um in the north strip, 31 um in the south strip and 22 um along the spine. Extra clusters stand next to each of the four allocators and next to the status register, where the A1 changes land.
+Clusters fill 2 to 3% of each level's cell area. Each cluster's flop is connected to ``ctrl_clk`` before the clock tree is built, so it sits on an ungated leaf, and it is stitched into a scan chain. In the repack partition and the top no cell may be more than 20 um from a cluster. Extra clusters stand next to the credit counter of each of the four ports and next to the status register, where the A1 changes land.
 
 The base stepping A0 ships without two changes. Stepping A1 adds them with spare cells and metal and via edits only, on the signed-off A0 databases. No instance is added, moved or resized, and the banks are the same in both steppings. The RTL for A1 is A0 with a patch, and the A1 netlist must be proved equivalent to it.
 
@@ -656,94 +697,88 @@ The base stepping A0 ships without two changes. Stepping A1 adds them with spare
      - Function
      - Cells (estimate, at most 30 each)
    * - a
-     - A line starts only when the requester holds credits for all four beats (repack allocator, in the credit loop).
+     - A line starts only when the requester holds credits for all four beats (repack allocator, in the credit loop, on ``start_allowed``).
      - per port a NOR2, an INV and a NAND2 form ``credit >= 4`` from bits 4 to 2, and an AO22x1 with an INV selects it for the start condition. About 20 in all.
    * - b
      - Sticky status bit 2, set by an uncorrectable ECC event of any bank and cleared by writing one (top, ctrl domain).
      - two NOR2 and a NAND2 for the OR of the four events, a spare flop, a NAND2, an AOI21 and an INV for set and clear. The read multiplexer input moves from its tie to the flop. About 8.
 
+The checks below hold for A0 only and change with the A1 patch.
+
+.. list-table:: Checks that differ between the steppings
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - A0
+     - A1
+   * - line on a port that holds one credit (bench runs test=credit and test=directed)
+     - the line starts, one beat leaves, and each later beat waits for its own credit
+     - the line waits until the port holds four credits, and its beats then leave in four consecutive cycles
+   * - ``STATUS`` bit 2 (bench run test=directed)
+     - reads 0, and a write of one has no effect
+     - set by an uncorrectable beat of any bank, cleared by writing one, and a set in the cycle of the clear wins
+   * - reference model
+     - ``RriModel(a1=False)``
+     - ``RriModel(a1=True)``
+
 
 Sizes and margins
 -----------------
 
+Figures below name the run that made them. Run 001 is the first synthesis count and run 002 the first placement of every level, both recorded in the run records of the repository.
+
 Slot count
 ~~~~~~~~~~
 
-The block holds 4 x SLOTS lines of 128 bytes. At 32 slots that is 16 KB, which covers 16384 / 51.2 = 320 ns of loaded read latency at the channel's full rate. At 24 slots it covers 240 ns.
+The block holds 4 x SLOTS lines of 128 bytes. At 32 slots that is 16 KB, which covers 16384 / 51.2 = 320 ns of loaded read latency at the channel's full rate. At 24 slots it would cover 240 ns.
 
-Cell area
-~~~~~~~~~
+SLOTS is 32. The first synthesis was run at 32, the largest legal value, and the bank was already below its size estimate at that value. A smaller SLOTS would only have moved the bank further from the estimate and cut the latency that the block covers, so it stays at 32 (run 001).
 
-The cell area A of a level is estimated as 0.3645 n\ :sub:`flop` + 0.10 n\ :sub:`other` um2. The first term is the SDFHx1 scan flop, and 0.10 um2 is an assumed average for the other cells (a NAND2x1 is 0.087 um2 and an XOR2 0.175 um2). The flop counts follow from the function above.
+Cell counts
+~~~~~~~~~~~
 
-.. list-table:: Size estimates (replaced by the first synthesis count)
+Every level was synthesized at full size with SLOTS = 32 at the slow corner. The counts replace the earlier estimates, and nothing was added or removed to reach a planned size.
+
+.. list-table:: Cell counts
    :header-rows: 1
-   :widths: 22 14 16 14 18 16
+   :widths: 20 15 14 17 17 17
 
    * - Level
-     - Flops
-     - Other cells
-     - Cells
+     - Cells at synthesis (run 001)
+     - Registers
      - Cell area (um2)
-     - Macros
+     - Placed cells (run 002)
+     - Earlier estimate (cells)
    * - ``rri_bank``, each
-     - 1,500
-     - 8,500
+     - 5,497 including 10 SRAMs
+     - 1,383
+     - 799 and 2,293 for the SRAMs
+     - 7,554 and 10 SRAMs
      - 10,000
-     - 1,400
-     - 10
    * - ``rri_repack``
-     - 18,800
-     - 15,000
+     - 30,495
+     - 18,966
+     - 6,832
+     - 38,239
      - 34,000
-     - 8,400
-     - 0
    * - ``rri``, own logic
-     - 2,000
-     - 8,000
+     - 4,015
+     - 1,414
+     - 650
+     - 16,210
      - 10,000
-     - 1,500
-     - 0
 
-In the bank the flops are the input registers (592), the SRAM output register (328), the beat register (266), the masks and ready bits (160) and about 100 for the scheduler and release. The other cells are mostly the four decoders and the mask logic. In the repack partition the staging lines hold 16,512 data and status flops, the input registers 1,064 and the port output registers 1,072. The other cells are mostly the 16:1 read multiplexers, 258 bits wide for each port. The sum is about 84,000 cells before tap cells, clock trees, timing repair and spare cells. These figures are estimates until the first synthesis count replaces them.
+The block places about 84,700 cells and 40 SRAMs, against the requirements' estimate of about 111,000 cells, which gives 20,000 per bank, 21,000 for the repack partition and 10,000 for the top. The differences have these causes:
 
-Outline
-~~~~~~~
-
-Utilization is the standard-cell area over the core area less the macros and their halos. It starts at U\ :sub:`bank` = 0.52 and U\ :sub:`repack` = 0.50, the lower figure because the crossbar is bound by wiring.
-
-.. list-table:: Outline derivation (estimate)
-   :header-rows: 1
-   :widths: 20 50 30
-
-   * - Size
-     - Formula
-     - Estimate (um)
-   * - bank height
-     - 5 x 28.0 + 2h, with a halo h = 2 um
-     - 144
-   * - bank width
-     - 2 x 8.36 + k + A\ :sub:`bank` / (U\ :sub:`bank` x bank height), with k = 8 um for the halos and the channel between the stacks
-     - 44
-   * - spine width
-     - N / (f (1/0.048 + 1/0.064)), for N = 598 wires on the vertical layers M5 and M7 with a share f = 0.5 of their tracks
-     - 33
-   * - block width
-     - 2 x bank width + spine width
-     - 121
-   * - repack height
-     - A\ :sub:`repack` / (U\ :sub:`repack` x block width)
-     - 139
-   * - block height
-     - south strip + 2 x bank height + repack height + north strip + 2 channels, with 25, 5 and 5 um
-     - 467
-
-The outline is about 121 x 467 um at the estimate. The spine wires are the data, check bits, slot and sector of both pseudo-channels (2 x 295) and eight valid bits. At the estimate the spine spans about 300 um from the launch registers to the far end of the upper banks.
+- The bank's function is about 1,400 flops (input registers, 32 arrival masks and ready bits, scheduler, SRAM output and beat registers) and four decoders, which synthesis builds in about 4,100 other cells. The earlier estimate took 8,500 other cells, and 20,000 cells do not follow from the function at all. The bank outline follows its counted area at 52%, without padding.
+- The repack partition stages one line for each pair of bank and requester, sixteen lines of 1,032 data and status bits, where the architecture plan had eight. Its other cells came to about 11,500 against the 15,000 estimated, mostly the crossbar at about ten cells for each of the 1,024 output data bits.
+- The top's own logic holds about 1,400 flops and 2,600 other cells. Most of its placed cells are buffers that placement and repair add on the spine and port nets.
 
 Credit-loop reserve
 ~~~~~~~~~~~~~~~~~~~
 
-Change a puts up to three spare gates in series into the credit loop. With each gate up to 20 um away from the logic it joins, the three gates and their wires take 55 to 145 ps at the slow corner (Falun-RRI design review, R8). A0 keeps a reserve of 150 ps of setup slack on each path of the loop, which covers the upper figure.
+Change a puts up to three spare gates in series into the credit loop. With each gate up to 20 um away from the logic it joins, the three gates and their wires take 55 to 145 ps at the slow corner (Falun-RRI design review, R8). A0 keeps a reserve of 150 ps of setup slack on each path of the loop, which covers the upper figure. The placed repack partition has 415.7 ps on the loop (run 002), an estimate with ideal clocks.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -767,53 +802,147 @@ The top's budgets are given in Falun-RRI interface, section Ports. After the 30 
    * - AHB-Lite
      - 1.22 ns in the 2.5 ns ``fab_clk`` cycle
 
-Each partition port gets 300 ps of the cycle inside the partition (270 ps after the uncertainty) and 700 ps outside, as an input or output delay. The split follows from the paths that cross the partition boundaries.
+Each partition pin has an input or output delay against ``ctrl_clk`` that stands for the part of the cycle outside the partition. The minimum delay is zero at every pin. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF, at every level. The 30 ps setup uncertainty comes off the part inside.
 
-.. list-table:: Partition budgets
+.. list-table:: Partition budgets in the functional mode
    :header-rows: 1
-   :widths: 32 24 44
+   :widths: 30 12 16 42
 
-   * - Path
-     - Partition pins (input or output delay)
-     - Part of the top
-   * - launch register to bank input register, up to about 330 um
-     - ``sp_*``: 700 ps
-     - 700 ps from the launch clock to the bank pin, including the repeated spine
-   * - bank output register to repack input register
-     - ``bk_*``: 700 ps, ``bankB_*``: 700 ps
-     - 400 ps of wire, across an upper bank on M7 for the lower banks
-   * - repack output register to requester pin
-     - ``reqR_*``: 700 ps
-     - 50 ps for the north strip buffer, after which 650 ps lie outside the block
-   * - requester pin to credit register
-     - ``reqR_credit``: 700 ps
-     - 50 ps for the north strip buffer
-   * - repack to bank (``stg_free``)
-     - 700 ps at both ends
-     - 400 ps of wire
-   * - partition to top registers (``rel_*``, ``ev_*``, ``credit_countR``, ``credit_overflow``, and ``rst`` in the other direction)
-     - 700 ps
-     - 700 ps for the wire and any logic before the receiving register
+   * - Pins
+     - Delay outside (ps)
+     - Inside (ps)
+     - Outside the partition
+   * - bank ``sp_*`` and ``rst``
+     - 600
+     - 400
+     - the top's launch or reset register and up to about 300 um of repeated spine
+   * - bank ``bk_*``
+     - 650
+     - 350
+     - 250 ps of wire, over an upper bank on M7 for the lower banks, and the repack partition's 400 ps
+   * - repack ``bankB_*`` and ``rst``
+     - 600
+     - 400
+     - the bank's 350 ps and the wire, or the top's reset register
+   * - repack ``bankB_stg_free`` to bank ``stg_free``
+     - 600 at each end
+     - 400 at each end
+     - 200 ps of wire
+   * - bank ``rel_*`` and ``ev_*``
+     - 650
+     - 350
+     - the wire to the top's holding and event registers in the spine
+   * - repack ``reqR_*`` outputs and ``reqR_credit``
+     - 750
+     - 250
+     - 100 ps for the top's port buffer in the north strip and the specification's 650 ps beyond the block
+   * - repack ``credit_countR`` and ``credit_overflow``
+     - 650
+     - 350
+     - the wire to the top's register block
+   * - ``scan_*`` of every level
+     - 100
+     -
+     - none, because the scan ports carry nothing while ``scan_en`` is low and the budget only keeps them constrained
 
-In the shift mode the scan ports have half the 10 ns period outside each level.
+In the top, ``fab_rst_n`` has the AHB-Lite input budget of 1.25 ns on ``fab_clk``. In the shift mode every port of every level has 2.0 ns of the 10 ns period outside the level.
 
 Spare cell count
 ~~~~~~~~~~~~~~~~
 
-The number of clusters is 0.025 A / 0.8748, which is about 40 per bank, 240 in the repack partition and 43 in the top at the estimate, before the extra clusters for the A1 changes. In the repack partition the area rule gives a cluster about every 8.5 um, well inside the 20 um rule. In the top the distance rule needs about 30 clusters along the strips and the spine, fewer than the area rule gives.
+The placement puts clusters on a grid over the rows for 2.8% of the level's cell area, that is 0.028 A / 0.91854 clusters. In the repack partition and the top it then adds a cluster wherever a cell is still more than 18 um from one, 2 um inside the 20 um rule, and finally one beside each anchor named in section Spare cells and stepping A1.
 
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 24 26 24 26
+
+   * - Level
+     - Clusters in the placements so far
+     - Share of cell area (run 002)
+     - Set by
+   * - ``rri_bank``, each
+     - 32
+     - 2.78%
+     - area share
+   * - ``rri_repack``
+     - 281 to 290
+     - 2.88%
+     - area share (grid of about 7 um), four anchors
+   * - ``rri``
+     - 59 to 62
+     - 2.92%
+     - area share and the 20 um rule along the strips and the spine, one anchor
+
+The counts vary by a few clusters from one placement to the next. In the top the 20 um rule adds clusters beyond the area share, so its share lies close to the 3% limit and is checked after every placement.
+
+
+Verification
+------------
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench drives the top ports. Its scheduler model issues sectors for 128 tags and reuses a tag only after its release, and its requesters return 16 initial credits from E5 on and then one credit for each beat. ``fab_clk`` starts 0.37 ns after ``ctrl_clk`` and runs at 2.5 times its period. A scoreboard checks every beat (each line whole, sectors in order 0 to 3, the right tag, data and status, each tag delivered once) and every release, and each run ends by reading all registers over AHB-Lite and comparing them. A run has a watchdog of 400,000 cycles and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Testbench runs (twelve)
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Run
+     - What it shows
+     - Result on the RTL
+   * - ``+test=workload``
+     - sustained traffic above the channel's rate with credits returned at full rate. The throughput over 8,000 cycles after 1,000 cycles of warm-up must reach 51.2 GB/s. The run also gives the activity for power.
+     - passes, 60.36 GB/s
+   * - ``+test=latency``
+     - isolated lines on every bank and port with the sectors in three orders. The largest idle latency must not exceed 13.
+     - passes, 11 cycles
+   * - ``+test=random +seed=1``
+     - random traffic with 2% duplicates and 1% wrong sectors in twelve phases (gaps, one bank, one requester, four hot tags, back-to-back sectors), one requester stopped in one phase, requesters that stall 10 to 40% of cycles
+     - passes
+   * - ``+test=random +seed=2``
+     - as above, with requesters that alternate between returning and withholding credits for random spans of up to 20 to 80 cycles
+     - passes
+   * - ``+test=protocol``
+     - wrong pseudo-channel alone and on both channels at once, duplicates in consecutive cycles, on both channels and beside a wrong sector, sectors for a staged and for a ready slot that is not released. The case of a slot at or above SLOTS runs only below 32 slots.
+     - passes
+   * - ``+test=ecc``
+     - single errors in data and check bits of each beat, two corrected words in one beat, double errors, every field of the status word, a corrected word in an uncorrectable beat, events of two banks in the same cycles, counter saturation
+     - passes
+   * - ``+test=credit``
+     - one requester without credits while ports 1 to 3 keep at least 51.2 GB/s, two without credits (R3, S1), the A0 start on one credit with each later beat waiting, credit pulses in the cycles of decrements, a pulse above 31 dropped and flagged
+     - passes, 63.97 and 63.50 GB/s
+   * - ``+test=directed``
+     - two lines complete in one cycle (R1), a starved requester keeps its tags until its lines have left, and a reused tag follows its old line (R2, R3), a started line waiting for credits keeps its tag (S2), two ports start from one bank in one cycle (R4), four banks release in one cycle and the tags leave on four consecutive edges, write data bits 0 to 15 reach the ctrl domain and ``STATUS`` bit 2 reads 0 (R9)
+     - passes
+   * - ``+test=reset_ctrl``
+     - a 16-cycle ctrl reset in mid-traffic with a sector and credit pulses just before E5 that must be dropped, transfers during the reset, a transfer in the first cycle after it, and a reset in each cycle of a read and of a write (R6, R7)
+     - passes, 16 OKAY and 5 ERROR in each sweep
+   * - ``+test=reset_fab``
+     - a 4-cycle fab reset in mid-traffic with the registers kept, an address phase held through the reset, and a reset in each cycle of a read and of a write followed by an access in the first cycle after it (R7)
+     - passes
+   * - ``+test=reset_both``
+     - both resets at their minimum lengths, alone, together and offset, from a busy start and followed by register access, then both together in each cycle of a write
+     - passes
+   * - ``+test=regs``
+     - register map, unmapped and read-only offsets, counter loads of bits 0 to 15, write-one-to-clear with the set winning, credit counts, ERROR for transfers that are not word accesses, address phases that are not transfers, back-to-back transfers, a counter load beside an event in every cycle, saturation
+     - passes
+
+The R and S numbers are those of the Falun-RRI design review. The results are those of the latest runs on the RTL with Verilator. The runs were repeated in the four-state simulator, where all twelve also pass and the workload run gives 60.46 GB/s. In the four-state simulator every run also reports failures of concurrent assertions at the first three ``ctrl_clk`` edges after power-on, while the partitions' reset is still unknown. Runs on the netlists, coverage and mutants have not been run yet.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model is a Python model of the block at its top ports, one ``ctrl_clk`` edge per call, with the credit rules of both steppings. It does not model the register slave or the crossing, so it reads and writes registers on the ctrl side. Its 29 tests check the idle latency of 11, a line as four beats in sector order, two lines completing in one cycle, the dropped sectors, the A0 and A1 credit rules, requesters without credits, release after the fourth beat, the release merge of four banks, sustained full rate, one line every four cycles per bank and per port, the register map, counters, write-one-to-clear, counter writes, credit overflow, error injection in both steppings and the first accepted edge after a ctrl reset. All 29 pass.
 
 Protocol models
----------------
+~~~~~~~~~~~~~~~
 
 Two Murphi models check the protocol at the smallest size at which requests collide (two banks, two requesters, two slots per bank and requester, small credit counts). ``make model`` runs them outside CI. A model that runs past five minutes is cut down, and what it then leaves out is stated with its results.
 
 The message model follows a tag from its issue by the scheduler, through its four sectors from two pseudo-channels in any order, completion, staging, the ports under the A0 and A1 credit rules, release on the staging credit, to reuse of the tag. A message that a state does not expect is an error. It checks slot ownership, the data (each line whole, sector 0 first, right tag), order per tag and freedom from deadlock with requesters that withhold credits for a while. It also runs the architecture plan's rules (two staging lines per bank for all requesters, release after the fourth SRAM read) and must find the two faults of the second review there.
 
 The bank pipeline model runs the bank cycle by cycle with the tables above and only the stalls and bypasses stated here: two writers per cycle into the arrival masks, duplicate drop, ready bits, the read scheduler, the four-cycle read, the staging credit and the release arbiter. It checks that no line is lost or picked twice, that no write meets a read of the same row, that no release precedes its staging credit, and that the bank does not deadlock.
-
-Findings
-~~~~~~~~
 
 The models' results are recorded in the run records. Each counterexample becomes a directed test of the testbench.
 
@@ -840,4 +969,4 @@ This specification departs from the Falun-RRI architecture plan in three points.
      - Credit pulses are registered at the north edge before the counter, which counts them one cycle later.
      - The 650 ps input budget leaves 320 ps inside the block, too little for the pin and the one-cycle credit loop together.
 
-The sixteen staging lines roughly double the cell area of the repack partition against the architecture plan, and the outline estimate changes from 150 x 410 um to about 121 x 467 um.
+The sixteen staging lines roughly double the cell area of the repack partition against the architecture plan. With the outlines derived from counted area (section Outline and regions), the block is narrower and taller than the architecture plan's first estimate of about 150 x 410 um, because the banks are much narrower than the plan's 60 um and the repack partition is taller.

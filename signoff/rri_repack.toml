@@ -20,7 +20,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
 
-# port budgets of the partition, derived in the plan (Floorplan and budgets)
+# port budgets of the partition, derived in the plan (Sizes and margins)
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
