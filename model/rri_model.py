@@ -213,7 +213,7 @@ class Bank:
         self.release_wait = release_wait
 
     def check(self, slot, beat, row):
-        # each word is corrected on its own, and a word with an uncorrectable error passes as read
+        # an uncorrectable beat leaves as it was read, so a single-bit fix in another word is not applied
         corrected = False
         uncorrectable = (row[4] >> 32 & 0xFF) != status_word(slot, beat)
         data = 0
@@ -223,7 +223,8 @@ class Bank:
             uncorrectable |= failed
             data |= word << 64 * k
         if uncorrectable:
-            return slot, beat, data, BEAT_UNCORRECTABLE
+            raw = sum(row[k] << 64 * k for k in range(4))
+            return slot, beat, raw, BEAT_UNCORRECTABLE
         return slot, beat, data, BEAT_CORRECTED if corrected else 0
 
 
@@ -333,6 +334,7 @@ class RriModel:
         self.spine = [None, None]
         self.drops = 0
         self.events = (0, 0, 0, False)
+        self.event_history = []
         self.hold = [None] * 4
         self.next_merge = 0
         self.rel_tag = None
@@ -404,8 +406,14 @@ class RriModel:
                 )
 
     def clock_registers(self):
-        corr, uncorr, proto, overflow = self.events
-        proto += self.drops
+        # the top registers bank and repack events twice before counting, and its own drops three times
+        self.event_history = [(self.events, self.drops)] + self.event_history[:2]
+        corr, uncorr = self.event_history[-1][0][0:2]
+        proto = self.event_history[1][0][2] if len(self.event_history) > 1 else 0
+        overflow = self.event_history[1][0][3] if len(self.event_history) > 1 else False
+        proto += self.event_history[-1][1] if len(self.event_history) > 2 else 0
+        if len(self.event_history) < 3:
+            corr, uncorr = 0, 0
         write = self.pending_write
         self.pending_write = None
 

@@ -119,7 +119,8 @@ def test_ecc_injection(a1):
     assert [beat.status for beat in lines[first]] == [BEAT_CORRECTED, BEAT_UNCORRECTABLE, BEAT_CORRECTED, 0]
     assert [beat.status for beat in lines[second]] == [0, BEAT_UNCORRECTABLE, 0, 0]
     assert lines[first][1].data == data_for(first, 1) ^ 0b11 << 40
-    for beat in lines[first][0:1] + lines[first][2:] + lines[second]:
+    assert lines[second][1].data == data_for(second, 1) ^ 1 << 64 + 60
+    for beat in lines[first][0:1] + lines[first][2:] + lines[second][0:1] + lines[second][2:]:
         assert beat.data == data_for(beat.tag, beat.sector)
 
     assert model.read_reg(REG_CORR_COUNT) == 2
