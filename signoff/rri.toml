@@ -65,3 +65,36 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
+
+# clock-domain crossings, all inside the register path between fab_clk and ctrl_clk
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+modes = ["func"]
+reason = "the channel reset is asynchronous at the pin and enters the ctrl domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fab_rst_n"]
+modes = ["func"]
+reason = "the bus reset deasserts in step with fab_clk and reaches the ctrl domain only through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request"]
+reason = "four-phase request from the fab side, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_crossing.acknowledge", "u_reg_crossing.ready"]
+reason = "four-phase acknowledge, and the ctrl side's ready flag that is the fab side's copy of the ctrl reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.held_address", "u_ahb_slave.held_write", "u_ahb_slave.held_write_data"]
+reason = "held from the address and data phases until the acknowledge, and taken by the ctrl side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.held_read_data"]
+reason = "held from the access until the next request, and taken by the fab side on the synchronized acknowledge"
