@@ -225,7 +225,7 @@ In stepping A0 a line starts with one credit, and each later beat waits until a 
 Slot release
 ~~~~~~~~~~~~
 
-``rel_valid`` is high for one cycle with a freed tag on ``rel_tag``. At most one tag is released per cycle. The tag of each delivered line is released once, after its line's beat 3 has been at the requester pins (section Event timing). Releases from different banks leave in an order that is not specified. A line that does not receive all four sectors is not released. While ``rel_valid`` is low, ``rel_tag`` is undefined.
+``rel_valid`` is high for one cycle with a freed tag on ``rel_tag``. At most one tag is released per cycle. The tag of each delivered line is released once, after its line's beat 3 has been at the requester pins (section Event timing). Releases from different banks that wait at the same time leave in rotating order, starting with the bank after the one that was released last (bank 0 first after reset). A line that does not receive all four sectors is not released. While ``rel_valid`` is low, ``rel_tag`` is undefined.
 
 Scan
 ~~~~
@@ -245,7 +245,7 @@ Scan
    * - 10 to 17
      - repack partition
 
-In the shift mode both clock ports carry the shift clock, ``scan_en`` is high and both resets are held high. While ``scan_en`` is low every ``scan_out`` bit is low. The chain lengths are given in Falun-RRI specification, section Modes and scan.
+In the shift mode both clock ports carry the shift clock, ``scan_en`` is high and both resets are held high. While ``scan_en`` is low every ``scan_out`` bit is low. ``scan_en`` must stay low in functional operation. Raising it opens every clock gate, so staged lines and SRAM contents are not kept, and the block's behaviour is then not specified. The chain lengths are given in Falun-RRI specification, section Modes and scan.
 
 Outputs during reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +459,7 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
    * - sector for a slot that was read but not yet released
      - dropped as a duplicate, also in the cycle in which the release clears the mask. The scheduler does not issue one there, because the tag reaches ``rel_tag`` later.
    * - two lines complete in one bank in one cycle
-     - both are delivered. Lines of different requesters leave in rotating order. Lines of one requester leave in turn, in an order that is free.
+     - both are delivered. Lines of different requesters are read in rotating order, starting with the requester after the one read last (requester 0 first after reset). Lines of one requester leave in turn, in an order that is free.
    * - two ports want lines from one bank
      - no conflict. Each port reads only its own staging line for that bank, and both are served.
    * - lines of one requester from several banks
@@ -471,7 +471,7 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
    * - credit pulse with the counter at 31
      - the pulse is dropped, the count stays 31 and ``STATUS.CREDIT_OVF`` is set, once also when several ports drop a pulse in one cycle. With a decrement in the same cycle the pulse is kept and the count stays 31.
    * - four banks release in one cycle
-     - all four tags are released in four consecutive cycles, in rotating order
+     - all four tags are released in four consecutive cycles, in rotating order from the bank after the one released last
    * - write of one to a ``STATUS`` bit in the cycle of its set event
      - the bit stays set
    * - counter write in the cycle of an increment
