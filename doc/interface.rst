@@ -245,7 +245,7 @@ Scan
    * - 10 to 17
      - repack partition
 
-In the shift mode both clock ports carry the shift clock, ``scan_en`` is high and both resets are held high. While ``scan_en`` is low every ``scan_out`` bit is low. ``scan_en`` must stay low in functional operation. Raising it opens every clock gate, so staged lines and SRAM contents are not kept, and the block's behaviour is then not specified. The chain lengths are given in Falun-RRI specification, section Modes and scan.
+In the shift mode both clock ports carry the shift clock, ``scan_en`` is high and both resets are held high. While ``scan_en`` is low every ``scan_out`` bit is low. ``scan_en`` must stay low in functional operation. Raising it opens every clock gate, so staged lines are overwritten, and the block's behaviour is then not specified. The chain lengths are given in Falun-RRI specification, section Modes and scan.
 
 Outputs during reset
 ~~~~~~~~~~~~~~~~~~~~
