@@ -2,6 +2,8 @@ include tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
+ROUTE_THREADS ?= 8
+PYTHON_EXE ?= python3
 export PLATFORM_DIR THREADS
 
 # flops without a scan twin of the same footprint, and the scan flops, which the flow puts in
@@ -16,6 +18,7 @@ BASE := flow/common/run.tcl flow/common/setup.tcl flow/common/libraries.tcl flow
 
 .PHONY: synth place views FORCE
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix clock-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
+.PHONY: $(addprefix groute-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix gds-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
@@ -34,6 +37,10 @@ define level_rules
 synth-$(1): build/$(1)/synth.v
 place-$(1): build/$(1)/report.done
 clock-$(1): build/$(1)/clock.odb
+groute-$(1): build/$(1)/groute.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.def
+gds-$(1): build/$(1)/final.gds
 
 build/$(1)/synth.sum: $(RTL) constraints/$(1)_func.sdc tools/synth.tcl FORCE
 	$$(hash_inputs)
@@ -64,8 +71,30 @@ build/$(1)/report.sum: build/$(1)/repair.odb $(BASE) flow/common/report.tcl FORC
 build/$(1)/clock.sum: build/$(1)/repair.odb $(BASE) flow/common/clock.tcl flow/$(1)/clock.tcl FORCE
 	$$(hash_inputs)
 
+build/$(1)/groute.sum: build/$(1)/clock.odb $(BASE) flow/common/groute.tcl flow/$(1)/clock.tcl FORCE
+	$$(hash_inputs)
+
+build/$(1)/route.sum: build/$(1)/groute.odb $(BASE) flow/common/route.tcl FORCE
+	$$(hash_inputs)
+
+build/$(1)/fill.sum: build/$(1)/route.odb $(BASE) flow/common/fill.tcl FORCE
+	$$(hash_inputs)
+
+build/$(1)/final.sum: build/$(1)/fill.odb $(BASE) flow/common/final.tcl FORCE
+	$$(hash_inputs)
+
+# the router alone may take more threads than the other stages
+build/$(1)/route.odb: build/$(1)/route.sum
+	LEVEL=$(1) STAGE=route THREADS=$$(ROUTE_THREADS) $$(PNR) flow/common/run.tcl > build/$(1)/route.log 2>&1 || (tail -20 build/$(1)/route.log; exit 1)
+
 build/$(1)/%.odb: build/$(1)/%.sum
 	LEVEL=$(1) STAGE=$$* $$(PNR) flow/common/run.tcl > build/$(1)/$$*.log 2>&1 || (tail -20 build/$(1)/$$*.log; exit 1)
+
+build/$(1)/final.def build/$(1)/final.odb &: build/$(1)/final.sum
+	LEVEL=$(1) STAGE=final $$(PNR) flow/common/run.tcl > build/$(1)/final.log 2>&1 || (tail -20 build/$(1)/final.log; exit 1)
+
+build/$(1)/final.gds: build/$(1)/final.def flow/common/merge_gds.py
+	$$(PYTHON_EXE) flow/common/merge_gds.py $(1) build/$(1)/final.def $$@ > build/$(1)/gds.log 2>&1 || (tail -20 build/$(1)/gds.log; exit 1)
 
 build/$(1)/report.done: build/$(1)/report.sum
 	LEVEL=$(1) STAGE=report $$(PNR) flow/common/run.tcl > build/$(1)/report.log 2>&1 || (tail -20 build/$(1)/report.log; exit 1)
@@ -79,17 +108,17 @@ $(eval $(call level_rules,rri_bank,))
 $(eval $(call level_rules,rri_repack,))
 $(eval $(call level_rules,rri,$(PARTITION_VIEWS)))
 
-# views, one corner a session, from the placed database
+# views, one corner a session, from the routed database
 define view_rules
 views-$(1): build/$(1)/$(1).lef $(foreach c,$(CORNERS),build/$(1)/$(1)_$(c).lib)
 
-build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib &: build/$(1)/repair.odb
+build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib &: build/$(1)/final.odb
 	LEVEL=$(1) STAGE=views CORNER=SS WRITE_LEF=1 $$(PNR) flow/common/run.tcl > build/$(1)/views_SS.log 2>&1 || (tail -20 build/$(1)/views_SS.log; exit 1)
 
-build/$(1)/$(1)_TT.lib: build/$(1)/repair.odb
+build/$(1)/$(1)_TT.lib: build/$(1)/final.odb
 	LEVEL=$(1) STAGE=views CORNER=TT $$(PNR) flow/common/run.tcl > build/$(1)/views_TT.log 2>&1 || (tail -20 build/$(1)/views_TT.log; exit 1)
 
-build/$(1)/$(1)_FF.lib: build/$(1)/repair.odb
+build/$(1)/$(1)_FF.lib: build/$(1)/final.odb
 	LEVEL=$(1) STAGE=views CORNER=FF $$(PNR) flow/common/run.tcl > build/$(1)/views_FF.log 2>&1 || (tail -20 build/$(1)/views_FF.log; exit 1)
 endef
 

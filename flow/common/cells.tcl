@@ -184,12 +184,24 @@ proc stitch_chain {chain index} {
     odb::dbInst_destroy $old
   }
   set gate [odb::dbInst_create $block [master_of AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $from
   [$gate findITerm B] connect [port_net scan_en]
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated
   set box [[lindex $chain end] getBBox]
   $gate setLocation [$box xMin] [$box yMin]
   $gate setPlacementStatus PLACED
+
+  # a buffer of its own drives the port, as on every other port
+  set buffer [odb::dbInst_create $block [master_of BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out_net
+  set core [$block getCoreArea]
+  set pin [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   if {$tie_net ne ""} {
     remove_if_unread $tie_net
   }

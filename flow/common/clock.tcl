@@ -11,13 +11,16 @@ read_sdc constraints/${level}_func.sdc
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 
 set reports $build_dir/reports
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/clock_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/clock_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_electrical.rpt
 report_clock_skew > $reports/clock_skew.rpt
 set figures [open $reports/clock_figures.txt w]
 puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]

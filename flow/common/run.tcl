@@ -8,13 +8,24 @@ if {$stage eq "views"} {
   exit
 }
 
-read_libraries $slow_corner
+if {$stage eq "final"} {
+  read_libraries [list $slow_corner $typical_corner $fast_corner]
+} elseif {$stage in $hold_stages} {
+  read_libraries [list $slow_corner $fast_corner]
+} else {
+  read_libraries $slow_corner
+}
 set_dont_use $layout_dont_use
 if {$stage eq "floorplan"} {
   read_verilog $build_dir/synth.v
   link_design $level
 } else {
   read_db $build_dir/[dict get $previous_stage $stage].odb
+}
+
+# port budgets count from the mean clock arrival once the tree stands
+if {$stage in $tree_stages} {
+  set ::clock_tree_built 1
 }
 source flow/common/read_constraints.tcl
 

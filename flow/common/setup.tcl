@@ -14,8 +14,11 @@ set sram_master fakeregfile_64x64
 set partitions {rri_bank rri_repack}
 
 # stages and the database that each starts from
-set stages {floorplan pdn place scan repair clock}
-set previous_stage {pdn floorplan place pdn scan place repair scan report repair clock repair}
+set stages {floorplan pdn place scan repair clock groute route fill}
+set previous_stage {
+  pdn floorplan place pdn scan place repair scan report repair clock repair
+  groute clock route groute fill route final fill
+}
 
 # cells that layout may add or size to
 # repairs keep to RVT and LVT, so that the SLVT share stays where synthesis left it, and flops
@@ -34,4 +37,24 @@ set spare_share 0.028
 # clock wires are estimated as M5, on which the tree is routed, since the platform's figure is
 # nearly three times the resistance of M5
 set slow_corner SS
+set fast_corner FF
+set typical_corner TT
 set clock_wire_layer M5
+
+# stages after the tree time the slow and the fast corner together, so that hold is repaired
+# at both, and the last stage adds the typical corner for the clock slew
+# the last stage reads the constraints again after extraction, so that the port budgets count
+# from the same register as at sign-off
+set tree_stages {groute route fill}
+set hold_stages {clock groute route fill}
+
+# hold
+# the kit's delay cells are barred with the other weak cells, and are freed for hold repair
+# alone, since a buffer gives only about 10 ps at the fast corner and the port registers need more
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 40
+set routed_hold_margin 5
+
+# routing
+set route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,6 +1,7 @@
 set corner $::env(CORNER)
 read_libraries $corner
-read_db $build_dir/repair.odb
+read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 
 # constraints without driving cells, which the timing model would fold into every arc, and
 # with scan_en free, so that the scan ports keep their arcs for the top in either mode
@@ -12,10 +13,9 @@ set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis .*sca
 set target [open $build_dir/views.sdc w]
 puts $target [join $lines \n]
 close $target
+set ::clock_tree_built 1
 read_sdc $build_dir/views.sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
 
 if {[info exists ::env(WRITE_LEF)]} {

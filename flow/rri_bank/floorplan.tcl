@@ -5,7 +5,10 @@ set sram [master_of $sram_master]
 set macro_width [ord::dbu_to_microns [$sram getWidth]]
 set macro_height [ord::dbu_to_microns [$sram getHeight]]
 set track 0.048
-set macro_pitch [expr {ceil($macro_height / $track) * $track}]
+# stacked macros keep the wide-metal spacing of M4 between their obstructions, which run to
+# their top and bottom edges
+set wide_spacing 0.072
+set macro_pitch [expr {ceil(($macro_height + $wide_spacing) / $track) * $track}]
 set row_height 0.27
 set site_width 0.054
 
