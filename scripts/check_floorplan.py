@@ -116,6 +116,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
     parser.add_argument("--def", dest="def_path", help="placed DEF (default build/LEVEL/place.def)")
+    parser.add_argument("--routed", action="store_true", help="hold utilization to the band of a routed layout")
     arguments = parser.parse_args()
     level = arguments.level
     def_path = arguments.def_path or f"build/{level}/place.def"
@@ -150,8 +151,10 @@ def main():
         fail(f"masters without a LEF size: {', '.join(unknown[:5])}")
 
     blocks = {name: value for name, value in components.items() if classes.get(value[0], "").startswith("BLOCK")}
+    # every kit cell is CLASS CORE, so fill, decap and tap cells are told apart by name
     cells = {name: value for name, value in components.items()
-             if name not in blocks and not classes.get(value[0], "").startswith(("CORE WELLTAP", "ENDCAP"))}
+             if name not in blocks and not classes.get(value[0], "").startswith(("CORE WELLTAP", "ENDCAP"))
+             and not value[0].startswith(("FILLER", "DECAP", "TAPCELL"))}
 
     # placement
     unplaced = [name for name, value in components.items() if value[1] is None]
@@ -162,8 +165,9 @@ def main():
     rows_area = sum(count * step / units * sizes[site][1] for site, count, step in rows)
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in cells.values() if master in sizes)
     utilization = cell_area / rows_area if rows_area else 0.0
-    if "utilization_band" in settings:
-        low, high = (float(value) for value in tcl_list(settings["utilization_band"]))
+    band = "routed_utilization_band" if arguments.routed else "utilization_band"
+    if band in settings:
+        low, high = (float(value) for value in tcl_list(settings[band]))
         if not low <= utilization <= high:
             fail(f"utilization {100 * utilization:.1f}% lies outside the band {100 * low:.0f}% to {100 * high:.0f}%")
     else:
@@ -248,7 +252,7 @@ def main():
         for current in queue:
             for instance, pin in loads.get(current, []):
                 master = components.get(instance, ("",))[0]
-                if pin != "A" or not master.startswith(("BUF", "INV")):
+                if pin != "A" or not master.startswith(("BUF", "INV", "HB")):
                     continue
                 following = by_pin.get((instance, "Y"))
                 parity = reached[current] ^ master.startswith("INV")

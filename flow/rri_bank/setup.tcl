@@ -1,6 +1,8 @@
 # floorplan
 set utilization 0.52
 set utilization_band {0.50 0.62}
+# the clock tree, hold buffers and fill add up to 18 points after placement
+set routed_utilization_band {0.50 0.70}
 set core_margin 1.08
 set macro_halo 2.16
 set stack_macros 5

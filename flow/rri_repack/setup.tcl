@@ -3,6 +3,8 @@
 # height follows from the counted area
 set utilization 0.50
 set utilization_band {0.48 0.60}
+# the clock tree, hold buffers and fill add up to 18 points after placement
+set routed_utilization_band {0.48 0.68}
 set core_margin 1.08
 set die_width 105.84
 set macro_halo 0

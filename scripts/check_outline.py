@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+"""Utilization, channels between partitions and pin order of one level's layout."""
+
+import argparse
+import re
+import sys
+
+from layout_reader import Report, area_of, box_of, load_level, stage_def
+
+# the outline is derived from the counted area at the starting utilization, so a placed or routed
+# level may lie 2 points below it from rounding to rows and sites, and up to 18 points above it
+# from the port buffers, repair buffers, clock tree and hold cells that layout adds
+UTILIZATION = {"rri_bank": 0.52, "rri_repack": 0.50}
+BELOW_TARGET = 0.02
+ABOVE_TARGET = 0.18
+
+CHANNEL_LIMIT = 12.0
+
+# repack south edge quarters, west to east
+BANK_QUARTERS = [0, 2, 3, 1]
+
+
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def check_utilization(layout, report):
+    halo = float(layout.settings.get("macro_halo", "0"))
+    x0, y0, x1, y1 = layout.core
+    blocked = []
+    for name in layout.blocks:
+        box = box_of(layout, name)
+        blocked.append((max(x0, box[0] - halo), max(y0, box[1] - halo), min(x1, box[2] + halo), min(y1, box[3] + halo)))
+    free = (x1 - x0) * (y1 - y0) - union_area([box for box in blocked if box[0] < box[2] and box[1] < box[3]])
+    utilization = area_of(layout, layout.cells) / free
+    figure = f"{100 * utilization:.1f}% of {free:.0f} um2"
+    target = UTILIZATION.get(layout.level)
+    if target is None:
+        report.info("utilization", figure, "the specification sets no start for the top")
+        return
+    low, high = target - BELOW_TARGET, target + ABOVE_TARGET
+    report.item("utilization", low <= utilization <= high, figure,
+                f"start {100 * target:.0f}%, accepted {100 * low:.0f}% to {100 * high:.0f}%")
+
+
+def check_channels(layout, report):
+    boxes = {name: box_of(layout, name) for name in layout.blocks}
+    if not boxes:
+        report.unmeasured("partition channels", "the top holds no partition")
+        return
+    centre = (layout.core[0] + layout.core[2]) / 2
+    names = sorted(boxes)
+    widest = None
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if min(a[2], b[2]) > max(a[0], b[0]):
+                gap, across = max(a[1], b[1]) - min(a[3], b[3]), (max(a[0], b[0]), min(a[2], b[2]))
+                between = [box for box in boxes.values() if box not in (a, b)
+                           and box[1] >= min(a[3], b[3]) and box[3] <= max(a[1], b[1])
+                           and min(box[2], across[1]) > max(box[0], across[0])]
+                kind = "north-south"
+            elif min(a[3], b[3]) > max(a[1], b[1]):
+                gap, across = max(a[0], b[0]) - min(a[2], b[2]), (max(a[1], b[1]), min(a[3], b[3]))
+                between = [box for box in boxes.values() if box not in (a, b)
+                           and box[0] >= min(a[2], b[2]) and box[2] <= max(a[0], b[0])
+                           and min(box[3], across[1]) > max(box[1], across[0])]
+                kind = "east-west"
+                # the gap across the centre line between west and east partitions is the spine
+                if min(a[2], b[2]) <= centre <= max(a[0], b[0]):
+                    report.info(f"spine {first}-{second}", f"{gap:.2f} um", "the top's spine, outside the channel limit")
+                    continue
+            else:
+                continue
+            if gap <= 0 or between:
+                continue
+            report.item(f"channel {first}-{second}", gap <= CHANNEL_LIMIT, f"{gap:.2f} um {kind}", f"at most {CHANNEL_LIMIT:g} um")
+            widest = max(widest or 0.0, gap)
+    if widest is None:
+        report.unmeasured("partition channels", "no two partitions face each other")
+
+
+def pin_points(layout, pattern):
+    return [(name, point) for name, (point, layers, special) in layout.pins.items()
+            if not special and point and re.match(pattern, name)]
+
+
+def check_span(layout, report, item, pattern, low, high, axis):
+    points = pin_points(layout, pattern)
+    if not points:
+        report.unmeasured(item, f"no pin matches {pattern}")
+        return
+    values = [point[axis] / layout.units for _, point in points]
+    outside = [name for (name, _), value in zip(points, values) if not low <= value <= high]
+    figure = f"{len(points)} pins from {min(values):.2f} to {max(values):.2f} um"
+    if outside:
+        figure += f", {len(outside)} outside such as {outside[0]}"
+    report.item(item, not outside, figure, f"{low:.2f} to {high:.2f} um")
+
+
+def check_pins(layout, report):
+    die = layout.die
+    width = die[2] - die[0]
+    if layout.level == "rri":
+        check_span(layout, report, "dfi pc0 on the west half", r"dfi_pc0_", die[0], die[0] + width / 2, 0)
+        check_span(layout, report, "dfi pc1 on the east half", r"dfi_pc1_", die[0] + width / 2, die[2], 0)
+        for port in range(4):
+            low = die[0] + port * width / 4
+            check_span(layout, report, f"req{port} in quarter {port}", rf"req{port}_", low, low + width / 4, 0)
+    elif layout.level == "rri_repack":
+        for port in range(4):
+            low = die[0] + port * width / 4
+            check_span(layout, report, f"req{port} in quarter {port}", rf"req{port}_", low, low + width / 4, 0)
+        for bank in range(4):
+            place = BANK_QUARTERS.index(bank)
+            low = die[0] + place * width / 4
+            check_span(layout, report, f"bank{bank} in south quarter {place}", rf"bank{bank}_", low, low + width / 4, 0)
+    elif layout.level == "rri_bank":
+        # data words 0 to 3 stand level with their macros, and the rest of the spine edge level with
+        # the check macro
+        rows = {}
+        for name in layout.blocks:
+            match = re.search(r"u_sram(\d)", name)
+            if not match:
+                report.unmeasured("pins level with macros", f"macro {name} has no word number")
+                return
+            box = box_of(layout, name)
+            rows.setdefault(int(match.group(1)), []).append(box)
+        if sorted(rows) != [0, 1, 2, 3, 4]:
+            report.unmeasured("pins level with macros", "the bank does not hold macros 0 to 4")
+            return
+        span = {word: (min(box[1] for box in boxes), max(box[3] for box in boxes)) for word, boxes in rows.items()}
+        for word in range(4):
+            bits = "|".join(str(bit) for bit in range(64 * word, 64 * word + 64))
+            check_span(layout, report, f"data word {word} level", rf"sp_pc\d_data\[({bits})\]$", *span[word], 1)
+        check_span(layout, report, "control level with check", r"(sp_pc\d_(valid|slot|sector|check)|ctrl_clk|rst|scan_)",
+                   *span[4], 1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level")
+    parser.add_argument("--stage", default="final")
+    parser.add_argument("--build", default="build")
+    arguments = parser.parse_args()
+    report = Report(arguments.level)
+    try:
+        layout = load_level(arguments.level, stage_def(arguments.level, arguments.stage, arguments.build), arguments.build)
+    except (OSError, KeyError, AttributeError) as error:
+        report.unmeasured(f"layout at {arguments.stage}", str(error))
+        return 1
+    check_utilization(layout, report)
+    if layout.level == "rri":
+        check_channels(layout, report)
+    check_pins(layout, report)
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
