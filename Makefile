@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/equivalence.mk
 include scripts/targets.mk
+include tools/simulation.mk
 -include models/model.mk
 
 PYTHON ?= python3
