@@ -1,0 +1,87 @@
+SIM_DIR := build/sim
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_TIMEOUT_S ?= 3600
+
+# database that each level's netlist is written from: repair until the levels are routed, then final
+SIM_STAGE ?= repair
+SIM_DATABASE_rri_bank ?= build/rri_bank/$(SIM_STAGE).odb
+SIM_DATABASE_rri_repack ?= build/rri_repack/$(SIM_STAGE).odb
+SIM_DATABASE_rri ?= build/rri/$(SIM_STAGE).odb
+
+SIM_NETLIST_rri_bank ?= $(SIM_DIR)/netlist/rri_bank.v
+SIM_NETLIST_rri_repack ?= $(SIM_DIR)/netlist/rri_repack.v
+SIM_NETLIST_rri ?= $(SIM_DIR)/netlist/rri.v
+sim_netlists = $(SIM_NETLIST_rri_bank) $(SIM_NETLIST_rri_repack) $(SIM_NETLIST_rri)
+
+SIM_RTL ?= rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+sim_memory = tb/rri_sram_fault_pkg.sv tb/fakeregfile_64x64.sv
+sim_cell_sources = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+
+# paths and checks off: the run is zero delay, from X
+POPPY = timeout $(SIM_TIMEOUT_S) poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+# A run passes only when the simulator exits 0 and the bench printed its closing line with no
+# failure, so a crash or a run cut short fails as well.
+define sim_verdict
+status=$$?; grep -E "$(2)" $(1); \
+  if [ $$status -ne 0 ] || ! grep -qE "^[0-9]+ passed, 0 failed$$" $(1); then \
+    echo "$(1): FAIL (exit $$status)"; exit 1; fi
+endef
+
+.PHONY: scan-sim reset-sim reset-sim-netlist reset-sim-rtl
+
+# The kit models its RVT cells alone. The LVT and SLVT cells have the same function, so the
+# models are copied under their names.
+$(SIM_DIR)/cells.v: $(sim_cell_sources) tools/simulation.mk
+	@mkdir -p $(@D)
+	@test -n "$(sim_cell_sources)" || (echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1)
+	cat $(sim_cell_sources) > $@
+	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(sim_cell_sources) >> $@; done
+
+# The databases are read where they lie and are never remade from here, so a simulation cannot
+# start a layout stage. A missing database fails, and an older netlist is written again.
+define sim_level_rules
+.PHONY: sim-netlist-$(1) sim-chains-$(1)
+sim-netlist-$(1):
+	@test -f $$(SIM_DATABASE_$(1)) || (echo "$$(SIM_DATABASE_$(1)) is missing"; exit 1)
+	@mkdir -p $(SIM_DIR)/netlist
+	@if [ ! $(SIM_DIR)/netlist/$(1).v -nt $$(SIM_DATABASE_$(1)) ] || [ flow/common/write_netlist.tcl -nt $(SIM_DIR)/netlist/$(1).v ] \
+	  || [ "$$$$(cat $(SIM_DIR)/netlist/$(1).source 2>/dev/null)" != "$$(SIM_DATABASE_$(1))" ]; then \
+	  echo "netlist of $(1) from $$(SIM_DATABASE_$(1))"; \
+	  rm -f $(SIM_DIR)/netlist/$(1).source; \
+	  THREADS=$$(SIM_THREADS) DATABASE=$$(SIM_DATABASE_$(1)) NETLIST=$(SIM_DIR)/netlist/$(1).v $$(PNR) flow/common/write_netlist.tcl \
+	    > $(SIM_DIR)/netlist/$(1).log 2>&1 || (tail -20 $(SIM_DIR)/netlist/$(1).log; rm -f $(SIM_DIR)/netlist/$(1).v; exit 1); \
+	  echo $$(SIM_DATABASE_$(1)) > $(SIM_DIR)/netlist/$(1).source; \
+	fi
+
+sim-chains-$(1): $(2)
+	@test -f $$(SIM_DATABASE_$(1)) || (echo "$$(SIM_DATABASE_$(1)) is missing"; exit 1)
+	@mkdir -p $(SIM_DIR)/chains
+	DATABASE=$$(SIM_DATABASE_$(1)) OUTPUT=$(SIM_DIR)/chains/$(1).txt PARTITION_CHAINS="$(3)" $$(PNR) tests/scan/scan_chains.tcl \
+	  > $(SIM_DIR)/chains/$(1).log 2>&1 || (cat $(SIM_DIR)/chains/$(1).log; rm -f $(SIM_DIR)/chains/$(1).txt; exit 1)
+endef
+
+sim_levels = rri_bank rri_repack rri
+$(eval $(call sim_level_rules,rri_bank,,))
+$(eval $(call sim_level_rules,rri_repack,,))
+$(eval $(call sim_level_rules,rri,sim-chains-rri_bank sim-chains-rri_repack,rri_bank=$(SIM_DIR)/chains/rri_bank.txt rri_repack=$(SIM_DIR)/chains/rri_repack.txt))
+
+# scan shift through every chain of the flat top
+scan-sim: $(SIM_DIR)/cells.v $(addprefix sim-netlist-,$(sim_levels)) sim-chains-rri
+	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) rtl/rri_pkg.sv $(sim_netlists) tests/scan/scan_shift_tb.sv > $(SIM_DIR)/scan_shift.f
+	$(POPPY) -f $(SIM_DIR)/scan_shift.f --top scan_shift_tb +chains=$(SIM_DIR)/chains/rri.txt > $(SIM_DIR)/scan_shift.log 2>&1; \
+	  $(call sim_verdict,$(SIM_DIR)/scan_shift.log,^chain|passed)
+
+# control outputs known after both resets, on the flat netlist and on the RTL
+reset-sim: reset-sim-netlist reset-sim-rtl
+
+reset-sim-netlist: $(SIM_DIR)/cells.v $(addprefix sim-netlist-,$(sim_levels))
+	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) rtl/rri_pkg.sv $(sim_netlists) tests/reset/reset_x_tb.sv > $(SIM_DIR)/reset_netlist.f
+	$(POPPY) -f $(SIM_DIR)/reset_netlist.f --top reset_x_tb > $(SIM_DIR)/reset_netlist.log 2>&1; \
+	  $(call sim_verdict,$(SIM_DIR)/reset_netlist.log,^(known|UNKNOWN)|passed)
+
+reset-sim-rtl: $(SIM_DIR)/cells.v
+	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) $(SIM_RTL) tests/reset/reset_x_tb.sv > $(SIM_DIR)/reset_rtl.f
+	$(POPPY) -f $(SIM_DIR)/reset_rtl.f --top reset_x_tb > $(SIM_DIR)/reset_rtl.log 2>&1; \
+	  $(call sim_verdict,$(SIM_DIR)/reset_rtl.log,^(known|UNKNOWN)|passed)
