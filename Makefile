@@ -5,6 +5,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include scripts/targets.mk
 include tools/simulation.mk
+include scripts/flat.mk
 -include models/model.mk
 
 PYTHON ?= python3
