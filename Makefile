@@ -21,7 +21,7 @@ test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 
 bench:
-	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --only lock,design,bench,mutants --out build/ci/bench
+	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 floorplan-check: build/rri_bank/report.done
 	$(PYTHON) scripts/check_floorplan.py rri_bank
