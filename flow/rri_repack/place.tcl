@@ -9,11 +9,18 @@ set region [odb::dbRegion_create $block port_band]
 odb::dbBox_create $region [$core xMin] [expr {[$core yMax] - [ord::microns_to_dbu $band_height]}] [$core xMax] [$core yMax]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region port_band]
+set band_cells {}
 foreach inst [$block getInsts] {
   if {[string match g_port* [$inst getName]]} {
     $group addInst $inst
+    lappend band_cells [$inst getName]
   }
 }
+
+# the band's cells gather at its lower edge, where the read multiplexers reach the port
+# registers, and the router found more nets than tracks there; a site of padding on each side
+# spreads them up into the band, which had room
+set_placement_padding -instances $band_cells -left 1 -right 1
 
 # spares
 # every cell lies within 20 um of a cluster, and each port's credit counter, where the
