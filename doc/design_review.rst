@@ -3,31 +3,31 @@ Falun-RRI design review
 
 The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan).
 
-In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, and the protocol models are run by ``make model``. Each entry states whether it passes, has not yet run, or has no result recorded yet. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
+In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
 
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | Id    | Severity | Failing case                                 | Fix, or reason for none                      | Covered by                             |
 +=======+==========+==============================================+==============================================+========================================+
 | First review                                                                                                                                            |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
-| R1    | high     | Two lines of requester 0 in bank 0 complete  | A ready bit per slot, which any number of    | Bench run test=directed, passes.       |
-|       |          | in one cycle, one through pseudo-channel 0   | completions can set in one cycle. The read   | Protocol models, no result recorded    |
-|       |          | and one through pseudo-channel 1. A queue    | scheduler picks from these bits.             | yet.                                   |
-|       |          | with one write port keeps only one of them,  |                                              |                                        |
-|       |          | and the other tag does not return.           |                                              |                                        |
+| R1    | high     | Two lines of requester 0 in bank 0 complete  | A ready bit per slot, which any number of    | Bench run test=directed, passes. Bank  |
+|       |          | in one cycle, one through pseudo-channel 0   | completions can set in one cycle. The read   | pipeline model runs                    |
+|       |          | and one through pseudo-channel 1. A queue    | scheduler picks from these bits.             | bank_pipe_requesters and               |
+|       |          | with one write port keeps only one of them,  |                                              | bank_pipe_slots (two lines complete in |
+|       |          | and the other tag does not return.           |                                              | one cycle), pass.                      |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | R2    | high     | The line of tag 22 is staged and its slot    | A bank stages at most one line per           | Bench run test=directed, passes.       |
-|       |          | released, the tag is reused, and the new     | requester, and the staging credit names the  | Protocol models (order per tag), no    |
-|       |          | line is staged in the bank's other staging   | freed line. With sixteen staging lines and   | result recorded yet.                   |
+|       |          | released, the tag is reused, and the new     | requester, and the staging credit names the  | Message model runs messages_a0 and     |
+|       |          | line is staged in the bank's other staging   | freed line. With sixteen staging lines and   | messages_a1 (order per tag), pass.     |
 |       |          | line. The new line can leave first, and the  | release on the staging credit this is now    |                                        |
 |       |          | requester pairs the wrong data with its      | structural.                                  |                                        |
 |       |          | request.                                     |                                              |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
-| R3    | high     | Requester 0 returns no credits. A bank       | Same rule as R2. A started A0 line that      | Bench run test=credit, passes.         |
-|       |          | stages two of its lines in turn, both        | waits for a credit holds its port, and A1    | Protocol models (deadlock under the A0 |
-|       |          | staging lines wait on requester 0, and each  | starts a line only with four credits.        | and A1 rules), no result recorded yet. |
-|       |          | bank stops.                                  | Sixteen staging lines later replaced the two |                                        |
-|       |          |                                              | lines per bank.                              |                                        |
+| R3    | high     | Requester 0 returns no credits. A bank       | Same rule as R2. A started A0 line that      | Bench run test=credit, passes. Message |
+|       |          | stages two of its lines in turn, both        | waits for a credit holds its port, and A1    | model runs messages_a0 and messages_a1 |
+|       |          | staging lines wait on requester 0, and each  | starts a line only with four credits.        | (deadlock and starvation with a        |
+|       |          | bank stops.                                  | Sixteen staging lines later replaced the two | requester that stops returning         |
+|       |          |                                              | lines per bank.                              | credits), pass.                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | R4    | medium   | Bank 1 holds lines for ports 0 and 2, both   | Port requests and bank acceptances resolved  | Bench run test=directed, passes.       |
 |       |          | idle with credits. Both ports pick bank 1 in | in one cycle, with rotating priority on both |                                        |
@@ -36,10 +36,12 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          |                                              | reads only its own lines.                    |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | R5    | medium   | The platform's Verilog model of              | The project's own 1R1W model with the        | All twelve bench runs on the RTL,      |
-|       |          | fakeregfile_64x64 has one address, ORs new   | Liberty pin names. A write replaces the row, | which use the model, pass. Bench runs  |
-|       |          | data into the old word, drives X when        | wmask is tied to ones, a write is read back  | on the netlists, not yet run.          |
-|       |          | disabled, and its ports differ from the LEF  | from the next edge, and a read and a write   |                                        |
-|       |          | and Liberty views.                           | of one row at one edge is an error.          |                                        |
+|       |          | fakeregfile_64x64 has one address, ORs new   | Liberty pin names. A write replaces the row, | which use the model, pass. Bank        |
+|       |          | data into the old word, drives X when        | wmask is tied to ones, a write is read back  | pipeline model runs                    |
+|       |          | disabled, and its ports differ from the LEF  | from the next edge, and a read and a write   | bank_pipe_requesters and               |
+|       |          | and Liberty views.                           | of one row at one edge is an error.          | bank_pipe_slots (no write meets a read |
+|       |          |                                              |                                              | of one row), pass. Bench runs on the   |
+|       |          |                                              |                                              | netlists, not yet run.                 |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | R6    | high     | Requester 0 holds 16 credits when ctrl_rst_n | ctrl_rst_n is a channel reset of the         | Bench runs test=reset_ctrl and         |
 |       |          | is asserted alone. Its counter returns to    | scheduler, the PHY read path and the         | test=reset_both, pass.                 |
@@ -95,13 +97,16 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | Second review                                                                                                                                           |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
-| S1    | high     | Two requesters without credits each stage    | Sixteen staging lines, one per bank and      | Bench run test=credit, passes.         |
-|       |          | one line in every bank. That fills both      | requester.                                   | Protocol models (deadlock), no result  |
-|       |          | staging lines of each bank, and the other    |                                              | recorded yet.                          |
-|       |          | two requesters stop.                         |                                              |                                        |
+| S1    | high     | Two requesters without credits each stage    | Sixteen staging lines, one per bank and      | Bench run test=credit, passes. Model   |
+|       |          | one line in every bank. That fills both      | requester.                                   | run messages_bank_staging finds the    |
+|       |          | staging lines of each bank, and the other    |                                              | deadlock with two staging lines per    |
+|       |          | two requesters stop.                         |                                              | bank, and messages_a0 and messages_a1  |
+|       |          |                                              |                                              | pass with sixteen.                     |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
-| S2    | high     | A tag is released after the fourth SRAM read | Release on the staging credit, after the     | Bench run test=directed, passes.       |
-|       |          | while its line still waits for credits. The  | line's fourth beat has left the port. The    | Protocol models (order per tag), no    |
-|       |          | scheduler reuses the tag, and two lines of   | arrival mask is cleared at release.          | result recorded yet.                   |
-|       |          | one tag are in flight at once.               |                                              |                                        |
+| S2    | high     | A tag is released after the fourth SRAM read | Release on the staging credit, after the     | Bench run test=directed, passes. Model |
+|       |          | while its line still waits for credits. The  | line's fourth beat has left the port. The    | run messages_release_at_read finds the |
+|       |          | scheduler reuses the tag, and two lines of   | arrival mask is cleared at release.          | free tag with its line still in the    |
+|       |          | one tag are in flight at once.               |                                              | block, and messages_a0 and messages_a1 |
+|       |          |                                              |                                              | pass with release on the staging       |
+|       |          |                                              |                                              | credit.                                |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+

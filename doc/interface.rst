@@ -458,6 +458,8 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
      - dropped at capture, counted once even when the pseudo-channel is also wrong, ``STATUS.PROTO`` set
    * - sector for a slot that was read but not yet released
      - dropped as a duplicate, also in the cycle in which the release clears the mask. The scheduler does not issue one there, because the tag reaches ``rel_tag`` later.
+   * - sector for a released tag that the scheduler has not issued again
+     - taken into the slot's next line and neither detected nor counted, because duplicates are detected only until the slot's release, which clears its arrival mask. When the tag is issued again, that line's own copy of the sector is dropped as a duplicate, and the line is delivered with the stray sector's data. With edge 1 the edge that samples the sector at the DFI pins, the sector is dropped when ``rel_valid`` with its tag rises at edge 6 or later and no release of another bank waited in the merge, and it is taken into the next line when ``rel_valid`` rises at edge 5 or earlier. A release that waited in the merge clears the mask up to three edges earlier than ``rel_valid`` shows, so with such a wait either outcome can follow at edges 6 to 8. The PHY and the scheduler must therefore never deliver a sector for a released tag.
    * - two lines complete in one bank in one cycle
      - both are delivered. Lines of different requesters are read in rotating order, starting with the requester after the one read last (requester 0 first after reset). Lines of one requester leave in turn, in an order that is free.
    * - two ports want lines from one bank

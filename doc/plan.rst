@@ -232,6 +232,8 @@ The accepted sectors of both pseudo-channels are merged into the new mask, also 
 
 The ready bit is cleared when the scheduler picks the slot. Because the mask is cleared only at release, a sector for a slot that was read but not yet released is a duplicate. This includes a sector checked in the cycle in which the release clears the mask.
 
+Duplicates are detected only until the release. A later sector for the slot finds the mask clear and is written as a sector of the slot's next line, without a protocol event (Falun-RRI interface, section Meeting requests).
+
 Read scheduler
 ~~~~~~~~~~~~~~
 
@@ -273,7 +275,7 @@ A beat is uncorrectable when a word has an uncorrectable error, or when its stat
 Staging credit and slot release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repack partition pulses ``stg_free[r]`` when the fourth beat of this bank's line for requester r has left its port. The bank registers the pulse and sets ``rel_pending[r]``. It picks a pending requester in rotating order, drives ``rel_valid`` and ``rel_slot`` with the staged slot from a register, and clears ``rel_pending[r]``, ``busy[r]`` and the slot's arrival mask at the edge that raises ``rel_valid``. A pulse on ``stg_free`` sampled at edge X gives ``rel_valid`` after edge X + 2 at the earliest. After each release the arbiter waits three cycles, so a bank releases at most one slot every four cycles, which the top's single holding register per bank relies on.
+The repack partition pulses ``stg_free[r]`` when the fourth beat of this bank's line for requester r has left its port. The bank registers the pulse and sets ``rel_pending[r]``. It picks a pending requester in rotating order, starting with requester 0 after reset, drives ``rel_valid`` and ``rel_slot`` with the staged slot from a register, and clears ``rel_pending[r]``, ``busy[r]`` and the slot's arrival mask at the edge that raises ``rel_valid``. A pulse on ``stg_free`` sampled at edge X gives ``rel_valid`` after edge X + 2 at the earliest. After each release the arbiter waits three cycles, so a bank releases at most one slot every four cycles, which the top's single holding register per bank relies on.
 
 A tag is therefore released only after its line has left the block. The arrival mask is already clear when the release reaches the ``rel_tag`` pins, and a sector for the reused tag can follow the release at once.
 
@@ -904,16 +906,16 @@ The self-checking testbench drives the top ports. Its scheduler model issues sec
      - as above, with requesters that alternate between returning and withholding credits for random spans of up to 20 to 80 cycles
      - passes
    * - ``+test=protocol``
-     - wrong pseudo-channel alone and on both channels at once, duplicates in consecutive cycles, on both channels and beside a wrong sector, sectors for a staged and for a ready slot that is not released. The case of a slot at or above SLOTS runs only below 32 slots.
+     - wrong pseudo-channel alone and on both channels at once, duplicates in consecutive cycles, on both channels and beside a wrong sector, sectors for a staged and for a ready slot that is not released, a duplicate swept from eight edges before its tag's ``rel_valid`` to three after it (dropped and counted up to six edges before, then taken into the slot's next line). The case of a slot at or above SLOTS runs only below 32 slots.
      - passes
    * - ``+test=ecc``
      - single errors in data and check bits of each beat, two corrected words in one beat, double errors, every field of the status word, a corrected word in an uncorrectable beat, events of two banks in the same cycles, counter saturation
      - passes
    * - ``+test=credit``
-     - one requester without credits while ports 1 to 3 keep at least 51.2 GB/s, two without credits (R3, S1), the A0 start on one credit with each later beat waiting, credit pulses in the cycles of decrements, a pulse above 31 dropped and flagged
+     - one requester without credits while ports 1 to 3 keep at least 51.2 GB/s, two without credits (R3, S1), requesters 0 and 2 without credits holding a staged line in every bank while requester 1's lines of the same banks leave (S1), the A0 start on one credit with each later beat waiting, credit pulses in the cycles of decrements, a pulse above 31 dropped and flagged
      - passes, 63.97 and 63.50 GB/s
    * - ``+test=directed``
-     - two lines complete in one cycle (R1), a starved requester keeps its tags until its lines have left, and a reused tag follows its old line (R2, R3), a started line waiting for credits keeps its tag (S2), two ports start from one bank in one cycle (R4), four banks release in one cycle and the tags leave on four consecutive edges, write data bits 0 to 15 reach the ctrl domain and ``STATUS`` bit 2 reads 0 (R9)
+     - two lines complete in one cycle (R1), lines that wait 120 cycles for credits keep their tags, and a reused tag follows its old line with new data (R2, R3, S2), a started line waiting for credits keeps its tag (S2), two ports start from one bank in one cycle (R4), four banks release in one cycle and the tags leave on four consecutive edges, write data bits 0 to 15 reach the ctrl domain and ``STATUS`` bit 2 reads 0 (R9)
      - passes
    * - ``+test=reset_ctrl``
      - a 16-cycle ctrl reset in mid-traffic with a sector and credit pulses just before E5 that must be dropped, transfers during the reset, a transfer in the first cycle after it, and a reset in each cycle of a read and of a write (R6, R7)
@@ -928,7 +930,7 @@ The self-checking testbench drives the top ports. Its scheduler model issues sec
      - register map, unmapped and read-only offsets, counter loads of bits 0 to 15, write-one-to-clear with the set winning, credit counts, ERROR for transfers that are not word accesses, address phases that are not transfers, back-to-back transfers, a counter load beside an event in every cycle, saturation
      - passes
 
-The R and S numbers are those of the Falun-RRI design review. The results are those of the latest runs on the RTL with Verilator. The runs were repeated in the four-state simulator, where all twelve also pass and the workload run gives 60.46 GB/s. In the four-state simulator every run also reports failures of concurrent assertions at the first three ``ctrl_clk`` edges after power-on, while the partitions' reset is still unknown. Runs on the netlists, coverage and mutants have not been run yet.
+The R and S numbers are those of the Falun-RRI design review. The results are those of the latest runs on the RTL with Verilator. The runs were repeated in the four-state simulator, where all twelve also pass and the workload run gives 60.46 GB/s. In that repeat every run also reported failures of concurrent assertions at the first three ``ctrl_clk`` edges after power-on, while the partitions' reset was still unknown. Of the runs with the protocol models' directed tests, only ``test=protocol``, ``test=credit`` and ``test=directed`` have been repeated there, and they pass without assertion failures. The sign-off command's coverage and mutant checks on the RTL pass with 100% of 491 lines and 162 branches covered, 29 of 30 mutants caught and all 20 control mutants caught. The surviving mutant holds the read enable of the first SRAM of one bank column at 1. Runs on the netlists have not been run yet.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -938,13 +940,63 @@ The reference model is a Python model of the block at its top ports, one ``ctrl_
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models check the protocol at the smallest size at which requests collide (two banks, two requesters, two slots per bank and requester, small credit counts). ``make model`` runs them outside CI. A model that runs past five minutes is cut down, and what it then leaves out is stated with its results.
+The read return protocol was model-checked in Murphi before the RTL was written. ``make model`` runs two models outside CI, each verifier on four threads and stopped after five minutes, which counts as a failure. The properties, cuts and traces are given in full in the documents Protocol models and Protocol model findings.
 
-The message model follows a tag from its issue by the scheduler, through its four sectors from two pseudo-channels in any order, completion, staging, the ports under the A0 and A1 credit rules, release on the staging credit, to reuse of the tag. A message that a state does not expect is an error. It checks slot ownership, the data (each line whole, sector 0 first, right tag), order per tag and freedom from deadlock with requesters that withhold credits for a while. It also runs the architecture plan's rules (two staging lines per bank for all requesters, release after the fourth SRAM read) and must find the two faults of the second review there.
+The message model follows each tag as messages between the scheduler, the PHY, a bank, the repack partition and the requesters: issue, four sectors on two pseudo-channels, completion, staging, four beats under the A0 or A1 credit rule, the staging credit, release and reuse. A message that the receiving state does not expect is an error. The model checks slot and staging ownership, that every line arrives whole with sector 0 first and the right tag and data version, the order per tag and the conservation of credits. Its liveness property lets one requester stop returning credits for ever and requires that every line of the others is still delivered, which also covers a requester that withholds credits for a while. Its size is two banks, two requesters, two slots per bank and requester, four credits per port (the fewest with which the A1 rule starts a line) and at most two tags in flight per requester. To stay within five minutes it takes the four sectors of a line in one step, delivers every message except the staging credit in the step that sends it, and lets the read scheduler and the port allocator pick any eligible line, which contains the rotating priorities of the RTL. ECC, status, counters, resets, the register slave and the protocol errors other than duplicates are left out.
 
-The bank pipeline model runs the bank cycle by cycle with the tables above and only the stalls and bypasses stated here: two writers per cycle into the arrival masks, duplicate drop, ready bits, the read scheduler, the four-cycle read, the staging credit and the release arbiter. It checks that no line is lost or picked twice, that no write meets a read of the same row, that no release precedes its staging credit, and that the bank does not deadlock.
+The bank pipeline model runs one bank cycle by cycle with the pipeline table and only the stalls and bypasses stated in section Slot bank: two writers per cycle into the arrival masks, the duplicate drop, ready bits, the read scheduler with both rotations, the four-cycle read, the staging credit and the release arbiter. It stops on a lost line, a line picked twice or incomplete, an accepted duplicate, a read of a row that the line has not written, a write and a read of one row at one edge, and a release before its staging credit, and it requires that every line can still be released. Around the bank it uses the earliest timing that any neighbour could have, a slot issued again in the cycle after ``rel_valid`` shows its release and a staging credit in the cycle after the fourth SRAM read, so it covers the slower real block. A run with three slots did not finish within five minutes (2,050,000 states after 278 s with 203,000 still queued), so the model runs at two sizes. Two requesters with one slot each cover the requester rotation and two pending releases, and one requester with two slots covers the slot pointer and a ready line that waits for its requester's busy bit. The interplay of both rotations in one run is left out, and so are the read path after the SRAM, the counters and the protocol errors other than duplicates.
 
-The models' results are recorded in the run records. Each counterexample becomes a directed test of the testbench.
+.. list-table:: Protocol model runs (last full ``make model``, 3 min 53 s with translation and compilation)
+   :header-rows: 1
+   :widths: 26 40 20 14
+
+   * - Run
+     - Rules and size
+     - Result
+     - Verifier time (s)
+   * - messages_a0
+     - this specification, A0 credit rule
+     - passes, 980,695 states
+     - 81
+   * - messages_a1
+     - this specification, A1 credit rule
+     - passes, 590,461 states
+     - 51
+   * - messages_bank_staging
+     - the architecture plan's two staging lines per bank, one bank, three requesters with one slot each, two of them withholding credits, A1 credit rule
+     - deadlock, as expected
+     - below 1
+   * - messages_release_at_read
+     - the architecture plan's release at the fourth SRAM read, A0 credit rule
+     - a free tag with its line still in the block, as expected
+     - below 1
+   * - bank_pipe_requesters
+     - two requesters with one slot each
+     - passes, 57,486 states
+     - 23
+   * - bank_pipe_slots
+     - one requester with two slots
+     - passes, 26,126 states
+     - 8
+   * - bank_pipe_late_duplicate
+     - one requester with two slots, duplicates allowed until the scheduler sees the release
+     - a duplicate accepted, as expected
+     - below 1
+
+The times vary by about a tenth with the load of the machine, and the state counts of the three runs that end in a violation vary because the threads reach it in different orders.
+
+With the rules of this specification neither model finds a fault, under either credit rule. Under the architecture plan's rules the message model finds both faults of section Differences from the architecture plan. With two staging lines per bank, two requesters that withhold credits fill both lines, and the third requester's complete line is never staged. This happens under the A1 rule, so it does not depend on the A0 port hold. With the release at the fourth SRAM read, the scheduler holds a tag free while its line waits for credits and can issue it again. The bank pipeline model finds that a duplicate whose mask check comes after the release edge finds the mask clear and is written as a sector of the slot's next line, without a protocol event. The Falun-RRI interface states this outcome in section Meeting requests, together with the rule that the PHY and the scheduler never deliver a sector for a released tag. The models also show that no write meets a read of the same row, because every sector for a slot between its pick and its release is dropped without a write.
+
+The models needed these decisions, which this specification takes over:
+
+- The read scheduler starts with requester 0 and the lowest slot of each requester after reset, and the release arbiter with requester 0. Each rotation then continues after the last one served.
+- The arrival mask is read and written in the same cycle, so a sector sees every write of the previous cycle without a forwarding path. If timing moves the mask read one stage earlier, the forwarding path becomes necessary and the bank pipeline model must be rerun with it.
+- Only an accepted write that completes the mask sets a ready bit. A duplicate never does.
+- The release clears the mask and wins over a write in the same cycle. Only a duplicate can meet the release of its slot, and it is dropped because its check reads the mask before the clear.
+- A staging credit for a requester with no staged line, or with a release still pending, is an error in the bank. The models show that it cannot occur, and an assertion in the bank checks it.
+- The order of one requester's lines across banks is free.
+
+Each counterexample is a directed test of the testbench. The deadlock of two staging lines per bank is in the run ``test=credit``, with requesters 0 and 2 holding a staged line in every bank while requester 1's lines of the same banks are delivered and released. The early release is in the run ``test=directed``, where a line waits for credits for 120 cycles without its tag being released and the reused tag follows its old line with new data. The late duplicate is in the run ``test=protocol``, where a duplicate of sector 2 is swept from eight edges before its tag's ``rel_valid`` to three edges after it. The sweep starts three edges before the cycle in which beat 3 is at the port, because in the RTL a duplicate from that cycle on already misses the mask. The reference model, driven through the same sweep, changes its outcome at the same edge.
 
 
 Differences from the architecture plan
