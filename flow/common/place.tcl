@@ -8,6 +8,21 @@ global_placement -timing_driven -density $place_density
 repair_tie_fanout -separation 1
 buffer_ports
 
+# each port buffer is moved next to its pin, since the placer had left the requester buffers at
+# the foot of the repack partition's port band and their wires then filled the band's tracks
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+}
+
 # spare clusters
 # a grid over the rows sized for the planned share of the cell area, then clusters on a finer
 # grid wherever a cell is still beyond the reach that the level asks for, then one beside

@@ -1,0 +1,50 @@
+set reports $build_dir/reports
+set top_layer [lindex [split $signal_layers -] 1]
+
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# detailed route
+# the top layer is set again here, since the router keeps its own bound apart from the guides,
+# and a second call goes on from the wires of the first where that left violations
+detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $top_layer -verbose 1
+if {[route_violations $reports/route_drc.rpt]} {
+  detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $top_layer -verbose 1
+}
+if {[route_violations $reports/route_drc.rpt]} {
+  write_db $build_dir/route_unclosed.odb
+  error "route: [route_violations $reports/route_drc.rpt] violations are left, see $reports/route_drc.rpt"
+}
+
+# hold on extracted wires
+# the routed clock wires move the port registers against the mean arrival, so the constraints
+# are read again after extraction, hold is repaired once more and the new cells are routed
+read_extraction $build_dir/route.spef [list $slow_corner $fast_corner]
+read_sdc constraints/${level}_func.sdc
+global_route -start_incremental
+
+# scan_en is constant in both modes, so the timer carries no slew on its net while the case
+# analysis stands, but sign-off holds its pins to the slew limit, so it is lifted for this repair
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $top_layer -verbose 1
+
+# violations and antennas
+set violations [route_violations $reports/route_drc.rpt]
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+set figures [open $reports/route_figures.txt w]
+puts $figures "route_violations $violations"
+puts $figures "antenna_violations $antennas"
+close $figures
+puts "route: $violations violations, $antennas antenna violations"
