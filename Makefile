@@ -26,7 +26,9 @@ bench:
 floorplan-check: build/rri_bank/report.done
 	$(PYTHON) scripts/check_floorplan.py rri_bank
 
-early: place
+# the bank is placed in CI; the repack partition and the top are judged on their netlists, since the
+# top's placement needs the partitions' routed views
+early: synth place-rri_bank
 	$(SIGNOFF) run signoff/rri_bank.toml -j $(JOBS) --early build/rri_bank/place.def --out build/ci/early_rri_bank
-	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/place.def --out build/ci/early_rri_repack
-	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/place.def --out build/ci/early_rri
+	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/synth.v --out build/ci/early_rri_repack
+	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/synth.v --out build/ci/early_rri
