@@ -21,4 +21,6 @@ targets:
 	LEVEL=rri STAGE=$(STAGE) INSERTION_OUT=$(INSERTION) $(PNR) scripts/clock_insertion.tcl \
 	  > build/targets/clock_insertion.log 2>&1 || rm -f $(INSERTION); \
 	$(PYTHON) scripts/check_figures.py --bench $(BENCH_REPORT) --signoff $(SIGNOFF_RUNS) --insertion $(INSERTION) || status=1; \
+	LEVEL=targets STAGE=loop RUN=$(SIGNOFF_RUNS)/rri_repack $(PNR) scripts/credit_loop.tcl > build/targets/credit_loop.log 2>&1 || status=1; \
+	grep -h "^credit loop:" build/targets/credit_loop.log || { echo "credit loop: NOT MEASURED, see build/targets/credit_loop.log"; status=1; }; \
 	exit $$status
