@@ -15,3 +15,19 @@ rri_bank,setup_slack_ns,0.047844
 rri_bank,synth_cells,5487
 rri_bank,timed_endpoints,7602
 rri_bank,wire_length_um,80570.9
+rri_repack,bench_idle_latency_cycles,11
+rri_repack,bench_steady_end_ns,9067
+rri_repack,bench_steady_start_ns,1067
+rri_repack,bench_throughput_gbps,60.36
+rri_repack,cell_area_um2,10624.6
+rri_repack,core_area_um2,16908.1
+rri_repack,die_area_um2,17489
+rri_repack,excepted_endpoints,0
+rri_repack,exceptions,2
+rri_repack,hold_slack_ns,0.008693
+rri_repack,period_ns,1
+rri_repack,power_mw,16.8451
+rri_repack,setup_slack_ns,0.002064
+rri_repack,synth_cells,30495
+rri_repack,timed_endpoints,78782
+rri_repack,wire_length_um,749862
