@@ -400,7 +400,7 @@ A register access is performed on the ctrl side some cycles after its address ph
 Register slave
 --------------
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a ``fab_clk`` edge. IDLE and BUSY are not transfers and get OKAY without wait states. SEQ is treated like NONSEQ. The write data is taken from the data phase, and bits 31 to 16 of ``ahb_hwdata`` are not used, because no register holds more than 16 bits.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a ``fab_clk`` edge. IDLE and BUSY are not transfers and get OKAY without wait states. SEQ is treated like NONSEQ. The write data is taken from the data phase, and bits 31 to 16 of ``ahb_hwdata`` are not used, because no writable register holds more than 16 bits.
 
 An access to the map crosses to ``ctrl_clk`` and back, and the slave holds ``ahb_hreadyout`` low meanwhile. The number of wait states depends on the phase between the clocks and is not fixed. A transfer completes at most 16 ``fab_clk`` cycles after its address phase while the ctrl domain stays out of reset, including the wait for the previous handshake to finish.
 
