@@ -51,3 +51,21 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - not routed
      - not run
      - 1,858
+   * - 003
+     - ``rri_bank``
+     - sign-off, SIGNOFF PASS
+     - 47.8
+     - 0
+     - 13.0 (FF)
+     - 0
+     - 0
+     - 1,186
+   * - 003
+     - ``rri_repack``
+     - sign-off, SIGNOFF PASS
+     - 2.1
+     - 0
+     - 8.7 (FF)
+     - 0
+     - 0
+     - 10,625
