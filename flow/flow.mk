@@ -93,20 +93,20 @@ build/$(1)/%.odb: build/$(1)/%.sum
 build/$(1)/final.def build/$(1)/final.odb &: build/$(1)/final.sum
 	LEVEL=$(1) STAGE=final $$(PNR) flow/common/run.tcl > build/$(1)/final.log 2>&1 || (tail -20 build/$(1)/final.log; exit 1)
 
-build/$(1)/final.gds: build/$(1)/final.def flow/common/merge_gds.py
-	$$(PYTHON_EXE) flow/common/merge_gds.py $(1) build/$(1)/final.def $$@ > build/$(1)/gds.log 2>&1 || (tail -20 build/$(1)/gds.log; exit 1)
+build/$(1)/final.gds: build/$(1)/final.def flow/common/merge_gds.py $(foreach p,$(3),build/$(p)/final.gds)
+	$$(PYTHON_EXE) flow/common/merge_gds.py $(1) build/$(1)/final.def $$@ $(3) > build/$(1)/gds.log 2>&1 || (tail -20 build/$(1)/gds.log; exit 1)
 
 build/$(1)/report.done: build/$(1)/report.sum
 	LEVEL=$(1) STAGE=report $$(PNR) flow/common/run.tcl > build/$(1)/report.log 2>&1 || (tail -20 build/$(1)/report.log; exit 1)
 	touch $$@
 endef
 
-# the top places its partitions from their abstracts and timing views
+# the top places its partitions from their abstracts and timing views, and its GDS takes in theirs
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),build/$(p)/$(p).lef $(foreach c,$(CORNERS),build/$(p)/$(p)_$(c).lib))
 
-$(eval $(call level_rules,rri_bank,))
-$(eval $(call level_rules,rri_repack,))
-$(eval $(call level_rules,rri,$(PARTITION_VIEWS)))
+$(eval $(call level_rules,rri_bank,,))
+$(eval $(call level_rules,rri_repack,,))
+$(eval $(call level_rules,rri,$(PARTITION_VIEWS),$(PARTITIONS)))
 
 # views, one corner a session, from the routed database
 define view_rules

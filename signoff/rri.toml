@@ -22,13 +22,41 @@ model = ["tb/fakeregfile_64x64.sv"]
 name = "rri_bank"
 lef = "build/rri_bank/rri_bank.lef"
 gds = "build/rri_bank/final.gds"
-lib = { slow = "build/rri_bank/rri_bank_slow.lib", fast = "build/rri_bank/rri_bank_fast.lib", typical = "build/rri_bank/rri_bank_typical.lib" }
+lib = { slow = "build/rri_bank/rri_bank_SS.lib", typical = "build/rri_bank/rri_bank_TT.lib", fast = "build/rri_bank/rri_bank_FF.lib" }
 
 [[macro]]
 name = "rri_repack"
 lef = "build/rri_repack/rri_repack.lef"
 gds = "build/rri_repack/final.gds"
-lib = { slow = "build/rri_repack/rri_repack_slow.lib", fast = "build/rri_repack/rri_repack_fast.lib", typical = "build/rri_repack/rri_repack_typical.lib" }
+lib = { slow = "build/rri_repack/rri_repack_SS.lib", typical = "build/rri_repack/rri_repack_TT.lib", fast = "build/rri_repack/rri_repack_FF.lib" }
+
+# the chip grid meets each of the top's M9 straps at vias 40 um apart, so the drop is taken from
+# those points and not from the whole strap
+[power]
+sources.VDD = [
+  ["M9", 10.76, 12.45], ["M9", 10.76, 52.45], ["M9", 10.76, 92.45], ["M9", 10.76, 132.45], ["M9", 10.76, 172.45], ["M9", 10.76, 212.45], ["M9", 10.76, 252.45], ["M9", 10.76, 292.45], ["M9", 10.76, 332.45], ["M9", 10.76, 372.45], ["M9", 10.76, 412.45], ["M9", 10.76, 452.45], ["M9", 10.76, 492.45],
+  ["M9", 21.56, 12.45], ["M9", 21.56, 52.45], ["M9", 21.56, 92.45], ["M9", 21.56, 132.45], ["M9", 21.56, 172.45], ["M9", 21.56, 212.45], ["M9", 21.56, 252.45], ["M9", 21.56, 292.45], ["M9", 21.56, 332.45], ["M9", 21.56, 372.45], ["M9", 21.56, 412.45], ["M9", 21.56, 452.45], ["M9", 21.56, 492.45],
+  ["M9", 32.36, 12.45], ["M9", 32.36, 52.45], ["M9", 32.36, 92.45], ["M9", 32.36, 132.45], ["M9", 32.36, 172.45], ["M9", 32.36, 212.45], ["M9", 32.36, 252.45], ["M9", 32.36, 292.45], ["M9", 32.36, 332.45], ["M9", 32.36, 372.45], ["M9", 32.36, 412.45], ["M9", 32.36, 452.45], ["M9", 32.36, 492.45],
+  ["M9", 43.16, 12.45], ["M9", 43.16, 52.45], ["M9", 43.16, 92.45], ["M9", 43.16, 132.45], ["M9", 43.16, 172.45], ["M9", 43.16, 212.45], ["M9", 43.16, 252.45], ["M9", 43.16, 292.45], ["M9", 43.16, 332.45], ["M9", 43.16, 372.45], ["M9", 43.16, 412.45], ["M9", 43.16, 452.45], ["M9", 43.16, 492.45],
+  ["M9", 53.96, 12.45], ["M9", 53.96, 52.45], ["M9", 53.96, 92.45], ["M9", 53.96, 132.45], ["M9", 53.96, 172.45], ["M9", 53.96, 212.45], ["M9", 53.96, 252.45], ["M9", 53.96, 292.45], ["M9", 53.96, 332.45], ["M9", 53.96, 372.45], ["M9", 53.96, 412.45], ["M9", 53.96, 452.45], ["M9", 53.96, 492.45],
+  ["M9", 64.76, 12.45], ["M9", 64.76, 52.45], ["M9", 64.76, 92.45], ["M9", 64.76, 132.45], ["M9", 64.76, 172.45], ["M9", 64.76, 212.45], ["M9", 64.76, 252.45], ["M9", 64.76, 292.45], ["M9", 64.76, 332.45], ["M9", 64.76, 372.45], ["M9", 64.76, 412.45], ["M9", 64.76, 452.45], ["M9", 64.76, 492.45],
+  ["M9", 75.56, 12.45], ["M9", 75.56, 52.45], ["M9", 75.56, 92.45], ["M9", 75.56, 132.45], ["M9", 75.56, 172.45], ["M9", 75.56, 212.45], ["M9", 75.56, 252.45], ["M9", 75.56, 292.45], ["M9", 75.56, 332.45], ["M9", 75.56, 372.45], ["M9", 75.56, 412.45], ["M9", 75.56, 452.45], ["M9", 75.56, 492.45],
+  ["M9", 86.36, 12.45], ["M9", 86.36, 52.45], ["M9", 86.36, 92.45], ["M9", 86.36, 132.45], ["M9", 86.36, 172.45], ["M9", 86.36, 212.45], ["M9", 86.36, 252.45], ["M9", 86.36, 292.45], ["M9", 86.36, 332.45], ["M9", 86.36, 372.45], ["M9", 86.36, 412.45], ["M9", 86.36, 452.45], ["M9", 86.36, 492.45],
+  ["M9", 97.16, 12.45], ["M9", 97.16, 52.45], ["M9", 97.16, 92.45], ["M9", 97.16, 132.45], ["M9", 97.16, 172.45], ["M9", 97.16, 212.45], ["M9", 97.16, 252.45], ["M9", 97.16, 292.45], ["M9", 97.16, 332.45], ["M9", 97.16, 372.45], ["M9", 97.16, 412.45], ["M9", 97.16, 452.45], ["M9", 97.16, 492.45],
+  ["M9", 107.96, 12.45], ["M9", 107.96, 52.45], ["M9", 107.96, 92.45], ["M9", 107.96, 132.45], ["M9", 107.96, 172.45], ["M9", 107.96, 212.45], ["M9", 107.96, 252.45], ["M9", 107.96, 292.45], ["M9", 107.96, 332.45], ["M9", 107.96, 372.45], ["M9", 107.96, 412.45], ["M9", 107.96, 452.45], ["M9", 107.96, 492.45],
+]
+sources.VSS = [
+  ["M9", 7.56, 12.45], ["M9", 7.56, 52.45], ["M9", 7.56, 92.45], ["M9", 7.56, 132.45], ["M9", 7.56, 172.45], ["M9", 7.56, 212.45], ["M9", 7.56, 252.45], ["M9", 7.56, 292.45], ["M9", 7.56, 332.45], ["M9", 7.56, 372.45], ["M9", 7.56, 412.45], ["M9", 7.56, 452.45], ["M9", 7.56, 492.45],
+  ["M9", 18.36, 12.45], ["M9", 18.36, 52.45], ["M9", 18.36, 92.45], ["M9", 18.36, 132.45], ["M9", 18.36, 172.45], ["M9", 18.36, 212.45], ["M9", 18.36, 252.45], ["M9", 18.36, 292.45], ["M9", 18.36, 332.45], ["M9", 18.36, 372.45], ["M9", 18.36, 412.45], ["M9", 18.36, 452.45], ["M9", 18.36, 492.45],
+  ["M9", 29.16, 12.45], ["M9", 29.16, 52.45], ["M9", 29.16, 92.45], ["M9", 29.16, 132.45], ["M9", 29.16, 172.45], ["M9", 29.16, 212.45], ["M9", 29.16, 252.45], ["M9", 29.16, 292.45], ["M9", 29.16, 332.45], ["M9", 29.16, 372.45], ["M9", 29.16, 412.45], ["M9", 29.16, 452.45], ["M9", 29.16, 492.45],
+  ["M9", 39.96, 12.45], ["M9", 39.96, 52.45], ["M9", 39.96, 92.45], ["M9", 39.96, 132.45], ["M9", 39.96, 172.45], ["M9", 39.96, 212.45], ["M9", 39.96, 252.45], ["M9", 39.96, 292.45], ["M9", 39.96, 332.45], ["M9", 39.96, 372.45], ["M9", 39.96, 412.45], ["M9", 39.96, 452.45], ["M9", 39.96, 492.45],
+  ["M9", 50.76, 12.45], ["M9", 50.76, 52.45], ["M9", 50.76, 92.45], ["M9", 50.76, 132.45], ["M9", 50.76, 172.45], ["M9", 50.76, 212.45], ["M9", 50.76, 252.45], ["M9", 50.76, 292.45], ["M9", 50.76, 332.45], ["M9", 50.76, 372.45], ["M9", 50.76, 412.45], ["M9", 50.76, 452.45], ["M9", 50.76, 492.45],
+  ["M9", 61.56, 12.45], ["M9", 61.56, 52.45], ["M9", 61.56, 92.45], ["M9", 61.56, 132.45], ["M9", 61.56, 172.45], ["M9", 61.56, 212.45], ["M9", 61.56, 252.45], ["M9", 61.56, 292.45], ["M9", 61.56, 332.45], ["M9", 61.56, 372.45], ["M9", 61.56, 412.45], ["M9", 61.56, 452.45], ["M9", 61.56, 492.45],
+  ["M9", 72.36, 12.45], ["M9", 72.36, 52.45], ["M9", 72.36, 92.45], ["M9", 72.36, 132.45], ["M9", 72.36, 172.45], ["M9", 72.36, 212.45], ["M9", 72.36, 252.45], ["M9", 72.36, 292.45], ["M9", 72.36, 332.45], ["M9", 72.36, 372.45], ["M9", 72.36, 412.45], ["M9", 72.36, 452.45], ["M9", 72.36, 492.45],
+  ["M9", 83.16, 12.45], ["M9", 83.16, 52.45], ["M9", 83.16, 92.45], ["M9", 83.16, 132.45], ["M9", 83.16, 172.45], ["M9", 83.16, 212.45], ["M9", 83.16, 252.45], ["M9", 83.16, 292.45], ["M9", 83.16, 332.45], ["M9", 83.16, 372.45], ["M9", 83.16, 412.45], ["M9", 83.16, 452.45], ["M9", 83.16, 492.45],
+  ["M9", 93.96, 12.45], ["M9", 93.96, 52.45], ["M9", 93.96, 92.45], ["M9", 93.96, 132.45], ["M9", 93.96, 172.45], ["M9", 93.96, 212.45], ["M9", 93.96, 252.45], ["M9", 93.96, 292.45], ["M9", 93.96, 332.45], ["M9", 93.96, 372.45], ["M9", 93.96, 412.45], ["M9", 93.96, 452.45], ["M9", 93.96, 492.45],
+  ["M9", 104.76, 12.45], ["M9", 104.76, 52.45], ["M9", 104.76, 92.45], ["M9", 104.76, 132.45], ["M9", 104.76, 172.45], ["M9", 104.76, 212.45], ["M9", 104.76, 252.45], ["M9", 104.76, 292.45], ["M9", 104.76, 332.45], ["M9", 104.76, 372.45], ["M9", 104.76, 412.45], ["M9", 104.76, 452.45], ["M9", 104.76, 492.45],
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -76,8 +104,9 @@ reason = "the channel reset is asynchronous at the pin and enters the ctrl domai
 [[crossing]]
 scheme = "synchroniser"
 from = ["fab_rst_n"]
+to = ["u_reset.u_fab_sync.*"]
 modes = ["func"]
-reason = "the bus reset deasserts in step with fab_clk and reaches the ctrl domain only through a two-stage synchronizer"
+reason = "the bus reset deasserts in step with fab_clk, which it resets directly, and reaches the ctrl domain only through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,3 +127,9 @@ reason = "held from the address and data phases until the acknowledge, and taken
 scheme = "qualified"
 from = ["u_reg_crossing.held_read_data"]
 reason = "held from the access until the next request, and taken by the fab side on the synchronized acknowledge"
+
+# bus inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register takes write data above bit 15, and the slave treats sequential and non-sequential transfers alike, as the interface manual states"

@@ -1,8 +1,11 @@
 source flow/$level/clock.tcl
 
+# a level that holds partitions bounds the skew, which the tree builder then counts to the
+# partitions' own registers through the insertion delay of their timing views
+set skew_bound [expr {[info exists clock_max_skew] ? [list -max_skew $clock_max_skew] : {}}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels {*}$skew_bound
 
 # port budgets count from the mean clock arrival once the tree stands, so the constraints are read again
 set_propagated_clock [all_clocks]

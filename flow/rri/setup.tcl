@@ -2,11 +2,13 @@
 # the bank rows and the spine between them stand under the repack partition, and the top's own
 # strips run along the south and north edges, so the outline follows the partitions
 set core_margin 2.16
-set macro_halo 2.16
+# the halo is two rows, so the channel between the bank rows keeps rows of its own, where the
+# lower banks' beats are buffered before they cross the upper banks
+set macro_halo 0.54
 set macro_orientations {R0 MY}
 set south_strip 25.11
 set north_strip 5.4
-set bank_channel [expr {2 * $macro_halo}]
+set bank_channel 4.32
 set repack_channel 10.8
 
 # pins
