@@ -32,3 +32,18 @@ early: synth place-rri_bank
 	$(SIGNOFF) run signoff/rri_bank.toml -j $(JOBS) --early build/rri_bank/place.def --out build/ci/early_rri_bank
 	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/synth.v --out build/ci/early_rri_repack
 	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/synth.v --out build/ci/early_rri
+
+.PHONY: signoff
+
+# every level from its sources to GDS, the sign-off command on each, partitions first since the
+# top's check of its levels reads their runs, then the project's own checks on the final layouts;
+# every step runs, and the target fails at the end if any failed
+signoff: gds-rri_bank gds-rri_repack gds-rri
+	@status=0; \
+	for level in rri_bank rri_repack rri; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory targets STAGE=final || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=final || status=1; \
+	exit $$status
