@@ -20,5 +20,6 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution 0.25 $image
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution $image
 exit
