@@ -69,3 +69,12 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 0
      - 0
      - 10,625
+   * - 004
+     - ``rri``
+     - sign-off run 3
+     - 2.6
+     - 0
+     - 8.2 (FF)
+     - 0
+     - 0
+     - 1,749

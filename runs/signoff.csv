@@ -1,4 +1,21 @@
 name,figure,value
+rri,bench_idle_latency_cycles,11
+rri,bench_steady_end_ns,9067
+rri,bench_steady_start_ns,1067
+rri,bench_throughput_gbps,60.36
+rri,cell_area_um2,1749.16
+rri,core_area_um2,52981.4
+rri,die_area_um2,55619.8
+rri,excepted_endpoints,253
+rri,exceptions,15
+rri,hold_slack_ns,0.008151
+rri,max_delays_ns,3.25
+rri,period_ns,1
+rri,power_mw,106.294
+rri,setup_slack_ns,0.002611
+rri,synth_cells,4010
+rri,timed_endpoints,14972
+rri,wire_length_um,344559
 rri_bank,bench_idle_latency_cycles,11
 rri_bank,bench_steady_end_ns,9067
 rri_bank,bench_steady_start_ns,1067
