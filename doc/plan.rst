@@ -534,9 +534,9 @@ The outline is a rectangle, and the data flows from the south edge to the north 
      - 105.84 x 164.70
    * - top outline
      - the repack width, and the heights of the regions below with the partitions on the M4 track grid, each plus a 2.16 margin all round
-     - 110.16 x 504.36
+     - 110.16 x 504.90
 
-The top outline covers 55,560 um2 (0.0556 mm2), and the top's own core is 105.84 x 500.04 um.
+The top outline covers 55,620 um2 (0.0556 mm2). It grew from the first placement's 110.16 x 504.36 um when the channel between the bank rows was given rows of its own for the buffers of the lower banks' beats.
 
 .. list-table:: Regions, south to north
    :header-rows: 1
@@ -998,6 +998,11 @@ The models needed these decisions, which this specification takes over:
 
 Each counterexample is a directed test of the testbench. The deadlock of two staging lines per bank is in the run ``test=credit``, with requesters 0 and 2 holding a staged line in every bank while requester 1's lines of the same banks are delivered and released. The early release is in the run ``test=directed``, where a line waits for credits for 120 cycles without its tag being released and the reused tag follows its old line with new data. The late duplicate is in the run ``test=protocol``, where a duplicate of sector 2 is swept from eight edges before its tag's ``rel_valid`` to three edges after it. The sweep starts three edges before the cycle in which beat 3 is at the port, because in the RTL a duplicate from that cycle on already misses the mask. The reference model, driven through the same sweep, changes its outcome at the same edge.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cf133cd, after the placements and routed layouts of every level asked for no further change. From then on an RTL change needs a reason from a report, a review or a failing test. At the freeze the starting utilizations give these outlines: each bank 37.896 x 144.72 um, the repack partition 105.84 x 164.70 um, and the top 110.16 x 504.90 um (55,620 um2). The testbench covers 100% of the RTL's lines and branches.
 
 Differences from the architecture plan
 --------------------------------------

@@ -46,7 +46,7 @@ The worst setup path of run 3 is the credit input ``req3_credit`` into the repac
 Flat timing
 -----------
 
-With every level's final netlist and parasitics from its sign-off run, the flat hierarchy met in both modes at every corner.
+Flat timing read every level's final netlist and extracted parasitics from the whole runs that gave SIGNOFF PASS (bank, repack partition) and SIGNOFF OPEN (top).
 
 .. list-table::
    :header-rows: 1
@@ -54,30 +54,39 @@ With every level's final netlist and parasitics from its sign-off run, the flat 
    * - Mode
      - Corner
      - Setup WNS (ns)
+     - Setup TNS (ns)
      - Hold WNS (ns)
    * - func
      - SS
-     - 0.019
+     - -0.037
+     - -0.114
      - 0.018
    * - func
      - TT
-     - 0.120
-     - 0.016
+     - 0.087
+     - 0
+     - 0.014
    * - func
      - FF
-     - 0.163
-     - 0.009
+     - 0.150
+     - 0
+     - 0.008
    * - shift
      - SS
-     - 0.759
+     - 0.754
+     - 0
      - 0.018
    * - shift
      - TT
-     - 0.843
-     - 0.016
+     - 0.840
+     - 0
+     - 0.014
    * - shift
      - FF
-     - 0.886
-     - 0.009
+     - 0.885
+     - 0
+     - 0.008
 
-Flat timing ran on the layout of run 2's inputs for the partitions and the top's final layout at that time. The place-and-route tool's timer reads an output delay's reference pin as a capture clock, so the flat script's port slacks are pessimistic against the sign-off command's.
+The functional mode misses at SS on the requester credit inputs, the worst ``req3_credit`` into the repack partition's credit register at -36.8 ps. In the flat view the 650 ps input budget counts from the mean clock arrival of every register of the block. The staging registers deep in the repack partition's tree set that mean 76 ps after the port registers, so the credit register sees 76 ps less of the cycle than its own partition's run gave it. The top's own sign-off counts the mean from the top's registers and passes with +2.6 ps. The miss stands in the list of open items. A fix would clock the repack partition's port registers nearer to the block's mean, or take the credit register's input through the north strip's own register, which would move the credit by one cycle.
+
+An earlier flat run, on the top's second sign-off layout, met everywhere (func SS +19 ps). The place-and-route tool's timer also reads an output delay's reference pin as a capture clock, so the flat script's output port slacks are pessimistic against the sign-off command's.
