@@ -41,7 +41,9 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | disabled, and its ports differ from the LEF  | from the next edge, and a read and a write   | bank_pipe_requesters and               |
 |       |          | and Liberty views.                           | of one row at one edge is an error.          | bank_pipe_slots (no write meets a read |
 |       |          |                                              |                                              | of one row), pass. Bench runs on the   |
-|       |          |                                              |                                              | netlists, not yet run.                 |
+|       |          |                                              |                                              | synthesized and final netlists (sign-  |
+|       |          |                                              |                                              | off check gatesim), pass at every      |
+|       |          |                                              |                                              | level.                                 |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | R6    | high     | Requester 0 holds 16 credits when ctrl_rst_n | ctrl_rst_n is a channel reset of the         | Bench runs test=reset_ctrl and         |
 |       |          | is asserted alone. Its counter returns to    | scheduler, the PHY read path and the         | test=reset_both, pass.                 |
@@ -57,11 +59,11 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | held read data just before the fab side      | after its reset.                             |                                        |
 |       |          | samples it, and OKAY returns zero.           |                                              |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
-| R8    | medium   | A1 change a built from spare gates 20 um     | A0 keeps at least 150 ps of setup slack at   | Credit loop of the placed A0 repack    |
-|       |          | away adds 55 to 145 ps to the one-cycle      | the slow corner on the loop. The cluster     | partition with ideal clocks (run 002), |
-|       |          | credit loop, more than the 60 ps reserved.   | holds an AO22x1 and an INV in place of MUX2. | passes as an estimate. Routed timing   |
-|       |          | ASAP7 has no MUX2 cell for the cluster.      |                                              | of the loop in A0 and A1 and the spare |
-|       |          |                                              |                                              | cell record, not yet run.              |
+| R8    | medium   | A1 change a built from spare gates 20 um     | A0 keeps at least 150 ps of setup slack at   | Credit loop of the routed A0 repack    |
+|       |          | away adds 55 to 145 ps to the one-cycle      | the slow corner on the loop. The cluster     | partition, 310.6 ps at SS from its     |
+|       |          | credit loop, more than the 60 ps reserved.   | holds an AO22x1 and an INV in place of MUX2. | sign-off parasitics (make targets),    |
+|       |          | ASAP7 has no MUX2 cell for the cluster.      |                                              | passes. A1 timing and the spare-cell   |
+|       |          |                                              |                                              | record of A1, not yet run.             |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | R9    | medium   | Only status bits 0 and 1 use write data, so  | The counters load the written value, so      | Bench run test=directed on A0, passes. |
 |       |          | synthesis removes write data bit 2 from the  | write data bits 0 to 15 reach the ctrl       | A1 equivalence proof against the       |
@@ -78,11 +80,11 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | requester port buffers, and M7 over the      |                                              | (port buffers, pin sides), pass.       |
 |       |          | partition cannot carry two runs per port.    |                                              |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
-| R12   | high     | The macro view charges 1.345 pJ per          | Column clocks gated by their enables (four   | SRAM power table of the specification, |
-|       |          | transition on rclk and wclk. Free-running    | gates per bank). Each SRAM is taken at no    | an estimate from the typical view.     |
-|       |          | clocks give 5.5 mW per SRAM and 220 mW for   | less than 1.2 mW, its Liberty power with a   | Power and IR runs, not yet run.        |
-|       |          | 40, far over the drop share, and adding 1.2  | top-up where that is lower. The top's IR run |                                        |
-|       |          | mW to the Liberty power counts each SRAM     | is fed at point sources on its M9 straps.    |                                        |
+| R12   | high     | The macro view charges 1.345 pJ per          | Column clocks gated by their enables (four   | Bank sign-off run: power and IR pass,  |
+|       |          | transition on rclk and wclk. Free-running    | gates per bank). Each SRAM is taken at no    | each SRAM at 1.37 mW or more at the    |
+|       |          | clocks give 5.5 mW per SRAM and 220 mW for   | less than 1.2 mW, its Liberty power with a   | workload, so no top-up is needed. Top  |
+|       |          | 40, far over the drop share, and adding 1.2  | top-up where that is lower. The top's IR run | sign-off run fed at M9 points 40 um    |
+|       |          | mW to the Liberty power counts each SRAM     | is fed at point sources on its M9 straps.    | apart: IR passes at 0.72%.             |
 |       |          | twice.                                       |                                              |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | R13   | medium   | The bank's function needs about 1,500 flops  | The bank outline follows its counted cell    | First synthesis count (run 001) and    |
@@ -91,9 +93,9 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | utilization.                                 |                                              |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | R14   | medium   | Staging flops that capture straight from the | A repack input register takes the beats      | Bench run test=latency, passes. Port   |
-|       |          | repack ports become 8,256 port registers,    | first, so staging is internal and can be     | skew check of the repack partition,    |
-|       |          | which must meet the port skew limit that     | gated. The first beat moves to edge 11,      | not yet run.                           |
-|       |          | gated branches do not reach.                 | within 13.                                   |                                        |
+|       |          | repack ports become 8,256 port registers,    | first, so staging is internal and can be     | skew check (clocks) of the repack      |
+|       |          | which must meet the port skew limit that     | gated. The first beat moves to edge 11,      | partition's sign-off run, 12.5 ps,     |
+|       |          | gated branches do not reach.                 | within 13.                                   | passes.                                |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | Second review                                                                                                                                           |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
