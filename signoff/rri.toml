@@ -64,18 +64,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
 
-# port budgets that the locked limits leave out: drivers and loads, the fab reset, scan, the shift
-# mode, and the requester ports, whose locked entry names them with a pattern that matches no port
+# port budgets that the locked limits leave out: drivers and loads, the fab reset, scan and the shift mode
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-[[timing.port]]
-name = "req*"
-modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "fab_rst_n"
