@@ -10,12 +10,16 @@ lassign [master_size rri_repack] repack_width repack_height
 proc on_grid {value pitch} {
   expr {ceil($value / $pitch - 1e-6) * $pitch}
 }
-set row_height 0.27
 set core_width $repack_width
 set lower_y [on_grid [expr {$core_margin + $south_strip}] 0.048]
 set upper_y [on_grid [expr {$lower_y + $bank_height + $bank_channel}] 0.048]
 set repack_y [on_grid [expr {$upper_y + $bank_height + $repack_channel}] 0.048]
-set core_height [expr {ceil(($repack_y + $repack_height + $north_strip - $core_margin) / $row_height) * $row_height}]
+# the outline is held at its size at the RTL freeze, and a partition that outgrows it stops the run
+set core_height 500.58
+set needed_height [expr {$repack_y + $repack_height + $north_strip - $core_margin}]
+if {$needed_height > $core_height + 1e-6} {
+  error [format "floorplan: the partitions need a core %.2f um tall, the outline gives %.2f" $needed_height $core_height]
+}
 set die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
 make_outline $die [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 

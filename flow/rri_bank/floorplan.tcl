@@ -1,6 +1,6 @@
 # outline
 # the two columns stand as stacks of five macros along the west edge, and the logic takes the
-# rest of the core at the planned utilization
+# rest of the core
 set sram [master_of $sram_master]
 set macro_width [ord::dbu_to_microns [$sram getWidth]]
 set macro_height [ord::dbu_to_microns [$sram getHeight]]
@@ -9,18 +9,14 @@ set track 0.048
 # their top and bottom edges
 set wide_spacing 0.072
 set macro_pitch [expr {ceil(($macro_height + $wide_spacing) / $track) * $track}]
-set row_height 0.27
-set site_width 0.054
 
-set core_height [expr {ceil(($stack_macros * $macro_pitch + 2 * $core_margin) / $row_height) * $row_height}]
-set keepout_width [expr {2 * $macro_width + $stack_gap + $macro_halo}]
-set logic_width [expr {$counted_area / $utilization / $core_height}]
-set core_width [expr {ceil(($keepout_width + $logic_width) / $site_width) * $site_width}]
-
-# the die width is a whole number of M5 tracks plus one track offset on each side, so the
-# mirrored copies at the top keep their north pins on the M5 tracks
-set die_width [expr {2 * $core_margin + $core_width}]
-set die_width [expr {ceil(($die_width - 2 * 0.012) / $track) * $track + 2 * 0.012}]
+# the outline is held at its size at the RTL freeze, so that it no longer follows the synthesized
+# area from run to run, and the counted area only sets the utilization it reports
+set core_height 142.56
+set core_width 35.694
+set die_width 37.896
+puts [format "floorplan: logic at %.1f%% of the core beside the stacks" \
+  [expr {100.0 * $counted_area / ($core_height * ($core_width - (2 * $macro_width + $stack_gap + $macro_halo)))}]]
 
 set core_x [expr {$core_margin}]
 set core_y [expr {$core_margin}]
