@@ -301,3 +301,238 @@ proc nearest_row_point {boxes x y reach} {
   }
   return $best
 }
+
+# instances of the hardened partitions
+proc partition_instances {} {
+  global block partitions
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partitions} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# late arrival of the rising ctrl_clk edge at a pin, in ps, at the slow corner, or at the one
+# corner of a session that reads only one, or "" where it has none
+proc clock_arrival {pin} {
+  set scene [expr {[info exists ::single_corner] ? {} : [list -scene $::slow_corner]}]
+  with_output_to_variable text {
+    report_arrival {*}$scene -digits 3 $pin
+  }
+  if {![regexp {\(ctrl_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return $late
+}
+
+# clock pins of the level's own flops, without macros and partitions
+proc flop_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(SDF|DFF)} $reference]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# mean, earliest and latest arrival over the level's ctrl_clk flops, in ps
+proc register_arrivals {} {
+  set sum 0.0
+  set count 0
+  set earliest ""
+  set latest ""
+  foreach pin [flop_clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  if {$count == 0} {
+    error "no ctrl_clk flop has a clock arrival"
+  }
+  list [expr {$sum / $count}] $earliest $latest $count
+}
+
+# the scan input that a net feeds, directly or through the buffers and inverters that repair put in, as
+# the flop and the net on which its SI pin sits
+proc next_scan_input {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return [list $inst $net]
+      }
+      if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return {}
+}
+
+# a stitched chain in shift order, as pairs of a flop and the net that its SI pin sits on
+proc traced_chain {index} {
+  set net [port_net "scan_in\[$index\]"]
+  set chain {}
+  while {[llength [set found [next_scan_input $net]]]} {
+    lappend chain $found
+    set net [[[lindex $found 0] findITerm QN] getNet]
+  }
+  return $chain
+}
+
+# clock-aware stitching after the tree: the flops of each leaf clock net shift one after the
+# other, so a hop inside a leaf shares its whole clock path and needs no hold buffer, and the
+# leaves follow a snake of bands across the core as the first stitching did; the chains keep
+# their ports, the buffers that repair put in, and lengths within one flop of each other
+proc restitch_by_leaf {clock ports} {
+  global block
+  set core [$block getCoreArea]
+  set vertical [expr {[$core dy] >= [$core dx]}]
+
+  # scan nets of the stitched chains
+  set scan_net [dict create]
+  set heads {}
+  set flops {}
+  foreach port $ports {
+    set traced [traced_chain $port]
+    lappend heads [lindex $traced 0 1]
+    set previous ""
+    foreach item $traced {
+      lassign $item flop net
+      if {$previous ne ""} {
+        dict set scan_net $previous $net
+      }
+      set previous $flop
+      lappend flops $flop
+    }
+    set gate [$block findInst "scan_out_gate_$port"]
+    dict set scan_net $previous [[$gate findITerm A] getNet]
+  }
+
+  set expected 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [clock_root [$inst findITerm CLK]] eq $clock} {
+      incr expected
+    }
+  }
+  if {$expected != [llength $flops]} {
+    error "scan: $expected flops on $clock, [llength $flops] found on its chains"
+  }
+
+  # leaves, placed by the mean of their flops
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set placed {}
+  dict for {leaf members} $leaves {
+    set along 0.0
+    set across 0.0
+    foreach flop $members {
+      lassign [inst_center $flop] x y
+      set along [expr {$along + ($vertical ? $y : $x)}]
+      set across [expr {$across + ($vertical ? $x : $y)}]
+    }
+    set count [llength $members]
+    lappend placed [list $members [expr {$along / $count}] [expr {$across / $count}]]
+  }
+  set placed [lsort -real -index 1 $placed]
+
+  # bands of leaves along the long side, each walked as a snake
+  set total [llength $flops]
+  set bands [llength $ports]
+  set band_size [expr {double($total) / $bands}]
+  set across_size [expr {$vertical ? [$core dx] : [$core dy]}]
+  set ordered {}
+  set taken 0
+  set band {}
+  set last_point ""
+  foreach item [concat $placed [list {}]] {
+    if {[llength $item]} {
+      lappend band $item
+      incr taken [llength [lindex $item 0]]
+      set target [expr {[llength $ordered] + $band_size - 0.5 * [llength [lindex $item 0]]}]
+      if {$taken < $target} continue
+    }
+    if {![llength $band]} continue
+    set low [lindex $band 0 1]
+    set high [lindex $band end 1]
+    set rows [expr {max(1, int(ceil(($high - $low + 1) / max(1.0, $across_size / 4))))}]
+    set step [expr {($high - $low + 1) / $rows}]
+    for {set row 0} {$row < $rows} {incr row} {
+      set members {}
+      foreach leaf $band {
+        if {min($rows - 1, int(([lindex $leaf 1] - $low) / $step)) == $row} {
+          lappend members $leaf
+        }
+      }
+      set members [lsort -real -index 2 $members]
+      if {$row % 2} {
+        set members [lreverse $members]
+      }
+      foreach leaf $members {
+        set remaining [lindex $leaf 0]
+        while {[llength $remaining]} {
+          set best 0
+          if {$last_point ne ""} {
+            set distance ""
+            set index 0
+            foreach flop $remaining {
+              lassign [inst_center $flop] x y
+              set here [expr {abs($x - [lindex $last_point 0]) + abs($y - [lindex $last_point 1])}]
+              if {$distance eq "" || $here < $distance} {
+                set distance $here
+                set best $index
+              }
+              incr index
+            }
+          }
+          set flop [lindex $remaining $best]
+          set remaining [lreplace $remaining $best $best]
+          lappend ordered $flop
+          set last_point [inst_center $flop]
+        }
+      }
+    }
+    set band {}
+  }
+  if {[llength $ordered] != $total} {
+    error "scan: $total flops on the chains, [llength $ordered] in the new order"
+  }
+
+  # equal cuts, each wired from its port's head net to its gate
+  set index 0
+  foreach port $ports {
+    set first [expr {$index * $total / $bands}]
+    set last [expr {($index + 1) * $total / $bands - 1}]
+    set chain [keep_synchronizer_off_end [lrange $ordered $first $last]]
+    set from [lindex $heads $index]
+    foreach flop $chain {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $from
+      set from [dict get $scan_net $flop]
+    }
+    set input [[$block findInst "scan_out_gate_$port"] findITerm A]
+    $input disconnect
+    $input connect $from
+    puts "clock: chain $port restitched by clock leaf, [llength $chain] flops"
+    incr index
+  }
+}

@@ -1,7 +1,8 @@
 source flow/$level/clock.tcl
+file mkdir $build_dir/reports
 
-# a level that holds partitions bounds the skew, which the tree builder then counts to the
-# partitions' own registers through the insertion delay of their timing views
+# a level's skew limit bounds the whole tree, and at the top the builder counts the partitions'
+# registers through the insertion delay of their timing views
 set skew_bound [expr {[info exists clock_max_skew] ? [list -max_skew $clock_max_skew] : {}}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -12,8 +13,19 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 
+# a level with partitions evens out its registers and theirs
+if {[llength [partition_instances]]} {
+  source flow/common/balance.tcl
+}
+
+# chains stitched again by clock leaf
+dict for {clock ports} $scan_chains {
+  restitch_by_leaf $clock $ports
+}
+
 estimate_parasitics -placement
-repair_timing -setup
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/clock_hold_before.rpt
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # scan_en is held by case analysis in the functional mode, so its net is buffered by name
 repair_design -case_ports
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

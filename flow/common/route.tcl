@@ -20,9 +20,9 @@ if {[route_violations $reports/route_drc.rpt]} {
   error "route: [route_violations $reports/route_drc.rpt] violations are left, see $reports/route_drc.rpt"
 }
 
-# hold on extracted wires
+# repair on extracted wires
 # the routed clock wires move the port registers against the mean arrival, so the constraints
-# are read again after extraction, hold is repaired once more and the new cells are routed
+# are read again after extraction, setup and hold are repaired once more and the new cells are routed
 read_extraction $build_dir/route.spef [list $slow_corner $fast_corner]
 read_sdc constraints/${level}_func.sdc
 global_route -start_incremental
@@ -33,8 +33,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental

@@ -21,9 +21,9 @@ set previous_stage {
 }
 
 # cells that layout may add or size to
-# repairs keep to RVT and LVT, so that the SLVT share stays where synthesis left it, and flops
-# keep the one scan flop size that the chains and spares use
-set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL ICG* DFF* DHL* DLL* SDFL* SDFHx2* SDFHx3* SDFHx4*}
+# repairs keep to RVT and LVT, so that the SLVT share stays where synthesis left it, and may
+# size scan flops up, which the requester outputs need for their clock-to-output time
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL ICG* DFF* DHL* DLL* SDFL*}
 
 # scan cells
 set plain_flop DFFHQNx1
@@ -53,7 +53,12 @@ set hold_stages {clock groute route fill}
 # alone, since a buffer gives only about 10 ps at the fast corner and the port registers need more
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
-set routed_hold_margin 5
+
+# margins
+# repair aims this far past zero, setup at the slow corner and hold at the fast one, so that
+# the estimate's error, the respin's reroute and flat timing stay inside what sign-off passes
+set setup_margin 20
+set hold_margin 6
 
 # routing
 set route_adjustment 0.25

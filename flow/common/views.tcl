@@ -21,3 +21,11 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/$
 if {[info exists ::env(WRITE_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
 }
+
+# insertion of the level's registers behind its clock pin, which the top balances against
+set_propagated_clock [all_clocks]
+set single_corner 1
+lassign [register_arrivals] mean earliest latest count
+set insertion [open $build_dir/${level}_$corner.insertion w]
+puts $insertion [format "%.1f %.1f %.1f %d" $mean $earliest $latest $count]
+close $insertion

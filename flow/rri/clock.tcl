@@ -2,15 +2,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
-# before routing, hold is repaired only where it misses by more than 25 ps, because the estimated
-# clock puts the top's registers up to 25 ps apart from the repack partition's in either direction
-# against extraction, and the buffers for those estimated misses cost the requester outputs and
-# credit inputs their setup budget; the routed repair on extracted wires keeps its own margin
-set hold_margin -25
-
-# the repack partition's registers sit about 340 ps behind its clock pin at the slow corner and
-# the banks' about 180, so without a bound the tree leaves the top's registers 60 ps ahead of
-# the repack partition's and the requester outputs miss their budget
+# the repack partition's registers sit about 330 ps behind its clock pin at the slow corner and
+# the banks' about 180, so the tree is bounded, and the balance that follows the tree delays
+# whichever level is still early
 set clock_max_skew 30
 
 # nets between the partitions and the port buffers
