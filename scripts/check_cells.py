@@ -8,17 +8,12 @@ import re
 import sys
 from collections import Counter
 
+import bars
 from layout_reader import Report, area_of, centre_of, load_level, stage_def
-
-SLVT_LIMIT = 0.32
-SPARE_SHARE = (0.02, 0.03)
-SPARE_REACH = 20.0
-REACH_LEVELS = ("rri_repack", "rri")
 
 # a cluster as the specification asks for it, with an AO22x1 and a second inverter for the MUX2
 # that ASAP7 lacks, and a tie cell for the inputs
 CLUSTER = Counter({"TIELOx1": 1, "INVx1": 2, "NAND2x1": 1, "NOR2x1": 1, "AOI21x1": 1, "AO22x1": 1, "SDFHx1": 1})
-PASS_THROUGH = ("BUF", "CLKBUF", "INV", "HB")
 
 
 def read_directions(paths):
@@ -68,9 +63,10 @@ class Netlist:
         while net and net not in seen:
             seen.add(net)
             driver = self.driver(net)
-            if driver is None or driver[0] == "PIN" or not self.master(driver[0]).startswith(PASS_THROUGH):
+            cell = driver and self.layout.pass_through.get(self.master(driver[0]))
+            if not cell:
                 return driver
-            net = self.net_of.get((driver[0], "A"))
+            net = self.net_of.get((driver[0], cell[0]))
         return None
 
     def loads(self, net, exclude):
@@ -85,8 +81,8 @@ def check_slvt(layout, report):
     cells = [master for master, *_ in layout.cells.values()]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     share = slvt / len(cells)
-    report.item("slvt share", share <= SLVT_LIMIT, f"{100 * share:.1f}% ({slvt} of {len(cells)} cells)",
-                f"at most {100 * SLVT_LIMIT:.0f}%")
+    report.item("slvt share", share <= bars.SLVT_SHARE, f"{100 * share:.1f}% ({slvt} of {len(cells)} cells)",
+                f"at most {100 * bars.SLVT_SHARE:.0f}%")
 
 
 def check_spares(layout, report):
@@ -102,9 +98,9 @@ def check_spares(layout, report):
 
     spare_names = [name for members in clusters.values() for name in members]
     share = area_of(layout, spare_names) / area_of(layout, layout.cells)
-    report.item("spare share", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+    report.item("spare share", bars.SPARE_SHARE[0] <= share <= bars.SPARE_SHARE[1],
                 f"{100 * share:.2f}% of the cell area in {len(clusters)} clusters",
-                f"{100 * SPARE_SHARE[0]:.0f}% to {100 * SPARE_SHARE[1]:.0f}%")
+                f"{100 * bars.SPARE_SHARE[0]:.0f}% to {100 * bars.SPARE_SHARE[1]:.0f}%")
 
     wrong_contents = []
     untied = []
@@ -153,31 +149,39 @@ def check_spares(layout, report):
     report.item("spare inputs tied", not untied,
                 f"{len(untied)} spare cells off their tie" + (f", such as {untied[0]}" if untied else ""), "none in A0")
     report.item("spare flops on a clock leaf", not off_leaf,
-                f"{len(off_leaf)} of {len(clusters)} flops not clocked from the port through buffers alone"
+                f"{len(off_leaf)} of {len(clusters)} flops not clocked from the port through buffers and inverters alone"
                 + (f", such as {off_leaf[0]}" if off_leaf else ""), "ungated ctrl_clk")
     report.item("spare flops on a scan chain", not off_chain,
                 f"{len(off_chain)} of {len(clusters)} flops without scan enable, scan input or scan output"
                 + (f", such as {off_chain[0]}" if off_chain else ""), "every flop")
 
-    if layout.level in REACH_LEVELS:
-        points = [centre_of(layout, name) for name in spare_names]
-        buckets = {}
-        for x, y in points:
-            buckets.setdefault((int(x // SPARE_REACH), int(y // SPARE_REACH)), []).append((x, y))
-        worst = 0.0
-        far = []
-        for name in layout.cells:
-            if re.match(r"spare_\d+_", name):
-                continue
-            x, y = centre_of(layout, name)
-            column, row = int(x // SPARE_REACH), int(y // SPARE_REACH)
-            near = [point for dx in (-1, 0, 1) for dy in (-1, 0, 1) for point in buckets.get((column + dx, row + dy), [])]
-            distance = min((math.hypot(x - px, y - py) for px, py in near), default=math.inf)
-            worst = max(worst, distance)
-            if distance > SPARE_REACH:
-                far.append(name)
-        figure = f"farthest cell {worst:.1f} um" if not far else f"{len(far)} cells beyond, such as {far[0]}"
-        report.item("cell to spare cluster", not far, figure, f"at most {SPARE_REACH:g} um")
+    # reach, measured at every level and held where the level has a bar
+    points = [centre_of(layout, name) for name in spare_names]
+    reach = bars.SPARE_REACH_UM
+    buckets = {}
+    for x, y in points:
+        buckets.setdefault((int(x // reach), int(y // reach)), []).append((x, y))
+    worst = 0.0
+    farthest = None
+    far = 0
+    for name in layout.cells:
+        if re.match(r"spare_\d+_", name):
+            continue
+        x, y = centre_of(layout, name)
+        column, row = int(x // reach), int(y // reach)
+        near = [point for dx in (-1, 0, 1) for dy in (-1, 0, 1) for point in buckets.get((column + dx, row + dy), [])]
+        distance = min((math.hypot(x - px, y - py) for px, py in near), default=math.inf)
+        if distance > reach:
+            # beyond the neighbouring buckets only a full search gives the distance
+            distance = min(math.hypot(x - px, y - py) for px, py in points)
+        if distance > worst:
+            worst, farthest = distance, name
+        far += distance > reach
+    figure = f"farthest cell {worst:.1f} um ({farthest})" + (f", {far} cells beyond {reach:g} um" if far else "")
+    if layout.level in bars.SPARE_REACH_LEVELS:
+        report.item("cell to spare cluster", not far, figure, f"at most {reach:g} um")
+    else:
+        report.info("cell to spare cluster", figure, "the specification sets no reach for this level")
 
     return len(clusters), total, used, share
 
@@ -216,7 +220,7 @@ def main():
         report = Report(level)
         result = None
         try:
-            layout = load_level(level, stage_def(level, arguments.stage, arguments.build), arguments.build)
+            layout = load_level(level, stage_def(level, arguments.stage, arguments.build), arguments.build, liberty=True)
             check_slvt(layout, report)
             result = check_spares(layout, report)
         except (OSError, KeyError, AttributeError, ZeroDivisionError) as error:

@@ -1,27 +1,64 @@
 #!/usr/bin/env python3
-"""Latency, throughput, IR drop, SRAM power and clock insertion across the levels, from the sign-off reports."""
+"""Latency, throughput, IR drop, SRAM power, clock arrival across the levels and the credit loop reserve."""
 
 import argparse
+import hashlib
 import json
 import os
+import re
+import statistics
 import sys
 import tomllib
 
+import bars
 from layout_reader import Report
 
-LATENCY_LIMIT = 13
-THROUGHPUT_LIMIT = 51.2
-IR_SHARE = 1.5
-SRAM_POWER = 1.2
-SRAM_MASTER = "fakeregfile_64x64"
+LEVELS = ("rri_bank", "rri_repack", "rri")
 PARTITIONS = ("rri_bank", "rri_repack")
-CORNERS = ("SS", "TT", "FF")
+SRAM_MASTER = "fakeregfile_64x64"
+# the top's own registers and its partition instances
+ARRIVAL_OWNERS = ("top", "u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_repack")
 
 
 def read_report(path):
     if not os.path.exists(path):
         raise OSError(f"{path} is missing")
     return json.load(open(path))
+
+
+def stale_input(report):
+    """The first build file that changed since the run read it, or None."""
+    for path, digest in report.get("inputs", {}).items():
+        if not path.startswith("build/"):
+            continue
+        if not os.path.exists(path):
+            return f"{path} is gone"
+        hasher = hashlib.sha256()
+        with open(path, "rb") as file:
+            for block in iter(lambda: file.read(1 << 24), b""):
+                hasher.update(block)
+        if hasher.hexdigest() != digest:
+            return f"{path} changed after the run"
+    return None
+
+
+class Runs:
+    """Sign-off reports of the levels, each read once and taken only if it ran on the current layout."""
+
+    def __init__(self, folder):
+        self.folder = folder
+        self.reports = {}
+
+    def get(self, level):
+        if level not in self.reports:
+            path = f"{self.folder}/{level}/report.json"
+            try:
+                report = read_report(path)
+                stale = stale_input(report)
+                self.reports[level] = (report, f"{path}: {stale}" if stale else None)
+            except (OSError, ValueError) as error:
+                self.reports[level] = (None, str(error))
+        return self.reports[level]
 
 
 def figure(report, name):
@@ -53,37 +90,39 @@ def check_bench(path, out):
     except (OSError, ValueError) as error:
         out.unmeasured("bench figures", str(error))
         return
+    stale = stale_input(report)
+    if stale:
+        out.unmeasured("bench figures", f"{path}: {stale}")
+        return
     latency = figure(report, "bench_idle_latency_cycles")
     throughput = figure(report, "bench_throughput_gbps")
     if latency is None:
         out.unmeasured("idle latency", f"{path} has no bench_idle_latency_cycles")
     else:
-        out.item("idle latency", latency <= LATENCY_LIMIT, f"{latency:g} cycles", f"at most {LATENCY_LIMIT}")
+        out.item("idle latency", latency <= bars.IDLE_LATENCY_CYCLES, f"{latency:g} cycles", f"at most {bars.IDLE_LATENCY_CYCLES}")
     if throughput is None:
         out.unmeasured("throughput", f"{path} has no bench_throughput_gbps")
     else:
-        out.item("throughput", throughput >= THROUGHPUT_LIMIT, f"{throughput:.2f} GB/s", f"at least {THROUGHPUT_LIMIT}")
+        out.item("throughput", throughput >= bars.THROUGHPUT_GBPS, f"{throughput:.2f} GB/s", f"at least {bars.THROUGHPUT_GBPS}")
 
 
-def check_power(level, folder, out):
-    path = f"{folder}/{level}/report.json"
-    try:
-        report = read_report(path)
-    except (OSError, ValueError) as error:
-        out.unmeasured("ir drop", str(error))
-        report = None
-    if report is not None:
+def check_power(level, runs, out):
+    report, reason = runs.get(level)
+    if report is not None and not reason:
         reason = full_run(report, "ir")
-        drop = figure(report, "ir_drop_pct")
-        if reason or drop is None:
-            out.unmeasured("ir drop", reason or f"{path} has no ir_drop_pct")
-        else:
-            out.item("ir drop", drop <= IR_SHARE, f"{drop:.3f}%", f"share of the level, at most {IR_SHARE}%")
+    drop = figure(report, "ir_drop_pct") if report is not None and not reason else None
+    if reason or drop is None:
+        out.unmeasured("ir drop", reason or f"the {level} report has no ir_drop_pct")
+    else:
+        out.item("ir drop", drop <= bars.IR_SHARE_PCT, f"{drop:.3f}%", f"share of the level, at most {bars.IR_SHARE_PCT}%")
 
     if level != "rri_bank":
         return
+    if reason:
+        out.unmeasured("sram power", reason)
+        return
     # the sign-off command adds power.macro_mw to each copy of the macro after it writes the table
-    table = f"{folder}/{level}/power/instances.tsv"
+    table = f"{runs.folder}/{level}/power/instances.tsv"
     if not os.path.exists(table):
         out.unmeasured("sram power", f"{table} is missing")
         return
@@ -105,85 +144,106 @@ def check_power(level, folder, out):
         out.unmeasured("sram power", f"{table} lists no {SRAM_MASTER}")
         return
     lowest = min(powers, key=powers.get)
-    out.item("sram power", powers[lowest] >= SRAM_POWER,
+    out.item("sram power", powers[lowest] >= bars.SRAM_POWER_MW,
              f"lowest {powers[lowest]:.3f} mW at {lowest}, {len(powers)} macros",
-             f"each at least {SRAM_POWER} mW")
+             f"each at least {bars.SRAM_POWER_MW} mW")
 
 
-def check_clocks(folder, insertion, out):
-    reports = {}
-    for level in PARTITIONS + ("rri",):
-        path = f"{folder}/{level}/report.json"
-        try:
-            reports[level] = read_report(path)
-        except (OSError, ValueError) as error:
-            out.unmeasured("clock insertion", str(error))
+def check_level_arrivals(folder, runs, out):
+    for level in LEVELS:
+        if runs.get(level)[1]:
+            out.unmeasured("clock arrival of the levels", runs.get(level)[1])
             return
-        reason = full_run(reports[level], "clocks")
-        if reason:
-            out.unmeasured("clock insertion", f"{path}: {reason}")
-            return
-        skew = figure(reports[level], "clock_skew_ns")
-        latency = figure(reports[level], "clock_latency_ns")
-        if skew is None or latency is None:
-            out.unmeasured("clock insertion", f"{path} has no clock_skew_ns or clock_latency_ns")
-            return
-        out.info(f"clock tree {level}", f"latency {latency:.3f} ns, skew {1000 * skew:.1f} ps",
-                 "port registers held by the sign-off command")
-
-    if not os.path.exists(insertion):
-        out.unmeasured("clock insertion", f"{insertion} is missing, see the log beside it")
-        return
-    pins = {}
-    for line in open(insertion):
-        fields = line.split()
-        if len(fields) != 5:
-            out.unmeasured("clock insertion", f"{insertion} has a line that does not read: {line.strip()}")
-            return
-        instance, master, corner, early, late = fields
-        pins[(instance, corner)] = (master, float(late))
-
-    for corner in CORNERS:
+    for corner in bars.LEVEL_ARRIVAL_CORNERS:
+        path = f"{folder}/clock_insertion_{corner}.txt"
+        item = f"level clock arrival {corner}"
+        if not os.path.exists(path):
+            out.unmeasured(item, f"{path} is missing, see the log beside it")
+            continue
         arrivals = {}
-        for level in PARTITIONS + ("rri",):
-            value = figure(reports[level], f"clock_arrival_ctrl_clk_func_{corner}_ns")
-            if value is None:
-                out.unmeasured(f"clock insertion {corner}", f"the {level} report has no ctrl_clk arrival at {corner}")
+        unread = None
+        for line in open(path):
+            fields = line.split()
+            if len(fields) != 4 or fields[0] != corner or not re.fullmatch(r"-?\d+(\.\d+)?", fields[3]):
+                unread = line.strip()
                 break
-            arrivals[level] = value
-        else:
-            registers = {}
-            for (instance, pin_corner), (master, late) in pins.items():
-                if pin_corner == corner and master in arrivals:
-                    registers[instance] = late + arrivals[master]
-            if not registers:
-                out.unmeasured(f"clock insertion {corner}", f"{insertion} has no partition pin at {corner}")
-                continue
-            spread = max(abs(value - arrivals["rri"]) for value in registers.values())
-            listing = ", ".join(f"{instance} {value:.3f}" for instance, value in sorted(registers.items()))
-            out.info(f"clock insertion {corner}",
-                     f"{listing}, top {arrivals['rri']:.3f} ns, largest difference {1000 * spread:.1f} ps, "
-                     f"partitions apart by {1000 * (max(registers.values()) - min(registers.values())):.1f} ps",
-                     "no bar: the plan balances the levels and leaves the sum to flat timing")
+            arrivals.setdefault(fields[1], []).append(float(fields[3]))
+        if unread is not None:
+            out.unmeasured(item, f"{path} has a line that does not read: {unread[:80]}")
+            continue
+        if sorted(arrivals) != sorted(ARRIVAL_OWNERS):
+            out.unmeasured(item, f"{path} holds registers of {' '.join(sorted(arrivals)) or 'nothing'}, "
+                                 f"not of {' '.join(ARRIVAL_OWNERS)}")
+            continue
+        means = {owner: statistics.mean(arrivals[owner]) for owner in ARRIVAL_OWNERS}
+        spread = max(means.values()) - min(means.values())
+        listing = ", ".join(f"{owner} {means[owner]:.1f}" for owner in ARRIVAL_OWNERS)
+        out.item(item, spread <= bars.LEVEL_ARRIVAL_SPREAD_PS,
+                 f"mean register arrival {listing} ps, largest difference {spread:.1f} ps",
+                 f"at most {bars.LEVEL_ARRIVAL_SPREAD_PS:g} ps")
+
+
+def check_port_registers(level, runs, out):
+    corner = bars.PORT_REGISTER_CORNER
+    item = f"port register arrival {corner}"
+    report, reason = runs.get(level)
+    if not reason:
+        reason = full_run(report, "clocks")
+    if reason:
+        out.unmeasured(item, reason)
+        return
+    name = f"port_skew/func/{corner}/ctrl_clk"
+    found = [each for each in report["checks"]["clocks"].get("items", []) if each.get("name") == name]
+    match = re.match(r"([-+0-9.eE]+) ns \(at most [^)]*\), (\S+) at [-0-9.eE]+, mean [-0-9.eE]+; \d+ of (\d+) port registers",
+                     found[0].get("text", "")) if found else None
+    if not match:
+        out.unmeasured(item, f"the {level} report has no readable item {name}")
+        return
+    offset = 1000 * float(match.group(1))
+    out.item(item, offset <= bars.PORT_REGISTER_OFFSET_PS,
+             f"{offset:.1f} ps from the level's mean at {match.group(2)}, {match.group(3)} port registers",
+             f"each within {bars.PORT_REGISTER_OFFSET_PS:g} ps of the mean")
+
+
+def check_credit_loop(path, runs, out):
+    reason = runs.get("rri_repack")[1]
+    if reason:
+        out.unmeasured("credit loop reserve", reason)
+        return
+    if not os.path.exists(path):
+        out.unmeasured("credit loop reserve", f"{path} is missing, see the log beside it")
+        return
+    fields = open(path).read().split()
+    if len(fields) != 2:
+        out.unmeasured("credit loop reserve", f"{path} does not read")
+        return
+    slack, ends = float(fields[0]), int(fields[1])
+    out.item("credit loop reserve", slack >= bars.CREDIT_RESERVE_PS,
+             f"worst setup slack {slack:.1f} ps at SS over {ends} loop registers",
+             f"at least {bars.CREDIT_RESERVE_PS:g} ps")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True, help="report.json of a bench or sign-off run of the top")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the levels' sign-off runs")
-    parser.add_argument("--insertion", required=True, help="partition clock pin arrivals of the top")
+    parser.add_argument("--measured", required=True, help="folder of the clock arrival and credit loop measurements")
     arguments = parser.parse_args()
+    runs = Runs(arguments.signoff)
 
-    out = Report("rri")
-    check_bench(arguments.bench, out)
-    failures = out.failures
-    for level in PARTITIONS + ("rri",):
-        level_out = Report(level)
-        check_power(level, arguments.signoff, level_out)
-        failures += level_out.failures
-    clocks = Report("all")
-    check_clocks(arguments.signoff, arguments.insertion, clocks)
-    failures += clocks.failures
+    reports = [Report("rri")]
+    check_bench(arguments.bench, reports[-1])
+    for level in LEVELS:
+        reports.append(Report(level))
+        check_power(level, runs, reports[-1])
+    reports.append(Report("all"))
+    check_level_arrivals(arguments.measured, runs, reports[-1])
+    for level in PARTITIONS:
+        reports.append(Report(level))
+        check_port_registers(level, runs, reports[-1])
+    reports.append(Report("rri_repack"))
+    check_credit_loop(f"{arguments.measured}/credit_loop.txt", runs, reports[-1])
+    failures = sum(report.failures for report in reports)
     return 1 if failures else 0
 
 

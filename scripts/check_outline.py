@@ -1,60 +1,15 @@
 #!/usr/bin/env python3
-"""Utilization, channels between partitions and pin order of one level's layout."""
+"""Channels between partitions and pin order of one level's layout."""
 
 import argparse
 import re
 import sys
 
-from layout_reader import Report, area_of, box_of, load_level, stage_def
-
-# the outline is derived from the counted area at the starting utilization, so a placed or routed
-# level may lie 2 points below it from rounding to rows and sites, and up to 18 points above it
-# from the port buffers, repair buffers, clock tree and hold cells that layout adds
-UTILIZATION = {"rri_bank": 0.52, "rri_repack": 0.50}
-BELOW_TARGET = 0.02
-ABOVE_TARGET = 0.18
-
-CHANNEL_LIMIT = 12.0
+import bars
+from layout_reader import Report, box_of, load_level, stage_def
 
 # repack south edge quarters, west to east
 BANK_QUARTERS = [0, 2, 3, 1]
-
-
-def union_area(boxes):
-    xs = sorted({x for box in boxes for x in (box[0], box[2])})
-    area = 0.0
-    for left, right in zip(xs, xs[1:]):
-        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
-        covered = 0.0
-        top = None
-        for low, high in spans:
-            if top is None or low > top:
-                covered += high - low
-                top = high
-            elif high > top:
-                covered += high - top
-                top = high
-        area += covered * (right - left)
-    return area
-
-
-def check_utilization(layout, report):
-    halo = float(layout.settings.get("macro_halo", "0"))
-    x0, y0, x1, y1 = layout.core
-    blocked = []
-    for name in layout.blocks:
-        box = box_of(layout, name)
-        blocked.append((max(x0, box[0] - halo), max(y0, box[1] - halo), min(x1, box[2] + halo), min(y1, box[3] + halo)))
-    free = (x1 - x0) * (y1 - y0) - union_area([box for box in blocked if box[0] < box[2] and box[1] < box[3]])
-    utilization = area_of(layout, layout.cells) / free
-    figure = f"{100 * utilization:.1f}% of {free:.0f} um2"
-    target = UTILIZATION.get(layout.level)
-    if target is None:
-        report.info("utilization", figure, "the specification sets no start for the top")
-        return
-    low, high = target - BELOW_TARGET, target + ABOVE_TARGET
-    report.item("utilization", low <= utilization <= high, figure,
-                f"start {100 * target:.0f}%, accepted {100 * low:.0f}% to {100 * high:.0f}%")
 
 
 def check_channels(layout, report):
@@ -88,7 +43,7 @@ def check_channels(layout, report):
                 continue
             if gap <= 0 or between:
                 continue
-            report.item(f"channel {first}-{second}", gap <= CHANNEL_LIMIT, f"{gap:.2f} um {kind}", f"at most {CHANNEL_LIMIT:g} um")
+            report.item(f"channel {first}-{second}", gap <= bars.CHANNEL_WIDTH_UM, f"{gap:.2f} um {kind}", f"at most {bars.CHANNEL_WIDTH_UM:g} um")
             widest = max(widest or 0.0, gap)
     if widest is None:
         report.unmeasured("partition channels", "no two partitions face each other")
@@ -163,7 +118,6 @@ def main():
     except (OSError, KeyError, AttributeError) as error:
         report.unmeasured(f"layout at {arguments.stage}", str(error))
         return 1
-    check_utilization(layout, report)
     if layout.level == "rri":
         check_channels(layout, report)
     check_pins(layout, report)

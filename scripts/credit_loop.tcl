@@ -1,8 +1,8 @@
 source flow/common/setup.tcl
 source flow/common/libraries.tcl
 
-set reserve_ps 150.0
 set run $::env(RUN)
+set out_path $::env(LOOP_OUT)
 
 # one-cycle credit loop of every port: the credit count and its nonzero flag, the line state
 # and the crossbar selects, which the A1 change reaches through spare gates
@@ -10,8 +10,7 @@ set loop_registers {*u_port.credit_count* *u_port.credit_nonzero* *u_port.read_s
 
 foreach file [list $run/layout/final.v $run/parasitics/SS.spef] {
   if {![file readable $file]} {
-    puts "credit loop: NOT MEASURED, missing $file"
-    exit 1
+    error "$file is missing"
   }
 }
 
@@ -25,13 +24,13 @@ set_propagated_clock [all_clocks]
 
 set ends [get_pins -of_objects [get_cells $loop_registers] -filter "direction == input && name == D"]
 if {[llength $ends] == 0} {
-  puts "credit loop: NOT MEASURED, no loop register found"
-  exit 1
+  error "no loop register found"
 }
-file mkdir $build_dir
-report_checks -path_delay max -to $ends -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/credit_loop.rpt
+report_checks -path_delay max -to $ends -group_path_count 5 -format full_clock_expanded -digits 1 > [file rootname $out_path].rpt
 set path [lindex [find_timing_paths -path_delay max -to $ends] 0]
 set slack [sta::time_sta_ui [$path slack]]
-set verdict [expr {$slack >= $reserve_ps ? "PASS" : "FAIL"}]
-puts [format "credit loop: %s worst setup slack %.1f ps at SS over %d endpoints, reserve %.0f ps" $verdict $slack [llength $ends] $reserve_ps]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+
+set file [open $out_path w]
+puts $file [format "%.1f %d" $slack [llength $ends]]
+close $file
+puts [format "credit loop: worst setup slack %.1f ps at SS over %d endpoints" $slack [llength $ends]]

@@ -1,26 +1,35 @@
 STAGE ?= final
 BENCH_REPORT ?= build/signoff/rri/report.json
 SIGNOFF_RUNS ?= build/signoff
+TARGETS_DIR ?= build/targets
 PYTHON ?= python3
 
 TARGET_LEVELS := rri_bank rri_repack rri
-INSERTION := build/targets/clock_insertion.txt
+ARRIVAL_CORNERS := SS TT FF
 
 .PHONY: targets
 
 # every check runs to its end, and the recipe then fails if any item failed or was not measured
+# the timing sessions only measure, and check_figures.py holds their figures to the bars
 targets:
-	@mkdir -p build/targets
+	@mkdir -p $(TARGETS_DIR)
 	@status=0; \
 	for level in $(TARGET_LEVELS); do \
 	  $(PYTHON) scripts/check_outline.py $$level --stage $(STAGE) || status=1; \
 	  $(PYTHON) scripts/check_floorplan.py $$level --def build/$$level/$(STAGE).def $(if $(filter place,$(STAGE)),,--routed) || status=1; \
 	done; \
-	$(PYTHON) scripts/check_cells.py --stage $(STAGE) --record build/targets/spares.rst $(TARGET_LEVELS) || status=1; \
-	rm -f $(INSERTION); \
-	LEVEL=rri STAGE=$(STAGE) INSERTION_OUT=$(INSERTION) $(PNR) scripts/clock_insertion.tcl \
-	  > build/targets/clock_insertion.log 2>&1 || rm -f $(INSERTION); \
-	$(PYTHON) scripts/check_figures.py --bench $(BENCH_REPORT) --signoff $(SIGNOFF_RUNS) --insertion $(INSERTION) || status=1; \
-	LEVEL=targets STAGE=loop RUN=$(SIGNOFF_RUNS)/rri_repack $(PNR) scripts/credit_loop.tcl > build/targets/credit_loop.log 2>&1 || status=1; \
-	grep -h "^credit loop:" build/targets/credit_loop.log || { echo "credit loop: NOT MEASURED, see build/targets/credit_loop.log"; status=1; }; \
+	$(PYTHON) scripts/check_cells.py --stage $(STAGE) --record $(TARGETS_DIR)/spares.rst $(TARGET_LEVELS) || status=1; \
+	for corner in $(ARRIVAL_CORNERS); do \
+	  out=$(TARGETS_DIR)/clock_insertion_$$corner.txt; \
+	  rm -f $$out; \
+	  LEVEL=targets STAGE=clock CORNER=$$corner INSERTION_OUT=$$out \
+	    RUN_rri=$(SIGNOFF_RUNS)/rri RUN_rri_bank=$(SIGNOFF_RUNS)/rri_bank RUN_rri_repack=$(SIGNOFF_RUNS)/rri_repack \
+	    $(PNR) scripts/clock_insertion.tcl > $(TARGETS_DIR)/clock_insertion_$$corner.log 2>&1 \
+	    && grep -q "^clock insertion:" $(TARGETS_DIR)/clock_insertion_$$corner.log || rm -f $$out; \
+	done; \
+	rm -f $(TARGETS_DIR)/credit_loop.txt; \
+	LEVEL=targets STAGE=loop RUN=$(SIGNOFF_RUNS)/rri_repack LOOP_OUT=$(TARGETS_DIR)/credit_loop.txt \
+	  $(PNR) scripts/credit_loop.tcl > $(TARGETS_DIR)/credit_loop.log 2>&1 \
+	  && grep -q "^credit loop:" $(TARGETS_DIR)/credit_loop.log || rm -f $(TARGETS_DIR)/credit_loop.txt; \
+	$(PYTHON) scripts/check_figures.py --bench $(BENCH_REPORT) --signoff $(SIGNOFF_RUNS) --measured $(TARGETS_DIR) || status=1; \
 	exit $$status

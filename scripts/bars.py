@@ -1,0 +1,50 @@
+"""Bars of the project's own target checks, each in the units of its name."""
+
+# floorplan
+UTILIZATION_START = {"rri_bank": 0.52, "rri_repack": 0.50}
+# a level may lie 2 points below its start from rounding to rows and sites, and above it by what
+# layout adds: port and repair buffers after placement, then the clock tree and hold cells
+UTILIZATION_BELOW = 0.02
+UTILIZATION_ABOVE = {"place": 0.10, "final": 0.18}
+CHANNEL_WIDTH_UM = 12.0
+
+# cells
+SLVT_SHARE = 0.32
+SPARE_SHARE = (0.02, 0.03)
+SPARE_REACH_UM = 20.0
+SPARE_REACH_LEVELS = ("rri_repack", "rri")
+
+# scan chains, by level and scan port, as shortest and longest length
+# a length given as about N may move by 1% with the number of spare clusters
+CHAIN_TOLERANCE = 0.01
+CHAIN_FLOPS = {
+    "rri_bank": {0: (707, 708), 1: (707, 708)},
+    "rri_repack": {port: 2400 for port in range(8)},
+    "rri": {0: 1405, 1: (68, 68)},
+}
+CHAIN_IMBALANCE = 1
+
+# clock tree
+LEVEL_ARRIVAL_SPREAD_PS = 30.0
+LEVEL_ARRIVAL_CORNERS = ("SS", "TT", "FF")
+PORT_REGISTER_OFFSET_PS = 20.0
+PORT_REGISTER_CORNER = "SS"
+
+# timing
+CREDIT_RESERVE_PS = 150.0
+
+# power
+IR_SHARE_PCT = 1.5
+SRAM_POWER_MW = 1.2
+
+# bench
+IDLE_LATENCY_CYCLES = 13
+THROUGHPUT_GBPS = 51.2
+
+
+def chain_range(level, port):
+    """Shortest and longest length of one chain, or None where the level has no such chain."""
+    wanted = CHAIN_FLOPS.get(level, {}).get(port)
+    if isinstance(wanted, tuple) or wanted is None:
+        return wanted
+    return (round(wanted * (1 - CHAIN_TOLERANCE)), round(wanted * (1 + CHAIN_TOLERANCE)))
