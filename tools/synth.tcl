@@ -27,7 +27,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # design
-set sources [concat rtl/rri_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/rri_pkg.sv]]
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set sources [concat $rtl_dir/rri_pkg.sv [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] $rtl_dir/rri_pkg.sv]]
 if {$level eq "rri"} {
   read_rtl -top rri -blackbox rri_bank -blackbox rri_repack $sources
 } else {
