@@ -23,7 +23,7 @@ RESET_EDGES = 4
 RELEASE_SPACING = 4
 
 INPUT_PORTS = (
-    {"ctrl_rst_n"}
+    {"ctrl_rst_n", "fab_rst_n"}
     | {f"dfi_pc{p}_{field}" for p in range(2) for field in ("valid", "data", "tag", "sector")}
     | {f"req{r}_credit" for r in range(4)}
 )
@@ -406,9 +406,11 @@ class RriModel:
                 )
 
     def clock_registers(self):
-        # the top registers bank and repack events twice before counting, and its own drops three times
+        # the top registers bank and repack events twice before counting, and its own drops three times.
+        # the A1 uncorrectable flag takes the bank events after the first register.
         self.event_history = [(self.events, self.drops)] + self.event_history[:2]
         corr, uncorr = self.event_history[-1][0][0:2]
+        uncorr_event = self.event_history[1][0][1] if len(self.event_history) > 1 else 0
         proto = self.event_history[1][0][2] if len(self.event_history) > 1 else 0
         overflow = self.event_history[1][0][3] if len(self.event_history) > 1 else False
         proto += self.event_history[-1][1] if len(self.event_history) > 2 else 0
@@ -420,7 +422,7 @@ class RriModel:
         # status, set wins over clear
         set_bits = STATUS_PROTO if proto else 0
         set_bits |= STATUS_CREDIT_OVF if overflow else 0
-        set_bits |= STATUS_UNCORR if self.a1 and uncorr else 0
+        set_bits |= STATUS_UNCORR if self.a1 and uncorr_event else 0
         clear = write[1] & 0x7 if write and write[0] == REG_STATUS else 0
         self.status = self.status & ~clear | set_bits
 

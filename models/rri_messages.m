@@ -430,11 +430,12 @@ end;
 
 ruleset r: Requester do
 
-  -- under the A1 rule a started line must never wait, so the beat is sent
-  -- without looking at the credit and a missing credit is reported
+  -- both rules keep the credit check on later beats, as beat_allowed does in
+  -- the RTL, and under the A1 rule the invariant on started lines shows that
+  -- this check never holds a beat back
   rule "port sends the next beat"
     port[r].active
-    & (A1_RULE | port[r].credit > 0)
+    & port[r].credit > 0
   ==>
   begin
     send_beat(r);
@@ -499,6 +500,11 @@ invariant "an active port sends a started line"
   forall r: Requester do
     port[r].active ->
       ( staging[port[r].bank][r].full & staging[port[r].bank][r].started )
+  end;
+
+invariant "a started line holds a credit for each beat left"
+  forall r: Requester do
+    A1_RULE & port[r].active -> port[r].credit >= 4 - port[r].beat
   end;
 
 invariant "credits are conserved"
