@@ -2,11 +2,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := check
 
 include flow/flow.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 include scripts/targets.mk
 include tools/simulation.mk
 include scripts/flat.mk
 -include models/model.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff

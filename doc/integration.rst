@@ -1,0 +1,361 @@
+Falun-RRI integration
+=====================
+
+Falun-RRI is delivered to the chip as one hard block, ``rri``, that contains its four slot banks and its repack partition. The chip places it as a macro with the PHY against its south edge and the network's injection routers across the channel spine from its north edge. It is timed from its Liberty views or from its netlist and parasitics, and it is powered through the M9 straps of its own grid. Each stepping has its own set of views. A1 is a metal-only change of A0 and must keep A0's outline, pins and placement.
+
+Figures below name their run by a label. The runs are listed in section Runs behind the figures, which is the one place to change when the figures are refreshed.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level for each stepping into ``build/handoff/STEPPING/LEVEL/``. A0 is read from the layouts in ``build/LEVEL/`` and A1 from ``build/a1/LEVEL/``. A stepping whose layouts are missing stops the target with the list of missing files, and ``make handoff STEPPINGS=a0`` writes A0 alone. A view is written again only when the layout or a script or constraint that it is made from changes in content.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the final layout. The top's GDS contains the partitions' layouts, so it is the whole block.
+   * - ``LEVEL.lef``
+     - abstract with the outline, the signal pins, the supply pins and an obstruction over the whole outline on every layer that the level uses
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the routed level, one corner in each file, each written in a session with that corner alone
+   * - ``LEVEL.v``
+     - netlist of the routed level without the tap and filler cells. The top's netlist instantiates ``rri_bank`` and ``rri_repack``, whose netlists are in their own folders.
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics. One set of extraction rules serves every corner in this kit, so the three files are the same.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as read on the routed clock tree, with every port delay counted from a register clock pin near the mean arrival (``-reference_pin``)
+
+The timing models are written from the functional constraints without the input driving cells, because the model would otherwise add the driver of the clock port to every arc. ``scan_en`` is left free in the models, so that the scan ports keep their arcs in both modes. The top's models are written with the partitions' models of the same stepping.
+
+
+Outline and pins
+----------------
+
+The block is a rectangle of 110.16 x 504.90 um (55,619.8 um2) with its origin at the south-west corner. Every signal pin of the top is a 0.024 x 0.084 um shape on the die edge. ``make pin-order`` writes the edge, layer, order and position of every signal pin of each level into ``doc/pin_order/``. The order counts from the west end of the south and north edges and from the south end of the west and east edges, and positions are the pin centres along the edge in um. ``make pin-order-check PIN_ORDER_LAYOUTS=build/a1`` fails if a stepping's layouts differ from those files.
+
+.. list-table:: Top pins by edge (run P)
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Layer
+     - Pins
+     - Groups and positions (um along the edge)
+   * - south
+     - M5
+     - 532
+     - ``dfi_pc0_*`` 36.68 to 55.07, ``dfi_pc1_*`` 55.12 to 72.54
+   * - north
+     - M5
+     - 1,076
+     - ``req0_*`` 4.52 to 27.52, ``req1_*`` 28.14 to 55.07, ``req2_*`` 55.12 to 82.04, ``req3_*`` 82.67 to 98.84
+   * - west
+     - M4
+     - 135
+     - ``ctrl_clk`` 114.54, ``ctrl_rst_n`` 172.86, ``rel_*`` 189.37 to 194.41, ``scan_en`` 218.46, ``fab_rst_n`` and the used AHB-Lite pins 322.24 to 330.64, ``fab_clk`` 326.32, ``scan_in`` and ``scan_out`` in groups from 0.73 to 496.38
+   * - east
+     - 
+     - 0
+     -
+
+The AHB-Lite inputs that no register reads (``ahb_hwdata[31:16]`` and ``ahb_htrans[0]``) were placed at the ends of the west edge, 0.83 to 1.02 um and 503.34 to 504.16 um from the south corner. They can be tied at the block's edge instead of being routed from the bus. The supply pins are not in the pin order files. They are described in section Power.
+
+Abutment with the PHY
+~~~~~~~~~~~~~~~~~~~~~
+
+The PHY abuts the south edge, and the DFI pins of both pseudo-channels take the 35.9 um in the middle of it, pseudo-channel 0 to the west. The capture registers stand in the top's south strip next to the pins, and each DFI input has a port buffer there. The abstract obstructs every layer up to M9 over the whole outline, so the PHY's DFI read pins must meet the block's pins on M5 at the positions of the pin order file, or the chip must leave a routing channel between the two. The 400 ps input budget includes whatever wire the chip puts there.
+
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level
+     - Signals and clocks
+     - Supply grid
+   * - ``rri_bank``, ``rri_repack``
+     - M2 to M6
+     - rails on M1 and M2, straps on M5 and M6. The M6 straps are the supply pins.
+   * - ``rri``
+     - M2 to M7
+     - the partitions' layers, with straps on M7 (5.4 um pitch), M8 and M9 (10.8 um pitch) over the whole outline. The M9 straps are the supply pins.
+   * - chip
+     - none over the block
+     - Pad, the layer above M9, joined to the block's M9 straps by V9
+
+The abstract obstructs M1 to M9 over the whole outline, because the block's grid covers it on M8 and M9. The chip therefore routes no signal across the block below Pad, and its wiring between the south and north sides runs around it.
+
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its supply pins are ten M9 straps for each net, 1.6 um wide and 10.8 um apart, running north to south from 2.151 to 502.749 um. The VDD straps are centred at x = 10.76 + 10.8 k um and the VSS straps at x = 7.56 + 10.8 k um, for k = 0 to 9.
+
+The chip grid must connect to every strap at the 13 points y = 12.45 + 40 j um, for j = 0 to 12, or more densely. These 130 points for each net are the sources of the block's static IR analysis, which takes no current from the rest of a strap.
+
+The specification's static drop limit of 3% per rail is counted from those points and is split equally between the levels, because their drops add. The drop of the chip grid above the points comes on top of it and is the chip's own budget.
+
+.. list-table:: Static IR drop and power at the workload (runs S-bank, S-repack, S-top)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``rri_bank``
+     - ``rri_repack``
+     - ``rri``
+   * - share of the 3% per rail
+     - 1.5% below its M6 straps
+     - 1.5% below its M6 straps
+     - 1.5% from the M9 points to the partition pins
+   * - worst static drop, VDD and VSS (estimate)
+     - 0.72%
+     - 0.68%
+     - 0.66% and 0.72%
+   * - power at the workload, TT (estimate)
+     - 19.08 mW
+     - 16.85 mW
+     - 106.29 mW for the whole block
+
+The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 52
+
+   * - Clock
+     - Period
+     - Shift mode
+     - Reaches
+   * - ``ctrl_clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the register slave's fabric side, including both partitions
+   * - ``fab_clk``
+     - 2.5 ns, asynchronous to ``ctrl_clk``
+     - 10 ns
+     - the AHB-Lite slave at the west end of the south strip
+
+Each clock has its own tree from its west pin. The insertion delay below is the mean arrival of the rising edge at the top's registers, measured from the clock pin. The partitions' registers are clocked later than the top's, and flat timing across the levels checks the sum.
+
+.. list-table:: Clock insertion delay, ns (runs S-top and T)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arrival
+     - SS
+     - TT
+     - FF
+   * - ``ctrl_clk``, mean of the top's registers
+     - 0.467
+     - 0.327
+     - 0.248
+   * - ``ctrl_clk``, mean of the partitions' registers
+     - 0.492 to 0.529
+     - 0.346 to 0.369
+     - 0.264 to 0.286
+   * - ``fab_clk``, mean of the top's registers
+     - 0.078
+     - 0.054
+     - 0.041
+
+At SS the port registers of the top lie within 3.7 ps of the mean arrival for ``ctrl_clk`` and 0.7 ps for ``fab_clk`` (run S-top). The Liberty views carry the insertion delay as the clock tree path of each clock pin.
+
+
+Port budgets
+------------
+
+The budgets of the Falun-RRI interface, section Ports, are timed against the mean arrival of each clock at the block's registers. The chip must therefore clock the registers on the other side of each interface as late as the block's own, that is, by the insertion delay above after the edge at the block's clock pin. The minimum delay of every port is zero, so a register that drives an input must not be clocked earlier than that. Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by 10 fF.
+
+.. list-table:: Port budgets in the functional mode and sign-off slack (run S-top)
+   :header-rows: 1
+   :widths: 24 10 14 14 19 19
+
+   * - Interface
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - DFI inputs ``dfi_*``
+     - ctrl
+     - 400
+     - 570
+     - +225.8
+     - +9.3
+   * - requester outputs ``reqR_*``
+     - ctrl
+     - 650
+     - 320
+     - +53.5
+     - +91.1
+   * - requester credit inputs ``reqR_credit``
+     - ctrl
+     - 650
+     - 320
+     - +2.6
+     - +11.7
+   * - slot release outputs ``rel_*``
+     - ctrl
+     - 450
+     - 520
+     - +162.9
+     - +90.9
+   * - AHB-Lite inputs ``ahb_*``
+     - fab
+     - 1,250
+     - 1,220
+     - +925.8
+     - +8.2
+   * - AHB-Lite outputs ``ahb_*``
+     - fab
+     - 1,250
+     - 1,220
+     - +1,025.6
+     - +61.6
+
+"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack is the worst endpoint of the interface in the sign-off run's timing of the functional mode. The slack of the credit inputs is the block's smallest, and it moved between -14 and +34 ps from one top layout to the next (run 004), because the tree's estimate and extraction disagree by about 25 ps on the top's registers against the repack partition's.
+
+Flat timing of the final layouts (run F) misses setup by 36.8 ps at SS on the credit inputs. Flat, the budget counts from the mean arrival of every register of the block, which the repack partition's staging registers set 76 ps after its port registers. This miss is open, and the chip's own flat timing will show it.
+
+In the shift mode every port has 2.0 ns of the 10 ns period outside the block. In the functional mode the scan ports have 100 ps outside, which only keeps them constrained, since they carry nothing while ``scan_en`` is low.
+
+
+Reset interface
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 36
+
+   * - Port
+     - Timing at the pin
+     - Minimum assertion
+     - First accepted after release
+   * - ``ctrl_rst_n``
+     - active low, asynchronous. It enters a two-stage synchronizer, and its path there is bounded to 1.0 ns without a hold check.
+     - 16 ``ctrl_clk`` cycles
+     - DFI sectors and credit pulses sampled at E5, the fourth edge after the first that samples it high
+   * - ``fab_rst_n``
+     - active low, the bus HRESETn, deasserted in step with ``fab_clk``. 1.25 ns input budget on ``fab_clk``, and its copy into the ctrl domain is bounded to 2.25 ns.
+     - 4 ``fab_clk`` cycles
+     - AHB-Lite address phase at F1, the first edge that samples it high
+
+``ctrl_rst_n`` is a channel reset. The scheduler, the PHY read path and the requesters are reset with it, as the Falun-RRI interface lists in section Integration notes. The outputs during each reset and the register accesses around them are given in the Falun-RRI interface, sections Outputs during reset and Register access around resets. In the shift mode both resets are held high.
+
+
+Scan interface
+--------------
+
+The block has 18 scan chains, each inside one clock domain, with ``scan_in[17:0]`` and ``scan_out[17:0]`` on the west edge. In the shift mode both clock pins carry the 100 MHz shift clock, ``scan_en`` is high and both resets are held high. ``scan_en`` must be low in functional operation, and every ``scan_out`` bit is then low. The scan flop has only an inverted output, so some chains invert the shifted pattern.
+
+.. list-table:: Scan chains (run C)
+   :header-rows: 1
+   :widths: 16 26 14 14 30
+
+   * - Bits
+     - Level
+     - Clock
+     - Flops
+     - Pattern at ``scan_out``
+   * - 0
+     - top
+     - ``ctrl_clk``
+     - 1,401
+     - inverted
+   * - 1
+     - top
+     - ``fab_clk``
+     - 68
+     - as shifted in
+   * - 2, 4, 6, 8
+     - banks 0 to 3, first chain
+     - ``ctrl_clk``
+     - 707
+     - inverted
+   * - 3, 5, 7, 9
+     - banks 0 to 3, second chain
+     - ``ctrl_clk``
+     - 708
+     - as shifted in
+   * - 10 to 17
+     - repack partition
+     - ``ctrl_clk``
+     - 2,406
+     - as shifted in
+
+
+Steppings
+---------
+
+A0 is the base stepping. A1 adds two changes with spare cells and metal and via edits on A0's databases, with no instance added, moved or resized. The banks are the same in both steppings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - A0
+     - A1
+   * - start of a line on a requester port
+     - with one credit, and each later beat waits for its own credit
+     - only with at least four credits, and the four beats leave in consecutive cycles
+   * - ``STATUS`` bit 2
+     - reads 0, and a write of one has no effect
+     - set by an uncorrectable beat of any bank, cleared by writing one
+   * - layout
+     - base
+     - the repack partition and the top differ on metal and via layers only, and the bank is A0's
+   * - outline and pins
+     - base
+     - the same as A0, checked by ``make pin-order-check PIN_ORDER_LAYOUTS=build/a1``
+   * - timing models, netlist, parasitics, constraints
+     - base
+     - written from A1's layouts, and different from A0's for the repack partition and the top
+   * - requester
+     - keeps at least four credits outstanding for full rate
+     - must hold four credits before any line can start
+
+``make xor`` compares the two steppings' GDS of each level layer by layer, prints the area that differs on each layer and datatype, and fails on any difference outside the metal and via layers (M1 to M9 and V0 to V9) or on a missing GDS. It takes about 10 s for a bank, 80 s for the repack partition and 3 minutes for the top on four threads. The comparison is geometric, so identical placement is checked instance by instance in the sign-off of A1.
+
+
+Estimates
+---------
+
+The SRAM macro has a typical-only view, which serves every corner with a 10% derate on its own delays. Every figure that includes the SRAMs' timing or power is therefore an estimate. In this document that holds for the power and the IR drops, which are marked. The bank's timing models have no arc through an SRAM, because every bank port is registered, so the SRAMs' timing stays inside the bank and was signed off there with the derated typical view.
+
+
+Runs behind the figures
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Label
+     - Run
+   * - S-bank
+     - whole sign-off run of ``rri_bank`` on the final layout built at commit d5d6e9d (run 003)
+   * - S-repack
+     - whole sign-off run of ``rri_repack`` on the final layout built at commit d5d6e9d (run 003)
+   * - S-top
+     - third whole sign-off run of ``rri`` on the final layout built at commit d5d6e9d (run 004)
+   * - T
+     - ``make targets`` on the final layouts built at commit d5d6e9d
+   * - P
+     - ``make pin-order`` on the final layouts built at commit d5d6e9d
+   * - C
+     - ``make scan-sim SIM_STAGE=final`` on the final layouts built at commit d5d6e9d
+   * - F
+     - ``make flat-timing`` on the netlists and parasitics of runs S-bank, S-repack and S-top (run 004)
