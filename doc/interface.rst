@@ -220,7 +220,7 @@ A line leaves on the port of its requester as four beats in sector order 0, 1, 2
 
 Credits count beats. A pulse of one cycle on ``reqR_credit`` returns one credit, and a high level for n cycles returns n credits. Port R has a five-bit counter, which is zero after reset. A credit pulse sampled at edge n is counted at edge n+1 and can pay for a beat at the earliest when that beat is loaded into the port output register at edge n+3.
 
-In stepping A0 a line starts with one credit, and each later beat waits until a credit is available. Cycles without valid can therefore separate the beats of a line, and the port sends nothing else meanwhile. In stepping A1 a line starts only when the port holds at least four credits, and its four beats leave in four consecutive cycles.
+In stepping A0 a line starts with one credit, and each later beat waits until a credit is available. Cycles without valid can therefore separate the beats of a line, and the port sends nothing else meanwhile. In stepping A1 a line starts only when the port holds at least four credits, and its four beats leave in four consecutive cycles. The pulse that brings the count to four, sampled at edge n, lets beat 0 be loaded into the port output register at edge n+3 at the earliest, as a single credit does in A0.
 
 Slot release
 ~~~~~~~~~~~~
@@ -390,6 +390,9 @@ The registers and ``rel_tag`` change at the edges below. Each edge is counted fr
    * - last sector of a line sampled, the line read at once, and an error in beat b
      - ``CORR_COUNT`` or ``UNCORR_COUNT``
      - 11 + b
+   * - as above, with an uncorrectable error in beat b, stepping A1
+     - ``STATUS.UNCORR`` set
+     - 10 + b
    * - beat 3 of a line loaded into the port output register
      - ``rel_valid`` with the line's tag, at the earliest
      - 6
@@ -469,13 +472,21 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
    * - requester without credits
      - it holds only its own staging lines. The other requesters are not affected.
    * - credit pulse in the cycle of a decrement
-     - both take effect and the count is unchanged
+     - both take effect and the count is unchanged, in both steppings
+   * - credit pulse counted at the edge at which a line could start, stepping A1
+     - the start is decided on the count before that edge. With four or more credits the line starts, and the pulse and the start's decrement cancel. With three the line starts one edge later, on the new count of four.
+   * - exactly four credits and a staged line, stepping A1
+     - the line starts, and the count is zero after its last beat unless credits return meanwhile. The next line waits for four credits again.
    * - credit pulse with the counter at 31
      - the pulse is dropped, the count stays 31 and ``STATUS.CREDIT_OVF`` is set, once also when several ports drop a pulse in one cycle. With a decrement in the same cycle the pulse is kept and the count stays 31.
    * - four banks release in one cycle
      - all four tags are released in four consecutive cycles, in rotating order from the bank after the one released last
    * - write of one to a ``STATUS`` bit in the cycle of its set event
-     - the bit stays set
+     - the bit stays set, also for bit 2 in stepping A1
+   * - uncorrectable beat around a ``ctrl_rst_n`` reset, stepping A1
+     - the reset clears ``STATUS.UNCORR`` from A5 and wins over a set at that edge. Lines in flight are lost, so no beat read before the reset sets the flag after it. The first lines accepted at E5 or later set it normally.
+   * - uncorrectable beat during a ``fab_rst_n`` reset or in the first cycle after it, stepping A1
+     - ``STATUS.UNCORR`` is set, because the fab reset does not reach the ctrl registers, and it reads 1 once the bus is out of reset
    * - counter write in the cycle of an increment
      - the written value is loaded, and that cycle's events are not counted
    * - several counter events in one cycle

@@ -352,12 +352,14 @@ An idle port chooses among the banks whose line for it has beat 0 present and ha
      - the port is idle and the credit is at least 4
      - does not wait
 
+In stepping A1 ``start_allowed`` reads bits 4 to 2 of the credit counter (credit of 4 or more) in place of the nonzero flag, and no register is added. The start is decided on the count before the edge. A pulse counted at the same edge is added but not seen by that start, so a port at three credits starts one edge after the edge that counts its fourth. A start leaves at least one credit for each later beat of its line. ``beat_allowed`` keeps the nonzero flag in both steppings and therefore never holds an A1 beat back, which an assertion in the port checks.
+
 The port output register (edge 11) drives ``reqR_valid`` for one cycle per beat, with the staged data and status, ``reqR_tag = {slot, b}`` and ``reqR_sector`` equal to the beat index. While ``reqR_valid`` is low the other outputs of the port read zero, which users must treat as undefined. The beats of a line leave in order on one port and are not interleaved with another line. When beat 3 leaves line (b, R) the line is freed, and ``bankb_stg_free[R]`` is high in the same cycle in which ``reqR_valid`` shows beat 3. Lines of one requester from several banks leave in an order set by the rotating priority. The order within one tag is kept because a tag is not reused before its release.
 
 Credit loop
 ~~~~~~~~~~~
 
-The credit check, bank pick, credit decrement and select registers form a loop of one cycle at the north edge. Change a of stepping A1 enters this loop with up to three spare gates. A0 must keep at least 150 ps of setup slack at the slow corner on each path of the loop (section Sizes and margins). The paths are those from the credit counters, the present bits and the priority pointers to the credit counters, the select registers and the beat counters. Every register of the loop except the present bits stands in the band along the north edge (section Repack placement).
+The credit check, bank pick, credit decrement and select registers form a loop of one cycle at the north edge. Change a of stepping A1 enters this loop with up to three spare gates. They form the OR of counter bits 4 to 2 at the head of the start path, ahead of the start gate, and add nothing after it. A0 must keep at least 150 ps of setup slack at the slow corner on each path of the loop (section Sizes and margins). The paths are those from the credit counters, the present bits and the priority pointers to the credit counters, the select registers and the beat counters. Every register of the loop except the present bits stands in the band along the north edge (section Repack placement).
 
 
 Top
@@ -381,7 +383,7 @@ Each bank has a holding register at the top, loaded by its ``rel_valid``. In eac
 Counters and status
 ~~~~~~~~~~~~~~~~~~~
 
-The bank events, the top's protocol drops and ``credit_overflow`` are registered at the top, summed in a second register and counted at the third edge after the edge that raised them. The three 16-bit saturating counters, the status register, the credit counts and the event timing seen from the ports are specified in the Falun-RRI interface, sections Registers and Event timing. They all live in the ctrl domain. The credit counts are registered once before the read multiplexer, so a read returns a value one cycle old. The status bit for stepping A1 is bit 2, and its write data bit, write strobe and read multiplexer bit are present in A0. A counter loads the value written to it, so write data bits 0 to 15 reach the ctrl domain.
+The bank events, the top's protocol drops and ``credit_overflow`` are registered at the top, summed in a second register and counted at the third edge after the edge that raised them. The three 16-bit saturating counters, the status register, the credit counts and the event timing seen from the ports are specified in the Falun-RRI interface, sections Registers and Event timing. They all live in the ctrl domain. The credit counts are registered once before the read multiplexer, so a read returns a value one cycle old. The status bit for stepping A1 is bit 2, and its write data bit, write strobe and read multiplexer bit are present in A0. In A1 bit 2 is a sticky flag in one flop. It is set by the OR of the four bank events in their first register at the top (``uncorrectable_event``), one edge before ``UNCORR_COUNT`` counts them from the sum register. Writing one clears it, and a set at the edge of the clear wins, as for bits 0 and 1. It is reset like bits 0 and 1, synchronously by ``rst_registers`` from ``ctrl_rst_n``, through the input logic of the spare scan flop, which has no reset of its own. A reset wins over a set at the same edge, and ``fab_rst_n`` does not change the flag. In A0 bit 2 is tied to zero. A counter loads the value written to it, so write data bits 0 to 15 reach the ctrl domain.
 
 Register slave and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,7 +427,7 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``rri_clock_gate`` wrappe
 Modes and scan
 ~~~~~~~~~~~~~~
 
-The functional mode ``func`` runs the clocks above with ``scan_en`` low. In the scan shift mode ``shift`` both clock ports carry the 100 MHz shift clock, ``scan_en`` is high and both resets are held inactive. Chains stay inside one clock domain, are stitched by location after placement, and include every spare flop. Each chain ends in an AND with ``scan_en`` at its ``scan_out``, so the scan outputs stay low in the functional mode.
+The functional mode ``func`` runs the clocks above with ``scan_en`` low. In the scan shift mode ``shift`` both clock ports carry the 100 MHz shift clock, ``scan_en`` is high and both resets are held inactive. Chains stay inside one clock domain and include every spare flop. They are stitched by location after placement, and cut again once the clock tree stands: the flops of each leaf clock net then shift one after another, and the leaves follow a snake of bands across the core. A hop inside a leaf shares the whole clock path of its two flops and needs no hold buffer, so only the hops between leaves and the port paths take hold cells. Each chain ends in an AND with ``scan_en`` at its ``scan_out``, so the scan outputs stay low in the functional mode.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -505,7 +507,7 @@ Floorplan and clocking
 Outline and regions
 ~~~~~~~~~~~~~~~~~~~
 
-The outline is a rectangle, and the data flows from the south edge to the north edge. Each partition outline is derived from its counted cell area, which is the synthesized cell area with every flop taken as its scan flop, plus 2.8% for the spare clusters. The counted areas are 924.8 um2 for a bank and 8,425.7 um2 for the repack partition (run 002). Rows are 0.27 um tall and sites 0.054 um wide, and each partition keeps a margin of 1.08 um around its core.
+The outline is a rectangle, and the data flows from the south edge to the north edge. Each partition outline was derived from its counted cell area, which is the synthesized cell area with every flop taken as its scan flop, plus 2.8% for the spare clusters. At the RTL freeze the counted areas were 924.8 um2 for a bank and 8,444.9 um2 for the repack partition. The outlines are now held at these sizes by the floorplan scripts, and a later synthesis changes only the utilization that the floorplan reports. Rows are 0.27 um tall and sites 0.054 um wide, and each partition keeps a margin of 1.08 um around its core.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -527,16 +529,16 @@ The outline is a rectangle, and the data flows from the south edge to the north 
      - two bank widths and a spine of about 30 um, which gives the 598 spine wires 55% of the vertical M5 and M7 tracks
      - 105.84
    * - repack core height
-     - 8,425.7 / (0.50 x 103.68), rounded to rows
-     - 162.54
+     - 8,444.9 / (0.50 x 103.68) = 162.90, rounded up to 604 rows
+     - 163.08
    * - repack outline
      - core and margins
-     - 105.84 x 164.70
+     - 105.84 x 165.24
    * - top outline
      - the repack width, and the heights of the regions below with the partitions on the M4 track grid, each plus a 2.16 margin all round
      - 110.16 x 504.90
 
-The top outline covers 55,620 um2 (0.0556 mm2). It grew from the first placement's 110.16 x 504.36 um when the channel between the bank rows was given rows of its own for the buffers of the lower banks' beats.
+The top outline covers 55,620 um2 (0.0556 mm2). It grew from the first placement's 110.16 x 504.36 um because the repack partition grew by two rows (0.54 um) between that placement and the freeze, when its counted area rose from 8,425.7 to 8,444.9 um2. The channels kept their widths.
 
 .. list-table:: Regions, south to north
    :header-rows: 1
@@ -565,7 +567,7 @@ The top outline covers 55,620 um2 (0.0556 mm2). It grew from the first placement
      - 304.56
    * - ``u_repack``
      - full width below the north strip
-     - 164.70
+     - 165.24
    * - top, north strip
      - full width along the north edge, requester port buffers
      - 5.63
@@ -603,7 +605,42 @@ The credit counters, the allocators and the port output registers are held in a 
 Clock tree
 ~~~~~~~~~~
 
-``ctrl_clk`` enters on the west edge next to the south strip. The top's tree runs up the spine and reaches each partition's clock pin, and each partition has its own tree. The port registers of each partition stay on ungated branches so that their skew can be held to the sign-off limit. The top balances the arrival at the partitions' port registers against its own launch and capture registers, and flat timing across the hierarchy checks the sum. ``fab_clk`` reaches only the register slave at the west end of the south strip. The trees are built to meet the clock slew limit at the slow corner.
+``ctrl_clk`` enters on the west edge next to the south strip. The top's tree runs up the spine and reaches each partition's clock pin, and each partition has its own tree. ``fab_clk`` reaches only the register slave at the west end of the south strip. The trees are built to meet the clock slew limit at the slow corner.
+
+Port budgets count from the mean clock arrival at a level's registers. In flat timing across the hierarchy there is one mean, over every register of the block, and the repack partition sets it, because it holds 19,248 of the block's 26,382 flops. The clock plan therefore puts every level's mean arrival at the same time, and every port-path register near its own level's mean.
+
+.. list-table:: Clock plan at the slow corner
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Point
+     - Target
+     - How it is built
+   * - partition tree
+     - skew at most 20 ps
+     - the tree builder's skew bound, with leaf clusters of 40 flops and 60 um in the repack partition, which takes a level out of its tree
+   * - port-path register
+     - within 20 ps of its level's mean
+     - ungated branches of the same bounded tree
+   * - bank, clock pin to mean register
+     - about 190 ps
+     - measured on the routed bank and written with its timing views
+   * - repack, clock pin to mean register
+     - about 320 ps
+     - measured on the routed partition and written with its timing views
+   * - partition clock pin in the top
+     - the top's mean less the partition's insertion
+     - the top's tree, then one correction in whole clock buffers of about 40 ps at the clock pin of each partition that is still more than 10 ps early
+   * - the top's own registers
+     - the latest level's mean
+     - one buffer on each leaf net where the top is more than 10 ps early
+   * - spread of the levels' means
+     - at most 30 ps at SS, TT and FF
+     - measured from the top's clock port on the sign-off extraction, in the project's target check
+
+A level whose mean stands apart from the flat mean moves the budgets of its port paths by the difference. For setup, a cross-level path keeps the setup margin of its own level's run (20 ps, section Timing margins) and whatever the outside part of its budget leaves unused, because each budget assumes the longest wire of its interface. For hold, it keeps the hold margin (6 ps) and the clock-to-output time of the launching register, which the zero minimum delay leaves out and which is at least 24 ps at the fast corner. The bar is 30 ps between the means, the setup margin and the smallest unused budget together, and flat timing at SS, TT and FF checks the sum on every path.
+
+The balance is measured on the placement estimate. Against the extraction of the routed top, the estimate on global routes put the top's registers and the repack partition 33 ps from where they are, and the placement estimate 15 ps.
 
 Layers, power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -703,7 +740,7 @@ The base stepping A0 ships without two changes. Stepping A1 adds them with spare
      - per port a NOR2, an INV and a NAND2 form ``credit >= 4`` from bits 4 to 2, and an AO22x1 with an INV selects it for the start condition. About 20 in all.
    * - b
      - Sticky status bit 2, set by an uncorrectable ECC event of any bank and cleared by writing one (top, ctrl domain).
-     - two NOR2 and a NAND2 for the OR of the four events, a spare flop, a NAND2, an AOI21 and an INV for set and clear. The read multiplexer input moves from its tie to the flop. About 8.
+     - two NOR2 and a NAND2 for the OR of the four events, a spare flop, a NAND2, an AOI21 and a NOR2 with the ctrl reset for set, clear and the synchronous reset. The read multiplexer input moves from its tie to the flop. About 8.
 
 The checks below hold for A0 only and change with the A1 patch.
 
@@ -717,7 +754,7 @@ The checks below hold for A0 only and change with the A1 patch.
    * - line on a port that holds one credit (bench runs test=credit and test=directed)
      - the line starts, one beat leaves, and each later beat waits for its own credit
      - the line waits until the port holds four credits, and its beats then leave in four consecutive cycles
-   * - ``STATUS`` bit 2 (bench run test=directed)
+   * - ``STATUS`` bit 2 (bench runs test=directed and test=ecc)
      - reads 0, and a write of one has no effect
      - set by an uncorrectable beat of any bank, cleared by writing one, and a set in the cycle of the clear wins
    * - reference model
@@ -776,6 +813,27 @@ The block places about 84,700 cells and 40 SRAMs, against the requirements' esti
 - The bank's function is about 1,400 flops (input registers, 32 arrival masks and ready bits, scheduler, SRAM output and beat registers) and four decoders, which synthesis builds in about 4,100 other cells. The earlier estimate took 8,500 other cells, and 20,000 cells do not follow from the function at all. The bank outline follows its counted area at 52%, without padding.
 - The repack partition stages one line for each pair of bank and requester, sixteen lines of 1,032 data and status bits, where the architecture plan had eight. Its other cells came to about 11,500 against the 15,000 estimated, mostly the crossbar at about ten cells for each of the 1,024 output data bits.
 - The top's own logic holds about 1,400 flops and 2,600 other cells. Most of its placed cells are buffers that placement and repair add on the spine and port nets.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Sign-off passes at zero slack. The flow's repair aims higher, so that A0 keeps room for what comes after it, and the margins below are held at every level.
+
+.. list-table:: Margins that the repair aims for
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Margin
+     - Value
+     - Derivation
+   * - setup at SS
+     - 20 ps
+     - 15 ps for the difference between the tree's estimate and extraction, which the level balance measured, and 5 ps for the reroute of the nets that the respin touches
+   * - hold at FF
+     - 6 ps
+     - hold inside a block reads 4 to 6 ps worse in flat timing than in the block's own run
+
+The requester paths of the repack partition do not reach the setup margin. Their 250 ps inside the partition carry the 30 ps uncertainty, the 5% derate on both clock paths (about 35 ps on 320 ps of insertion), and, on the credit inputs, the hold cells that a zero minimum delay asks for at the fast corner, which cost about 1.8 times their fast-corner delay at the slow corner.
 
 Credit-loop reserve
 ~~~~~~~~~~~~~~~~~~~
@@ -935,7 +993,7 @@ The R and S numbers are those of the Falun-RRI design review. The results are th
 Reference model
 ~~~~~~~~~~~~~~~
 
-The reference model is a Python model of the block at its top ports, one ``ctrl_clk`` edge per call, with the credit rules of both steppings. It does not model the register slave or the crossing, so it reads and writes registers on the ctrl side. Its 29 tests check the idle latency of 11, a line as four beats in sector order, two lines completing in one cycle, the dropped sectors, the A0 and A1 credit rules, requesters without credits, release after the fourth beat, the release merge of four banks, sustained full rate, one line every four cycles per bank and per port, the register map, counters, write-one-to-clear, counter writes, credit overflow, error injection in both steppings and the first accepted edge after a ctrl reset. All 29 pass.
+The reference model is a Python model of the block at its top ports, one ``ctrl_clk`` edge per call, with the credit rules of both steppings. It does not model the register slave or the crossing, so it reads and writes registers on the ctrl side. Its 54 tests check the idle latency of 11, a line as four beats in sector order, two lines completing in one cycle, the dropped sectors, the A0 and A1 credit rules, requesters without credits, release after the fourth beat, the release merge of four banks, sustained full rate, one line every four cycles per bank and per port, the register map, counters, write-one-to-clear, counter writes, credit overflow, error injection in both steppings and the first accepted edge after a ctrl reset. For stepping A1 they check the start with three and with four credits, credit pulses counted at the start and decrement edges, the edge of ``STATUS`` bit 2 against ``UNCORR_COUNT``, its write-one-to-clear with the set winning, and its value around both resets. All 54 pass.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -946,7 +1004,7 @@ The message model follows each tag as messages between the scheduler, the PHY, a
 
 The bank pipeline model runs one bank cycle by cycle with the pipeline table and only the stalls and bypasses stated in section Slot bank: two writers per cycle into the arrival masks, the duplicate drop, ready bits, the read scheduler with both rotations, the four-cycle read, the staging credit and the release arbiter. It stops on a lost line, a line picked twice or incomplete, an accepted duplicate, a read of a row that the line has not written, a write and a read of one row at one edge, and a release before its staging credit, and it requires that every line can still be released. Around the bank it uses the earliest timing that any neighbour could have, a slot issued again in the cycle after ``rel_valid`` shows its release and a staging credit in the cycle after the fourth SRAM read, so it covers the slower real block. A run with three slots did not finish within five minutes (2,050,000 states after 278 s with 203,000 still queued), so the model runs at two sizes. Two requesters with one slot each cover the requester rotation and two pending releases, and one requester with two slots covers the slot pointer and a ready line that waits for its requester's busy bit. The interplay of both rotations in one run is left out, and so are the read path after the SRAM, the counters and the protocol errors other than duplicates.
 
-.. list-table:: Protocol model runs (last full ``make model``, 3 min 53 s with translation and compilation)
+.. list-table:: Protocol model runs (last full ``make model``, 3 min 30 s with translation and compilation)
    :header-rows: 1
    :widths: 26 40 20 14
 
@@ -957,11 +1015,11 @@ The bank pipeline model runs one bank cycle by cycle with the pipeline table and
    * - messages_a0
      - this specification, A0 credit rule
      - passes, 980,695 states
-     - 81
+     - 68
    * - messages_a1
      - this specification, A1 credit rule
      - passes, 590,461 states
-     - 51
+     - 46
    * - messages_bank_staging
      - the architecture plan's two staging lines per bank, one bank, three requesters with one slot each, two of them withholding credits, A1 credit rule
      - deadlock, as expected
@@ -1002,7 +1060,7 @@ Each counterexample is a directed test of the testbench. The deadlock of two sta
 RTL freeze
 ----------
 
-The RTL is frozen at commit cf133cd, after the placements and routed layouts of every level asked for no further change. From then on an RTL change needs a reason from a report, a review or a failing test. At the freeze the starting utilizations give these outlines: each bank 37.896 x 144.72 um, the repack partition 105.84 x 164.70 um, and the top 110.16 x 504.90 um (55,620 um2). The testbench covers 100% of the RTL's lines and branches.
+The RTL is frozen at commit cf133cd, after the placements and routed layouts of every level asked for no further change. From then on an RTL change needs a reason from a report, a review or a failing test. At the freeze the starting utilizations give these outlines: each bank 37.896 x 144.72 um, the repack partition 105.84 x 165.24 um, and the top 110.16 x 504.90 um (55,620 um2). The testbench covers 100% of the RTL's lines and branches.
 
 Differences from the architecture plan
 --------------------------------------
