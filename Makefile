@@ -9,6 +9,7 @@ include tools/simulation.mk
 include scripts/flat.mk
 -include models/model.mk
 include eco/eco.mk
+include eco/a1.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
