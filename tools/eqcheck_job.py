@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--lib", action="append", default=[], dest="libs")
     parser.add_argument("--clock", action="append", default=[], dest="clocks")
     parser.add_argument("--constant", action="append", default=[], dest="constants", help="NAME=0|1")
+    parser.add_argument("--control-rule", choices=["on", "off"], help="written only when given")
     parser.add_argument("--hints", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, required=True, help="wall clock budget in seconds")
@@ -86,6 +87,10 @@ def main():
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {flow_list(args.clocks)}",
+    ]
+    if args.control_rule:
+        lines.append(f"control_rule: {args.control_rule}")
+    lines += [
         "constants: {" + ", ".join(f"{quoted(name)}: {value}" for name, value in constants.items()) + "}",
         f"hints: {flow_list(local(hint) for hint in args.hints)}",
         f"threads: {args.threads}",
