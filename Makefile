@@ -36,17 +36,43 @@ early: synth place-rri_bank
 	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/synth.v --out build/ci/early_rri_repack
 	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/synth.v --out build/ci/early_rri
 
-.PHONY: signoff
+.PHONY: signoff signoff-a0 signoff-a1
 
-# every level from its sources to GDS, the sign-off command on each, partitions first since the
-# top's check of its levels reads their runs, then the project's own checks on the final layouts;
-# every step runs, and the target fails at the end if any failed
-signoff: gds-rri_bank gds-rri_repack gds-rri
+# RELEASE=--release holds every level of both steppings to the sign-off command's release bars,
+# and RECORD=--record writes their figures into runs/signoff.csv
+RELEASE ?=
+RECORD ?=
+
+# both steppings from their sources, A0 first since A1 starts at its final databases; every
+# step runs, and the target fails at the end if any failed
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory signoff-a1 || status=1; \
+	exit $$status
+
+# A0: every level to GDS, the sign-off command on each, partitions first since the top's check
+# of its levels reads their runs, then the project's own checks on the final layouts
+signoff-a0: gds-rri_bank gds-rri_repack gds-rri
 	@status=0; \
 	for level in rri_bank rri_repack rri; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(RELEASE) $(RECORD) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory targets STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory pin-order-check || status=1; \
+	exit $$status
+
+# A1: the metal-only change on A0's final databases, the sign-off command on each level, the
+# equivalence of its final netlists, the GDS XOR and pin orders against A0, and the spare record
+signoff-a1: a1
+	@status=0; \
+	for level in rri_bank rri_repack rri; do \
+	  $(SIGNOFF) run signoff/$${level}_a1.toml -j $(JOBS) $(RELEASE) $(RECORD) --out build/signoff/$${level}_a1 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory equivalence-a1 || status=1; \
+	$(MAKE) --no-print-directory xor || status=1; \
+	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LAYOUTS=build/a1 || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
 	exit $$status
