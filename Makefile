@@ -10,6 +10,7 @@ include scripts/flat.mk
 -include models/model.mk
 include eco/eco.mk
 include eco/a1.mk
+include eco/bench.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
