@@ -3,8 +3,8 @@
 # each level's mean register arrival is measured through the views and the early levels are
 # delayed by clock buffers toward the latest: a partition at its clock pin, the top's own
 # flops at their leaf nets
-# the placement estimate is used, since against extraction it put the top's registers and the
-# repack partition 15 ps apart from where they are, and the estimate on global routes 33 ps
+# the placement estimate is used, which ran 30 to 40 ps behind extraction at every level alike,
+# while the estimate on global routes was up to 33 ps off between levels
 
 proc partition_insertion {master} {
   global slow_corner
@@ -34,13 +34,14 @@ set balance_reach 10.0
 set balance_step 40.0
 set balance_log [open $build_dir/reports/clock_balance.txt w]
 
-# one correction, in whole buffers of about 40 ps
+# one correction, in whole buffers of about 40 ps, each only where at least three quarters of
+# it is wanted, since the steps are coarse against what the tree leaves
 estimate_parasitics -placement
 set means [level_means]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 puts $balance_log "tree: [join [lmap {name mean} $means {format "%s %.1f" $name $mean}] {, }]"
 dict for {name mean} $means {
-  set buffers [expr {int(round(($latest - $mean) / $balance_step))}]
+  set buffers [expr {int(floor(($latest - $mean) / $balance_step + 0.25))}]
   if {$latest - $mean <= $balance_reach || $buffers == 0} continue
   if {$name ne "top"} {
     for {set index 0} {$index < $buffers} {incr index} {

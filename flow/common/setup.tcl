@@ -21,9 +21,9 @@ set previous_stage {
 }
 
 # cells that layout may add or size to
-# repairs keep to RVT and LVT, so that the SLVT share stays where synthesis left it, and may
-# size scan flops up, which the requester outputs need for their clock-to-output time
-set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL ICG* DFF* DHL* DLL* SDFL*}
+# repairs keep to RVT and LVT, so that the SLVT share stays where synthesis left it, and flops
+# keep the one scan flop size that the chains and spares use
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL ICG* DFF* DHL* DLL* SDFL* SDFHx2* SDFHx3* SDFHx4*}
 
 # scan cells
 set plain_flop DFFHQNx1
