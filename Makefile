@@ -57,6 +57,7 @@ signoff:
 signoff-a0: gds-rri_bank gds-rri_repack gds-rri
 	@status=0; \
 	for level in rri_bank rri_repack rri; do \
+	  echo "sign-off $$level from $$(date -u +%T)"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(RELEASE) $(RECORD) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
@@ -70,6 +71,7 @@ signoff-a0: gds-rri_bank gds-rri_repack gds-rri
 signoff-a1: a1
 	@status=0; \
 	for level in rri_bank rri_repack rri; do \
+	  echo "sign-off $${level}_a1 from $$(date -u +%T)"; \
 	  $(SIGNOFF) run signoff/$${level}_a1.toml -j $(JOBS) $(RELEASE) $(RECORD) --out build/signoff/$${level}_a1 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory equivalence-a1 || status=1; \
