@@ -630,10 +630,10 @@ Port budgets count from the mean clock arrival at a level's registers. In flat t
      - measured on the routed partition and written with its timing views
    * - partition clock pin in the top
      - the top's mean less the partition's insertion
-     - the top's tree, then one correction in whole clock buffers of about 40 ps at the clock pin of each partition that is still more than 10 ps early
+     - the top's tree, then one correction in whole clock buffers of about 40 ps at the clock pin of each partition that is 30 ps or more early
    * - the top's own registers
      - the latest level's mean
-     - one buffer on each leaf net where the top is more than 10 ps early
+     - one buffer on each leaf net where the top is 30 ps or more early
    * - spread of the levels' means
      - at most 30 ps at SS, TT and FF
      - measured from the top's clock port on the sign-off extraction, in the project's target check
@@ -988,7 +988,28 @@ The self-checking testbench drives the top ports. Its scheduler model issues sec
      - register map, unmapped and read-only offsets, counter loads of bits 0 to 15, write-one-to-clear with the set winning, credit counts, ERROR for transfers that are not word accesses, address phases that are not transfers, back-to-back transfers, a counter load beside an event in every cycle, saturation
      - passes
 
-The R and S numbers are those of the Falun-RRI design review. The results are those of the latest runs on the RTL with Verilator. The runs were repeated in the four-state simulator, where all twelve also pass and the workload run gives 60.46 GB/s. In that repeat every run also reported failures of concurrent assertions at the first three ``ctrl_clk`` edges after power-on, while the partitions' reset was still unknown. Of the runs with the protocol models' directed tests, only ``test=protocol``, ``test=credit`` and ``test=directed`` have been repeated there, and they pass without assertion failures. The sign-off command's coverage and mutant checks on the RTL pass with 100% of 491 lines and 162 branches covered, 29 of 30 mutants caught and all 20 control mutants caught. The surviving mutant holds the read enable of the first SRAM of one bank column at 1. Runs on the netlists have not been run yet.
+For stepping A1 the testbench comes as a patch that ``make a1-sources`` applies with the RTL patch. The scoreboard then requires every line to start with at least four credits and its beats 1 to 3 to follow in consecutive cycles. The twelve runs keep their names, and three change:
+
+.. list-table:: Testbench runs that change for stepping A1
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Run
+     - What it shows under A1
+     - Result on the A1 RTL
+   * - ``+test=credit``
+     - no start on one, two or three credits, each read back from ``CREDIT2``, a start at exactly the expected edge on the fourth, credit pulses at the start edge and at the three decrement edges, three pulses at decrements leaving three credits and no start, and starts on 4, 8 and 16 credits, which test counter bits 2 to 4 one by one
+     - passes
+   * - ``+test=directed``
+     - as for A0, with a line that waits on three credits keeping its tag
+     - passes
+   * - ``+test=ecc``
+     - as for A0, and ``STATUS`` bit 2 set by each bank and not by corrected beats, kept by writes of 0 and of 1 to other bits, cleared by a write of one swept from two edges before a set to two after it (the set wins), kept by a fab reset, cleared by a ctrl reset and by both, and set by a line sent at E5
+     - passes
+
+On the A1 RTL the workload run gives 60.36 GB/s and the idle latency is 11 cycles, because each requester holds 16 credits in the workload, so the four-credit rule never binds there. Coverage is 100% of 493 lines and 162 branches, and 29 of 30 mutants and all 20 control mutants are caught (``make bench-a1``). A bit 3 or bit 4 missing from the start rule passes the workload, latency and random runs and is caught only by ``test=credit`` and ``test=directed``.
+
+The R and S numbers are those of the Falun-RRI design review. The results are those of the latest runs on the RTL with Verilator. The runs were repeated in the four-state simulator, where all twelve also pass and the workload run gives 60.46 GB/s. In that repeat every run also reported failures of concurrent assertions at the first three ``ctrl_clk`` edges after power-on, while the partitions' reset was still unknown. Of the runs with the protocol models' directed tests, only ``test=protocol``, ``test=credit`` and ``test=directed`` have been repeated there, and they pass without assertion failures. The sign-off command's coverage and mutant checks on the RTL pass with 100% of 491 lines and 162 branches covered, 29 of 30 mutants caught and all 20 control mutants caught. The surviving mutant holds the read enable of the first SRAM of one bank column at 1. The sign-off command's gate-level check runs all twelve runs on the synthesized and on the final netlist of the top, from three random start states and from all ones, and all pass.
 
 Reference model
 ~~~~~~~~~~~~~~~

@@ -3,48 +3,48 @@ rri,bench_idle_latency_cycles,11
 rri,bench_steady_end_ns,9067
 rri,bench_steady_start_ns,1067
 rri,bench_throughput_gbps,60.36
-rri,cell_area_um2,1749.16
+rri,cell_area_um2,1776.95
 rri,core_area_um2,52981.4
 rri,die_area_um2,55619.8
 rri,excepted_endpoints,253
 rri,exceptions,15
-rri,hold_slack_ns,0.008151
+rri,hold_slack_ns,0.008272
 rri,max_delays_ns,3.25
 rri,period_ns,1
-rri,power_mw,106.294
-rri,setup_slack_ns,0.002611
+rri,power_mw,106.332
+rri,setup_slack_ns,0.029341
 rri,synth_cells,4010
-rri,timed_endpoints,14972
-rri,wire_length_um,344559
+rri,timed_endpoints,14970
+rri,wire_length_um,343216
 rri_bank,bench_idle_latency_cycles,11
 rri_bank,bench_steady_end_ns,9067
 rri_bank,bench_steady_start_ns,1067
 rri_bank,bench_throughput_gbps,60.36
-rri_bank,cell_area_um2,1186.4
+rri_bank,cell_area_um2,1219.89
 rri_bank,core_area_um2,1778.29
 rri_bank,die_area_um2,5484.31
 rri_bank,excepted_endpoints,0
 rri_bank,exceptions,2
-rri_bank,hold_slack_ns,0.012998
+rri_bank,hold_slack_ns,0.01241
 rri_bank,period_ns,1
-rri_bank,power_mw,19.0819
-rri_bank,setup_slack_ns,0.047844
+rri_bank,power_mw,19.2533
+rri_bank,setup_slack_ns,0.071076
 rri_bank,synth_cells,5487
 rri_bank,timed_endpoints,7602
-rri_bank,wire_length_um,80570.9
+rri_bank,wire_length_um,81001.8
 rri_repack,bench_idle_latency_cycles,11
 rri_repack,bench_steady_end_ns,9067
 rri_repack,bench_steady_start_ns,1067
 rri_repack,bench_throughput_gbps,60.36
-rri_repack,cell_area_um2,10624.6
+rri_repack,cell_area_um2,9793.09
 rri_repack,core_area_um2,16908.1
 rri_repack,die_area_um2,17489
 rri_repack,excepted_endpoints,0
 rri_repack,exceptions,2
-rri_repack,hold_slack_ns,0.008693
+rri_repack,hold_slack_ns,0.007098
 rri_repack,period_ns,1
-rri_repack,power_mw,16.8451
-rri_repack,setup_slack_ns,0.002064
+rri_repack,power_mw,16.2138
+rri_repack,setup_slack_ns,0.006376
 rri_repack,synth_cells,30495
 rri_repack,timed_endpoints,78782
-rri_repack,wire_length_um,749862
+rri_repack,wire_length_um,702316
