@@ -86,6 +86,24 @@ if {$spare_reach > 0} {
     }
     lappend clusters $spot
   }
+
+  # the corners of the rows, where repair can still put a cell after the clusters stand
+  set corners [list [list $x_low $y_low] [list $x_high $y_low] [list $x_low $y_high] [list $x_high $y_high]]
+  foreach corner $corners {
+    lassign $corner x y
+    set covered 0
+    foreach spot $clusters {
+      if {hypot($x - [lindex $spot 0], $y - [lindex $spot 1]) <= $spare_reach - 2} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} continue
+    set spot [nearest_row_point $boxes [expr {$x + ($x == $x_low ? 5 : -5)}] [expr {$y + ($y == $y_low ? 5 : -5)}] $spare_reach]
+    if {$spot ne ""} {
+      lappend clusters $spot
+    }
+  }
 }
 
 foreach pattern $spare_anchors {
