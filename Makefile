@@ -37,6 +37,14 @@ early: synth place-rri_bank
 	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/synth.v --out build/ci/early_rri_repack
 	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/synth.v --out build/ci/early_rri
 
+.PHONY: picture
+
+# the README's picture of the routed top, drawn from its final DEF
+picture: build/rri/final.def build/rri_bank/rri_bank.lef build/rri_repack/rri_repack.lef
+	QT_QPA_PLATFORM=offscreen LEVEL=rri DEF=build/rri/final.def IMAGE=doc/images/rri_routed.png \
+	  PARTITION_LEFS="build/rri_bank/rri_bank.lef build/rri_repack/rri_repack.lef" \
+	  openroad -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || (tail -20 build/picture.log; exit 1)
+
 .PHONY: signoff signoff-a0 signoff-a1
 
 # RELEASE=--release holds every level of both steppings to the sign-off command's release bars,

@@ -14,12 +14,7 @@ foreach partition [split [expr {[info exists ::env(PARTITION_LEFS)] ? $::env(PAR
 }
 read_def $def_file
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
+# without a display the layout viewer draws every layer, the supply straps too
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
 save_image -resolution $resolution $image
 exit
