@@ -16,6 +16,23 @@ rri,setup_slack_ns,0.029341
 rri,synth_cells,4010
 rri,timed_endpoints,14970
 rri,wire_length_um,343216
+rri_a1,bench_idle_latency_cycles,11
+rri_a1,bench_steady_end_ns,9067
+rri_a1,bench_steady_start_ns,1067
+rri_a1,bench_throughput_gbps,60.36
+rri_a1,cell_area_um2,1776.95
+rri_a1,core_area_um2,52981.4
+rri_a1,die_area_um2,55619.8
+rri_a1,excepted_endpoints,253
+rri_a1,exceptions,15
+rri_a1,hold_slack_ns,0.008272
+rri_a1,max_delays_ns,3.25
+rri_a1,period_ns,1
+rri_a1,power_mw,106.334
+rri_a1,setup_slack_ns,0.029392
+rri_a1,synth_cells,4008
+rri_a1,timed_endpoints,14972
+rri_a1,wire_length_um,343371
 rri_bank,bench_idle_latency_cycles,11
 rri_bank,bench_steady_end_ns,9067
 rri_bank,bench_steady_start_ns,1067
@@ -32,6 +49,22 @@ rri_bank,setup_slack_ns,0.071076
 rri_bank,synth_cells,5487
 rri_bank,timed_endpoints,7602
 rri_bank,wire_length_um,81001.8
+rri_bank_a1,bench_idle_latency_cycles,11
+rri_bank_a1,bench_steady_end_ns,9067
+rri_bank_a1,bench_steady_start_ns,1067
+rri_bank_a1,bench_throughput_gbps,60.36
+rri_bank_a1,cell_area_um2,1219.89
+rri_bank_a1,core_area_um2,1778.29
+rri_bank_a1,die_area_um2,5484.31
+rri_bank_a1,excepted_endpoints,0
+rri_bank_a1,exceptions,2
+rri_bank_a1,hold_slack_ns,0.01241
+rri_bank_a1,period_ns,1
+rri_bank_a1,power_mw,19.2533
+rri_bank_a1,setup_slack_ns,0.071076
+rri_bank_a1,synth_cells,5487
+rri_bank_a1,timed_endpoints,7602
+rri_bank_a1,wire_length_um,81001.8
 rri_repack,bench_idle_latency_cycles,11
 rri_repack,bench_steady_end_ns,9067
 rri_repack,bench_steady_start_ns,1067
@@ -48,3 +81,19 @@ rri_repack,setup_slack_ns,0.006376
 rri_repack,synth_cells,30495
 rri_repack,timed_endpoints,78782
 rri_repack,wire_length_um,702316
+rri_repack_a1,bench_idle_latency_cycles,11
+rri_repack_a1,bench_steady_end_ns,9067
+rri_repack_a1,bench_steady_start_ns,1067
+rri_repack_a1,bench_throughput_gbps,60.36
+rri_repack_a1,cell_area_um2,9793.09
+rri_repack_a1,core_area_um2,16908.1
+rri_repack_a1,die_area_um2,17489
+rri_repack_a1,excepted_endpoints,0
+rri_repack_a1,exceptions,2
+rri_repack_a1,hold_slack_ns,0.00795
+rri_repack_a1,period_ns,1
+rri_repack_a1,power_mw,16.2161
+rri_repack_a1,setup_slack_ns,0.006243
+rri_repack_a1,synth_cells,30455
+rri_repack_a1,timed_endpoints,78782
+rri_repack_a1,wire_length_um,702541
