@@ -1,7 +1,7 @@
 Falun-RRI design review
 =======================
 
-The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan).
+The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins).
 
 In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
 
@@ -111,4 +111,32 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | one tag are in flight at once.               |                                              | block, and messages_a0 and messages_a1 |
 |       |          |                                              |                                              | pass with release on the staging       |
 |       |          |                                              |                                              | credit.                                |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| Closure review                                                                                                                                          |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| C1    | high     | Flat timing counts every port budget from    | Each partition's tree is bounded to 20 ps,   | make flat-timing in the release run    |
+|       |          | one mean over all registers. The repack      | so its port registers stand near its own     | (run 005): setup +26 ps at SS in the   |
+|       |          | partition's tree spent skew on its outputs   | mean. The views give each partition's mean   | functional mode, both modes pass at    |
+|       |          | and clocked its credit registers 60 to 76 ps | insertion, and the top delays a level that   | SS, TT and FF. The levels' means lie   |
+|       |          | before the mean that its staging registers   | is 30 ps or more early by one clock buffer.  | 31.3 ps apart at SS against the 30 ps  |
+|       |          | set, and the credit inputs missed by 36.8 ps |                                              | bar of make targets, which is open.    |
+|       |          | at SS.                                       |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| C2    | medium   | The top's setup figure moved between -14 and | The level balance uses the placement         | Release run (run 005): top setup +42.4 |
+|       |          | +34 ps from one layout to the next, because  | estimate, which runs 30 to 40 ps behind      | ps at SS and hold +8.5 ps at FF, pass. |
+|       |          | the tree was balanced on an estimate that    | extraction at every level alike. Repair aims | The repack partition's requester paths |
+|       |          | was off by up to 33 ps between levels        | at 20 ps of setup at SS and 6 ps of hold at  | stay under the setup margin (+6.4 ps), |
+|       |          | against extraction.                          | FF.                                          | which is open.                         |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| C3    | high     | The repack partition's chains, stitched by   | After the tree the chains are cut again      | Release run (run 005): 2,277 hold      |
+|       |          | location, hop between 64 gated clock         | along a snake of clock leaves, the flops of  | cells on scan inputs and 3,573 in all, |
+|       |          | branches, and with the derate on both clock  | each leaf net one after another, with their  | against the aim of 2,000. make         |
+|       |          | paths nearly every hop misses hold at FF.    | ports, lengths and repair buffers kept.      | scan-sim shifts all 18 chains, passes. |
+|       |          | 15,718 hold cells padded scan inputs, about  |                                              |                                        |
+|       |          | 18% of the cell area.                        |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| C4    | low      | The outline followed the synthesized area    | The outlines are constants at their freeze   | Die-area goals of every level's        |
+|       |          | from run to run, and the specification gave  | sizes, and the specification's outline table | sign-off run, pass.                    |
+|       |          | the repack partition as 164.70 um tall where | and its explanation of the top's height were |                                        |
+|       |          | the routed layout is 165.24 um.              | corrected.                                   |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines of the last whole sign-off run of each level, of flat timing and of the target checks, copied from their logs.
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines of the release run's sign-off runs of A0, of its flat timing and of its target checks, copied from its log.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,30 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 0
      - 0
      - 1,749
+   * - 005
+     - ``rri_bank``
+     - release run, SIGNOFF PASS
+     - 71.1
+     - 0
+     - 12.4 (FF)
+     - 0
+     - 0
+     - 1,220
+   * - 005
+     - ``rri_repack``
+     - release run, SIGNOFF PASS
+     - 6.4
+     - 0
+     - 7.1 (FF)
+     - 0
+     - 0
+     - 9,793
+   * - 005
+     - ``rri``
+     - release run, SIGNOFF PASS
+     - 42.4
+     - 0
+     - 8.5 (FF)
+     - 0
+     - 0
+     - 1,761
