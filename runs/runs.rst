@@ -105,3 +105,30 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 0
      - 0
      - 1,761
+   * - 006
+     - ``rri_bank_a1``
+     - release run, SIGNOFF PASS
+     - 71.1
+     - 0
+     - 12.4 (FF)
+     - 0
+     - 0
+     - 1,220
+   * - 006
+     - ``rri_repack_a1``
+     - release run, SIGNOFF PASS
+     - 6.2
+     - 0
+     - 8.0 (FF)
+     - 0
+     - 0
+     - 9,793
+   * - 006
+     - ``rri_a1``
+     - release run, SIGNOFF PASS
+     - 43.1
+     - 0
+     - 8.5 (FF)
+     - 0
+     - 0
+     - 1,761
