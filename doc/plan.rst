@@ -734,13 +734,13 @@ The base stepping A0 ships without two changes. Stepping A1 adds them with spare
 
    * - Change
      - Function
-     - Cells (estimate, at most 30 each)
+     - Spare cells in the release layout (at most 30 each)
    * - a
      - A line starts only when the requester holds credits for all four beats (repack allocator, in the credit loop, on ``start_allowed``).
-     - per port a NOR2, an INV and a NAND2 form ``credit >= 4`` from bits 4 to 2, and an AO22x1 with an INV selects it for the start condition. About 20 in all.
+     - per port an AO22 with its second pair tied low for the inverted bits 4 and 3, a NAND2 with the inverted bit 2 for ``credit >= 4``, and an AO22 that drives ``start_allowed`` in place of the old start gate. 12 in all.
    * - b
      - Sticky status bit 2, set by an uncorrectable ECC event of any bank and cleared by writing one (top, ctrl domain).
-     - two NOR2 and a NAND2 for the OR of the four events, a spare flop, a NAND2, an AOI21 and a NOR2 with the ctrl reset for set, clear and the synchronous reset. The read multiplexer input moves from its tie to the flop. About 8.
+     - two NAND2 and a NOR2 for the OR of the four events, an INV and an AO22 for the clear, an AO22 and a NOR2 with the ctrl reset for the next state, a spare flop, and an INV and an AO22 at the read multiplexer of bit 2. 10 cells with the flop.
 
 The checks below hold for A0 only and change with the A1 patch.
 
