@@ -910,30 +910,30 @@ In the top, ``fab_rst_n`` has the AHB-Lite input budget of 1.25 ns on ``fab_clk`
 Spare cell count
 ~~~~~~~~~~~~~~~~
 
-The placement puts clusters on a grid over the rows for 2.8% of the level's cell area, that is 0.028 A / 0.91854 clusters. In the repack partition and the top it then adds a cluster wherever a cell is still more than 18 um from one, 2 um inside the 20 um rule, and finally one beside each anchor named in section Spare cells and stepping A1.
+The placement puts clusters on a grid over the rows for 2.8% of the level's cell area, that is 0.028 A / 0.91854 clusters. In the repack partition and the top it then adds a cluster wherever a cell is still more than 18 um from one, 2 um inside the 20 um rule, then one at each corner of the rows that is still that far, because repair can put a cell there later, and finally one beside each anchor named in section Spare cells and stepping A1.
 
 .. list-table:: Spare clusters
    :header-rows: 1
    :widths: 24 26 24 26
 
    * - Level
-     - Clusters in the placements so far
-     - Share of cell area (run 002)
+     - Clusters in the release layout
+     - Share of the routed cell area
      - Set by
    * - ``rri_bank``, each
      - 32
-     - 2.78%
+     - 2.41%
      - area share
    * - ``rri_repack``
-     - 281 to 290
-     - 2.88%
+     - 282
+     - 2.65%
      - area share (grid of about 7 um), four anchors
    * - ``rri``
-     - 59 to 62
+     - 56
      - 2.92%
-     - area share and the 20 um rule along the strips and the spine, one anchor
+     - area share, the 20 um rule along the strips and the spine and at the corners of the rows, one anchor
 
-The counts vary by a few clusters from one placement to the next. In the top the 20 um rule adds clusters beyond the area share, so its share lies close to the 3% limit and is checked after every placement.
+The figures are those of ``make targets`` in the release run (run 005). The counts vary by a few clusters from one placement to the next. In the top the 20 um rule adds clusters beyond the area share, so its share lies close to the 3% limit and is checked after every placement. Covering every point of the top's rows at 18 um took 59 to 63 clusters, over that limit, so only the corners are covered beyond the cells that the placement holds.
 
 
 Verification
