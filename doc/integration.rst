@@ -30,13 +30,13 @@ Hand-off views
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as read on the routed clock tree, with every port delay counted from a register clock pin near the mean arrival (``-reference_pin``)
 
-The timing models are written from the functional constraints without the input driving cells, because the model would otherwise add the driver of the clock port to every arc. ``scan_en`` is left free in the models, so that the scan ports keep their arcs in both modes. The top's models are written with the partitions' models of the same stepping.
+The timing models are written from the functional constraints without the input driving cells, because the model would otherwise add the driver of the clock port to every arc. ``scan_en`` is left free in the models, so that the scan ports keep their arcs in both modes. The top's models are written with the partitions' models of the same stepping. The models leave out every exception with a ``-to`` or ``-through`` point. The top's models therefore carry setup and hold arcs from ``fab_rst_n`` to ``ctrl_clk`` that the constraints replace by a 2.25 ns bound without a hold check, and a chip that times the block from these models must apply that bound itself (section Reset interface).
 
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 110.16 x 504.90 um (55,619.8 um2) with its origin at the south-west corner. Every signal pin of the top is a 0.024 x 0.084 um shape on the die edge. ``make pin-order`` writes the edge, layer, order and position of every signal pin of each level into ``doc/pin_order/``. The order counts from the west end of the south and north edges and from the south end of the west and east edges, and positions are the pin centres along the edge in um. ``make pin-order-check PIN_ORDER_LAYOUTS=build/a1`` fails if a stepping's layouts differ from those files.
+The block is a rectangle of 110.16 x 504.90 um (55,619.8 um2, run S-top) with its origin at the south-west corner. Every signal pin of the top is a 0.024 x 0.084 um shape on the die edge. ``make pin-order`` writes the edge, layer, order and position of every signal pin of each level into ``doc/pin_order/``. The order counts from the west end of the south and north edges and from the south end of the west and east edges, and positions are the pin centres along the edge in um. ``make pin-order-check PIN_ORDER_LAYOUTS=build/a1`` fails if a stepping's layouts differ from those files.
 
 .. list-table:: Top pins by edge (run P)
    :header-rows: 1
@@ -97,7 +97,7 @@ The abstract obstructs M1 to M9 over the whole outline, because the block's grid
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its supply pins are ten M9 straps for each net, 1.6 um wide and 10.8 um apart, running north to south from 2.151 to 502.749 um. The VDD straps are centred at x = 10.76 + 10.8 k um and the VSS straps at x = 7.56 + 10.8 k um, for k = 0 to 9.
+The block has one supply pair, VDD and VSS. Its supply pins are ten M9 straps for each net, 1.6 um wide and 10.8 um apart, running north to south from 2.151 to 502.749 um in the layout of run S-top. The VDD straps are centred at x = 10.76 + 10.8 k um and the VSS straps at x = 7.56 + 10.8 k um, for k = 0 to 9.
 
 The chip grid must connect to every strap at the 13 points y = 12.45 + 40 j um, for j = 0 to 12, or more densely. These 130 points for each net are the sources of the block's static IR analysis, which takes no current from the rest of a strap.
 
@@ -116,15 +116,15 @@ The specification's static drop limit of 3% per rail is counted from those point
      - 1.5% below its M6 straps
      - 1.5% from the M9 points to the partition pins
    * - worst static drop, VDD and VSS (estimate)
-     - 0.72%
-     - 0.68%
-     - 0.66% and 0.72%
+     - 0.75% and 0.70%
+     - 0.58% and 0.45%
+     - 0.67% and 0.73%
    * - power at the workload, TT (estimate)
-     - 19.08 mW
-     - 16.85 mW
-     - 106.29 mW for the whole block
+     - 19.25 mW
+     - 16.21 mW
+     - 106.28 mW for the whole block
 
-The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
+The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
 
 
 Clocks
@@ -158,19 +158,21 @@ Each clock has its own tree from its west pin. The insertion delay below is the 
      - TT
      - FF
    * - ``ctrl_clk``, mean of the top's registers
-     - 0.467
-     - 0.327
-     - 0.248
+     - 0.484
+     - 0.345
+     - 0.267
    * - ``ctrl_clk``, mean of the partitions' registers
-     - 0.492 to 0.529
-     - 0.346 to 0.369
-     - 0.264 to 0.286
+     - 0.488 to 0.516
+     - 0.348 to 0.367
+     - 0.269 to 0.284
    * - ``fab_clk``, mean of the top's registers
-     - 0.078
-     - 0.054
-     - 0.041
+     - 0.076
+     - 0.053
+     - 0.040
 
-At SS the port registers of the top lie within 3.7 ps of the mean arrival for ``ctrl_clk`` and 0.7 ps for ``fab_clk`` (run S-top). The Liberty views carry the insertion delay as the clock tree path of each clock pin.
+At SS the port registers of the top lie within 4.1 ps of the mean arrival for ``ctrl_clk`` and 0.6 ps for ``fab_clk`` (run S-top). The Liberty views carry the insertion delay as the clock tree path of each clock pin.
+
+The specification allows the levels' means to spread by at most 30 ps. They spread by 31.3 ps at SS, 22.4 ps at TT and 17.4 ps at FF (run T), and the target check fails on the SS figure. At SS ``u_bank1`` is the latest level, 31.3 ps after the top's registers, and the other banks and the repack partition lie 3.9 to 14.7 ps after them. Flat timing checks every path across the levels with these arrivals and passes (section Port budgets). A1 keeps A0's clock trees, which its sign-off runs find unchanged, and its top gives the figures of the table for the top's registers (run S-top-A1).
 
 
 Port budgets
@@ -178,56 +180,70 @@ Port budgets
 
 The budgets of the Falun-RRI interface, section Ports, are timed against the mean arrival of each clock at the block's registers. The chip must therefore clock the registers on the other side of each interface as late as the block's own, that is, by the insertion delay above after the edge at the block's clock pin. The minimum delay of every port is zero, so a register that drives an input must not be clocked earlier than that. Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by 10 fF.
 
-.. list-table:: Port budgets in the functional mode and sign-off slack (run S-top)
+.. list-table:: Port budgets in the functional mode and sign-off slack (runs S-top and S-top-A1)
    :header-rows: 1
-   :widths: 24 10 14 14 19 19
+   :widths: 24 8 10 10 12 12 12 12
 
    * - Interface
      - Clock
      - Outside (ps)
      - Inside (ps)
-     - Setup slack at SS (ps)
-     - Hold slack at FF (ps)
+     - Setup at SS, A0 (ps)
+     - Setup at SS, A1 (ps)
+     - Hold at FF, A0 (ps)
+     - Hold at FF, A1 (ps)
    * - DFI inputs ``dfi_*``
      - ctrl
      - 400
      - 570
-     - +225.8
-     - +9.3
+     - +254.0
+     - +254.8
+     - +11.7
+     - +11.9
    * - requester outputs ``reqR_*``
      - ctrl
      - 650
      - 320
-     - +53.5
-     - +91.1
+     - +103.2
+     - +102.4
+     - +77.3
+     - +77.1
    * - requester credit inputs ``reqR_credit``
      - ctrl
      - 650
      - 320
-     - +2.6
-     - +11.7
+     - +42.4
+     - +43.1
+     - +9.1
+     - +9.2
    * - slot release outputs ``rel_*``
      - ctrl
      - 450
      - 520
-     - +162.9
-     - +90.9
+     - +173.9
+     - +173.2
+     - +106.1
+     - +105.8
    * - AHB-Lite inputs ``ahb_*``
      - fab
      - 1,250
      - 1,220
-     - +925.8
-     - +8.2
+     - +878.3
+     - +878.1
+     - +8.5
+     - +8.5
    * - AHB-Lite outputs ``ahb_*``
      - fab
      - 1,250
      - 1,220
-     - +1,025.6
-     - +61.6
+     - +1,012.9
+     - +1,013.0
+     - +62.2
+     - +62.1
 
-"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack is the worst endpoint of the interface in the sign-off run's timing of the functional mode. The slack of the credit inputs is the block's smallest, and it moved between -14 and +34 ps from one top layout to the next (run 004), because the tree's estimate and extraction disagree by about 25 ps on the top's registers against the repack partition's.
+"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack was read from the top's timing tables of the functional mode in the stepping's sign-off run (SS for setup, FF for hold) as the least slack of the endpoints whose worst path starts at an input of the interface or ends at an output of it. In both steppings the credit inputs have the smallest setup slack of the top's run, and the AHB-Lite inputs its smallest hold slack.
 
-Flat timing of the final layouts (run F) misses setup by 36.8 ps at SS on the credit inputs. Flat, the budget counts from the mean arrival of every register of the block, which the repack partition's staging registers set 76 ps after its port registers. This miss is open, and the chip's own flat timing will show it.
+Flat timing of the final layouts (run F) passes at SS, TT and FF in both modes. Its smallest setup slack is +25.6 ps at SS on ``req1_credit``, and its smallest hold slack is +8.4 ps at FF on ``ahb_hwrite``. The top's own run ends a credit path at the pin of the repack partition's timing model, while flat timing follows it to the credit register inside the partition. Flat timing was not run on A1.
 
 In the shift mode every port has 2.0 ns of the 10 ns period outside the block. In the functional mode the scan ports have 100 ps outside, which only keeps them constrained, since they carry nothing while ``scan_en`` is low.
 
@@ -272,8 +288,8 @@ The block has 18 scan chains, each inside one clock domain, with ``scan_in[17:0]
    * - 0
      - top
      - ``ctrl_clk``
-     - 1,401
-     - inverted
+     - 1,402
+     - as shifted in
    * - 1
      - top
      - ``fab_clk``
@@ -299,7 +315,7 @@ The block has 18 scan chains, each inside one clock domain, with ``scan_in[17:0]
 Steppings
 ---------
 
-A0 is the base stepping. A1 adds two changes with spare cells and metal and via edits on A0's databases, with no instance added, moved or resized. The banks are the same in both steppings.
+A0 is the base stepping. A1 adds two changes with spare cells and metal and via edits on A0's databases, with no instance added, moved or resized. It uses 12 of the 1,974 spare cells of the repack partition and 10 of the top's 392 (run R). The banks are the same in both steppings.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +332,7 @@ A0 is the base stepping. A1 adds two changes with spare cells and metal and via 
      - set by an uncorrectable beat of any bank, cleared by writing one
    * - layout
      - base
-     - the repack partition and the top differ on metal and via layers only, and the bank is A0's
+     - the repack partition and the top differ on M2 to M6 and V1 to V5 only, and the bank is A0's (run X)
    * - outline and pins
      - base
      - the same as A0, checked by ``make pin-order-check PIN_ORDER_LAYOUTS=build/a1``
@@ -327,7 +343,7 @@ A0 is the base stepping. A1 adds two changes with spare cells and metal and via 
      - keeps at least four credits outstanding for full rate
      - must hold four credits before any line can start
 
-``make xor`` compares the two steppings' GDS of each level layer by layer, prints the area that differs on each layer and datatype, and fails on any difference outside the metal and via layers (M1 to M9 and V0 to V9) or on a missing GDS. It takes about 10 s for a bank, 80 s for the repack partition and 3 minutes for the top on four threads. The comparison is geometric, so identical placement is checked instance by instance in the sign-off of A1.
+``make xor`` compares the two steppings' GDS of each level layer by layer, prints the area that differs on each layer and datatype, and fails on any difference outside the metal and via layers (M1 to M9 and V0 to V9) or on a missing GDS. It took 8.3 s for the bank, 63.3 s for the repack partition and 140.0 s for the top on four threads (run X). The comparison is geometric, so identical placement is checked instance by instance in the sign-off of A1.
 
 
 Estimates
@@ -339,6 +355,8 @@ The SRAM macro has a typical-only view, which serves every corner with a 10% der
 Runs behind the figures
 -----------------------
 
+The runs below are parts of the release run at commit bb906b6, which built every level of both steppings from a clean checkout with ``make signoff-a0 RELEASE=--release`` and then ``make signoff-a1 RELEASE=--release``, and held every sign-off run to the release bars. Its A1 part ran after the checkout had moved to commit 718fe71, which adds only the recorded sign-off figures of A1 and the make rule of the layout picture.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86
@@ -346,16 +364,26 @@ Runs behind the figures
    * - Label
      - Run
    * - S-bank
-     - whole sign-off run of ``rri_bank`` on the final layout built at commit d5d6e9d (run 003)
+     - A0 sign-off run of ``rri_bank`` in the release run at commit bb906b6, SIGNOFF PASS
    * - S-repack
-     - whole sign-off run of ``rri_repack`` on the final layout built at commit d5d6e9d (run 003)
+     - A0 sign-off run of ``rri_repack`` in the release run at commit bb906b6, SIGNOFF PASS
    * - S-top
-     - third whole sign-off run of ``rri`` on the final layout built at commit d5d6e9d (run 004)
+     - A0 sign-off run of ``rri`` in the release run at commit bb906b6, SIGNOFF PASS
    * - T
-     - ``make targets`` on the final layouts built at commit d5d6e9d
+     - target checks (``make targets STAGE=final``) in the release run at commit bb906b6, which fail on the spread of the levels' clock arrival at SS alone
    * - P
-     - ``make pin-order`` on the final layouts built at commit d5d6e9d
+     - pin order checks (``make pin-order-check``, and with ``PIN_ORDER_LAYOUTS=build/a1``) in the release run at commit bb906b6, which found the final layouts of every level of both steppings equal to the pin order files
    * - C
-     - ``make scan-sim SIM_STAGE=final`` on the final layouts built at commit d5d6e9d
+     - scan shift simulation (``make scan-sim SIM_STAGE=final``) in the release run at commit bb906b6, 18 chains passed
    * - F
-     - ``make flat-timing`` on the netlists and parasitics of runs S-bank, S-repack and S-top (run 004)
+     - flat timing (``make flat-timing``) in the release run at commit bb906b6, on the netlists and parasitics of runs S-bank, S-repack and S-top
+   * - S-bank-A1
+     - A1 sign-off run of ``rri_bank`` in the release run at commit bb906b6, SIGNOFF PASS
+   * - S-repack-A1
+     - A1 sign-off run of ``rri_repack`` in the release run at commit bb906b6, SIGNOFF PASS
+   * - S-top-A1
+     - A1 sign-off run of ``rri`` in the release run at commit bb906b6, SIGNOFF PASS
+   * - X
+     - GDS comparison of A0 and A1 (``make xor``) in the release run at commit bb906b6
+   * - R
+     - spare cell record of both steppings (``make spares``) in the release run at commit bb906b6
