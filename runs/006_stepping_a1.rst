@@ -81,4 +81,6 @@ The A1 bench ran in the top's sign-off run on the patched RTL and on the A1 netl
 
 The release run's A1 part took 40 min 30 s: the ECO stages, views, GDS merges and resynthesis about 1 min, the sign-off runs 5 min 22 s for the bank, 16 min 46 s for the repack partition and 13 min for the top, the equivalence checks 20 s and the GDS XOR of the three levels 3.5 min.
 
+After the run, ``make handoff`` in the same clone wrote the views of every level of both steppings in 1 min 24 s, and ``make pin-order-check PIN_ORDER_LAYOUTS=build/a1`` passed again.
+
 Checks that ran on A0 only: flat timing, the target checks and the netlist simulations. A1 changes the top and the repack partition in metal, and each level is timed by the sign-off command, but flat timing of A1 has not been run.
