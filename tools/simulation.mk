@@ -85,3 +85,12 @@ reset-sim-rtl: $(SIM_DIR)/cells.v
 	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) $(SIM_RTL) tests/reset/reset_x_tb.sv > $(SIM_DIR)/reset_rtl.f
 	$(POPPY) -f $(SIM_DIR)/reset_rtl.f --top reset_x_tb > $(SIM_DIR)/reset_rtl.log 2>&1; \
 	  $(call sim_verdict,$(SIM_DIR)/reset_rtl.log,^(known|UNKNOWN)|passed)
+
+# one testbench run of the RTL with a single simulating thread. The exit status is appended to the
+# log, which the caller judges.
+BENCH_SIM = timeout $(SIM_TIMEOUT_S) poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --seed $(SIM_SEED)
+
+# $(call bench_run,FILE_LIST,PLUSARGS,LOG)
+define bench_run
+$(BENCH_SIM) -f $(1) --top rri_tb $(2) > $(3) 2>&1; echo "exit $$?" >> $(3)
+endef
