@@ -11,6 +11,7 @@ include scripts/flat.mk
 include eco/eco.mk
 include eco/a1.mk
 include eco/bench.mk
+include eco/credit_sweep.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
