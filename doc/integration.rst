@@ -340,10 +340,54 @@ A0 is the base stepping. A1 adds two changes with spare cells and metal and via 
      - base
      - written from A1's layouts, and different from A0's for the repack partition and the top
    * - requester
-     - keeps at least four credits outstanding for full rate
-     - must hold four credits before any line can start
+     - keeps at least L + 4 credits outstanding for one beat per cycle, for a round trip of L cycles
+     - keeps at least L + 7, and must hold four before any line can start
 
 ``make xor`` compares the two steppings' GDS of each level layer by layer, prints the area that differs on each layer and datatype, and fails on any difference outside the metal and via layers (M1 to M9 and V0 to V9) or on a missing GDS. It took 8.3 s for the bank, 63.3 s for the repack partition and 140.0 s for the top on four threads (run X). The comparison is geometric, so identical placement is checked instance by instance in the sign-off of A1.
+
+
+Requester credits
+-----------------
+
+Each requester port sends a beat only against a credit, and the requester returns the credit when it has taken the beat. The round trip is counted in cycles, from the cycle in which a beat is at the requester pins to the cycle in which its credit pulse is at ``reqR_credit``. The block is designed for a round trip of one cycle, with the beat taken by a register in the requester and the credit returned from a register. The 650 ps budgets of the requester outputs and credit inputs leave no time for a shorter round trip, and any retiming stage on the wire adds to it.
+
+A credit comes back into use L + 4 cycles after the beat that spent it left, for a round trip of L cycles. For one beat per cycle on a port, a requester must therefore hold L + 4 credits in A0 and L + 7 in A1, where a line also waits until four credits are back. The channel needs far less than that from each port when its traffic is spread over the four requesters.
+
+.. list-table:: Throughput of the testbench's workload in GB/s (run W)
+   :header-rows: 1
+
+   * - Credits per requester
+     - A0, 1 cycle
+     - A1, 1 cycle
+     - A0, 4 cycles
+     - A1, 4 cycles
+   * - 4
+     - 60.46
+     - 60.37
+     - 60.37
+     - 46.53
+   * - 5
+     - 60.46
+     - 60.49
+     - 60.46
+     - 51.20
+   * - 6
+     - 60.46
+     - 60.48
+     - 60.42
+     - 56.89
+   * - 8
+     - 60.46
+     - 60.46
+     - 60.46
+     - 60.49
+   * - 16
+     - 60.46
+     - 60.46
+     - 60.46
+     - 60.46
+
+At a round trip of one cycle both steppings keep the channel's 51.2 GB/s on four credits per requester. A1 receives no line with fewer than four. A chip with a longer round trip must give each requester more credits in A1: at four cycles five credits reach 51.2 GB/s with no margin, and six reach 56.89 GB/s. The counter holds at most 31 credits.
 
 
 Estimates
@@ -387,3 +431,5 @@ The runs below are parts of the release run at commit bb906b6, which built every
      - GDS comparison of A0 and A1 (``make xor``) in the release run at commit bb906b6
    * - R
      - spare cell record of both steppings (``make spares``) in the release run at commit bb906b6
+   * - W
+     - credit sweep (``make credit-sweep``) at commit 616e4de, on the RTL of both steppings in the four-state simulator

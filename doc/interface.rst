@@ -507,7 +507,7 @@ Integration notes
 - The scheduler, the PHY read path and the requesters are reset with ``ctrl_rst_n``, which is a channel reset. A reset of the block alone loses the lines and credits in flight.
 - After a reset each requester returns its initial credits as pulses, from E5 on.
 - The credit counter has five bits, so a requester must never hold more than 31 credits outstanding.
-- To keep its port at one beat per cycle a requester must keep at least four credits outstanding. In stepping A1 a requester with fewer than four credits in all receives no line.
+- The block is designed for a requester that returns each credit in the cycle after its beat was at the requester pins. A credit is then back in use five cycles after its beat was loaded into the port output register, and one cycle later for each further cycle of round trip. To keep its port at one beat per cycle a requester must therefore keep at least five credits outstanding in stepping A0 and eight in stepping A1, and one more for each further cycle of round trip. In stepping A1 a requester with fewer than four credits in all receives no line.
 - A requester must accept a beat in each cycle for which it has given a credit. The port has no other flow control.
 - Lines of one requester can arrive from the banks in any order. The requester therefore matches beats to requests by tag.
 - HRESETn must deassert in step with ``fab_clk``. The slave has no HPROT, HBURST or HMASTLOCK inputs.

@@ -998,8 +998,8 @@ For stepping A1 the testbench comes as a patch that ``make a1-sources`` applies 
      - What it shows under A1
      - Result on the A1 RTL
    * - ``+test=credit``
-     - no start on one, two or three credits, each read back from ``CREDIT2``, a start at exactly the expected edge on the fourth, credit pulses at the start edge and at the three decrement edges, three pulses at decrements leaving three credits and no start, and starts on 4, 8 and 16 credits, which test counter bits 2 to 4 one by one
-     - passes
+     - no start on one, two or three credits, each read back from ``CREDIT2``, a start at exactly the expected edge on the fourth, credit pulses at the start edge and at the three decrement edges, three pulses at decrements leaving three credits and no start, and starts on 4, 8 and 16 credits, which test counter bits 2 to 4 one by one. Then, after a ctrl reset, sustained traffic on four credits per requester at a round trip of one cycle, which must reach 51.2 GB/s while each port waits for its fourth credit at no fewer than 400 of the 8,000 edges measured.
+     - passes, 60.33 GB/s, and each port waited at 1,675 to 1,807 edges
    * - ``+test=directed``
      - as for A0, with a line that waits on three credits keeping its tag
      - passes
@@ -1007,9 +1007,56 @@ For stepping A1 the testbench comes as a patch that ``make a1-sources`` applies 
      - as for A0, and ``STATUS`` bit 2 set by each bank and not by corrected beats, kept by writes of 0 and of 1 to other bits, cleared by a write of one swept from two edges before a set to two after it (the set wins), kept by a fab reset, cleared by a ctrl reset and by both, and set by a line sent at E5
      - passes
 
-On the A1 RTL the workload run gives 60.36 GB/s and the idle latency is 11 cycles, because each requester holds 16 credits in the workload, so the four-credit rule never binds there. Coverage is 100% of 493 lines and 162 branches, and 29 of 30 mutants and all 20 control mutants are caught (``make bench-a1``). A bit 3 or bit 4 missing from the start rule passes the workload, latency and random runs and is caught only by ``test=credit`` and ``test=directed``.
+On the A1 RTL the workload run gives 60.36 GB/s and the idle latency is 11 cycles. Each requester holds 16 credits in that run, so the four-credit rule does not bind there, and it binds on every port in the sustained part of ``test=credit`` (section Credits and throughput). Coverage is 100% of 493 lines and 162 branches, and 29 of 30 mutants and all 20 control mutants are caught (``make bench-a1``). A bit 3 or bit 4 missing from the start rule passes the workload, latency and random runs and is caught only by ``test=credit`` and ``test=directed``.
 
 The R and S numbers are those of the Falun-RRI design review. The results are those of the latest runs on the RTL with Verilator. The runs were repeated in the four-state simulator, where all twelve also pass and the workload run gives 60.46 GB/s. In that repeat every run also reported failures of concurrent assertions at the first three ``ctrl_clk`` edges after power-on, while the partitions' reset was still unknown. Of the runs with the protocol models' directed tests, only ``test=protocol``, ``test=credit`` and ``test=directed`` have been repeated there, and they pass without assertion failures. The sign-off command's coverage and mutant checks on the RTL pass with 100% of 491 lines and 162 branches covered, 29 of 30 mutants caught and all 20 control mutants caught. The surviving mutant holds the read enable of the first SRAM of one bank column at 1. The sign-off command's gate-level check runs all twelve runs on the synthesized and on the final netlist of the top, from three random start states and from all ones, and all pass.
+
+Credits and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run takes the requesters' credits and their round trip as plusargs. ``+credits=N`` sets the credits that each requester returns after a reset (1 to 31, default 16), and ``+credit_latency=L`` sets the round trip (default 1). The round trip is counted in cycles, from the cycle in which a beat is at the requester pins to the cycle in which its credit pulse is at ``reqR_credit``. The testbench's requesters take each beat at the next edge and return its credit from a register loaded at that edge, which gives a round trip of one cycle. The 650 ps budgets of the requester outputs and of the credit inputs leave no time for a shorter one. ``+min_gbps=X`` sets the throughput that the run must reach (default 51.2). The run prints its credits and round trip and then ``FIGURE throughput_gbps``. The other runs fail when these plusargs differ from their defaults.
+
+A credit sampled at edge n can pay for a beat loaded into the port output register at edge n+3 (Falun-RRI interface, section Requester ports). A credit therefore comes back into use L + 4 cycles after the beat that spent it was loaded. To send one beat in every cycle, a port needs L + 4 credits in stepping A0. In stepping A1 four credits must be back before a line starts, and a port needs L + 7.
+
+The workload spreads its lines over the four requesters, so each port carries about 15 GB/s, less than half of its 32 GB/s. The table gives the workload's throughput over its 8,000-cycle window on the RTL of both steppings.
+
+.. list-table:: Throughput in GB/s against credits per requester and round trip
+   :header-rows: 1
+
+   * - Credits
+     - A0, 1 cycle
+     - A1, 1 cycle
+     - A0, 4 cycles
+     - A1, 4 cycles
+   * - 4
+     - 60.46
+     - 60.37
+     - 60.37
+     - 46.53
+   * - 5
+     - 60.46
+     - 60.49
+     - 60.46
+     - 51.20
+   * - 6
+     - 60.46
+     - 60.48
+     - 60.42
+     - 56.89
+   * - 8
+     - 60.46
+     - 60.46
+     - 60.46
+     - 60.49
+   * - 16
+     - 60.46
+     - 60.46
+     - 60.46
+     - 60.46
+
+At the round trip of one cycle both steppings carry the workload on four credits per requester, the fewest on which A1 starts a line, and the four-credit rule costs no throughput. It still holds lines back there. At four credits each port of A1 waited for its fourth credit at 1,647 or more of the 8,000 edges, and at eight or more credits at none. A round trip of four cycles stands for a router that returns the credit only when the beat has left its input buffer. At that round trip A1 needs five credits for 51.2 GB/s, which it reaches with no margin, and six for 56.89 GB/s. A0 keeps 60.37 GB/s or more on four.
+
+The figures come from ``make credit-sweep`` at commit 616e4de, run on the RTL in the four-state simulator. The target writes the table to ``runs/credit_sweep.rst``.
 
 Reference model
 ~~~~~~~~~~~~~~~
