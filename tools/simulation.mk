@@ -1,21 +1,23 @@
-SIM_DIR := build/sim
+SIM_DIR := build/sim$(stepping_suffix)
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
 SIM_TIMEOUT_S ?= 3600
 
 # database that each level's netlist is written from: repair until the levels are routed, then final
 SIM_STAGE ?= repair
-SIM_DATABASE_rri_bank ?= build/rri_bank/$(SIM_STAGE).odb
-SIM_DATABASE_rri_repack ?= build/rri_repack/$(SIM_STAGE).odb
-SIM_DATABASE_rri ?= build/rri/$(SIM_STAGE).odb
+SIM_DATABASE_rri_bank ?= $(stepping_build)/rri_bank/$(SIM_STAGE).odb
+SIM_DATABASE_rri_repack ?= $(stepping_build)/rri_repack/$(SIM_STAGE).odb
+SIM_DATABASE_rri ?= $(stepping_build)/rri/$(SIM_STAGE).odb
 
 SIM_NETLIST_rri_bank ?= $(SIM_DIR)/netlist/rri_bank.v
 SIM_NETLIST_rri_repack ?= $(SIM_DIR)/netlist/rri_repack.v
 SIM_NETLIST_rri ?= $(SIM_DIR)/netlist/rri.v
 sim_netlists = $(SIM_NETLIST_rri_bank) $(SIM_NETLIST_rri_repack) $(SIM_NETLIST_rri)
 
-SIM_RTL ?= rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-sim_memory = tb/rri_sram_fault_pkg.sv tb/fakeregfile_64x64.sv
+# A1 takes its sources from the patched copy, whose files have the names of rtl/ and tb/
+sim_sources = $(if $(stepping_suffix),$(A1_SOURCE_DIR)/)
+SIM_RTL ?= $(addprefix $(sim_sources),rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+sim_memory = $(addprefix $(sim_sources),tb/rri_sram_fault_pkg.sv tb/fakeregfile_64x64.sv)
 sim_cell_sources = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 
 # paths and checks off: the run is zero delay, from X
@@ -69,7 +71,7 @@ $(eval $(call sim_level_rules,rri,sim-chains-rri_bank sim-chains-rri_repack,rri_
 
 # scan shift through every chain of the flat top
 scan-sim: $(SIM_DIR)/cells.v $(addprefix sim-netlist-,$(sim_levels)) sim-chains-rri
-	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) rtl/rri_pkg.sv $(sim_netlists) tests/scan/scan_shift_tb.sv > $(SIM_DIR)/scan_shift.f
+	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) $(sim_sources)rtl/rri_pkg.sv $(sim_netlists) tests/scan/scan_shift_tb.sv > $(SIM_DIR)/scan_shift.f
 	$(POPPY) -f $(SIM_DIR)/scan_shift.f --top scan_shift_tb +chains=$(SIM_DIR)/chains/rri.txt > $(SIM_DIR)/scan_shift.log 2>&1; \
 	  $(call sim_verdict,$(SIM_DIR)/scan_shift.log,^chain|passed)
 
@@ -77,11 +79,11 @@ scan-sim: $(SIM_DIR)/cells.v $(addprefix sim-netlist-,$(sim_levels)) sim-chains-
 reset-sim: reset-sim-netlist reset-sim-rtl
 
 reset-sim-netlist: $(SIM_DIR)/cells.v $(addprefix sim-netlist-,$(sim_levels))
-	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) rtl/rri_pkg.sv $(sim_netlists) tests/reset/reset_x_tb.sv > $(SIM_DIR)/reset_netlist.f
+	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) $(sim_sources)rtl/rri_pkg.sv $(sim_netlists) tests/reset/reset_x_tb.sv > $(SIM_DIR)/reset_netlist.f
 	$(POPPY) -f $(SIM_DIR)/reset_netlist.f --top reset_x_tb > $(SIM_DIR)/reset_netlist.log 2>&1; \
 	  $(call sim_verdict,$(SIM_DIR)/reset_netlist.log,^(known|UNKNOWN)|passed)
 
-reset-sim-rtl: $(SIM_DIR)/cells.v
+reset-sim-rtl: $(SIM_DIR)/cells.v $(if $(stepping_suffix),a1-sources)
 	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) $(SIM_RTL) tests/reset/reset_x_tb.sv > $(SIM_DIR)/reset_rtl.f
 	$(POPPY) -f $(SIM_DIR)/reset_rtl.f --top reset_x_tb > $(SIM_DIR)/reset_rtl.log 2>&1; \
 	  $(call sim_verdict,$(SIM_DIR)/reset_rtl.log,^(known|UNKNOWN)|passed)
