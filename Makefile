@@ -1,6 +1,15 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := check
 
+# stepping whose final layouts flat timing, the target checks and the netlist simulations read:
+# a0 from build/, a1 from the ECO databases in build/a1, each into folders of its own
+STEPPING ?= a0
+ifeq ($(filter a0 a1,$(STEPPING)),)
+$(error STEPPING is '$(STEPPING)', not a0 or a1)
+endif
+stepping_suffix := $(if $(filter a1,$(STEPPING)),_a1)
+stepping_build = $(if $(stepping_suffix),$(A1_BUILD),build)
+
 include flow/flow.mk
 include flow/handoff.mk
 include tools/equivalence.mk
@@ -76,13 +85,17 @@ signoff-a0: gds-rri_bank gds-rri_repack gds-rri
 	exit $$status
 
 # A1: the metal-only change on A0's final databases, the sign-off command on each level, the
-# equivalence of its final netlists, the GDS XOR and pin orders against A0, and the spare record
+# project's own checks on the A1 layouts, the equivalence of its final netlists, the GDS XOR and
+# pin orders against A0, and the spare record
 signoff-a1: a1
 	@status=0; \
 	for level in rri_bank rri_repack rri; do \
 	  echo "sign-off $${level}_a1 from $$(date -u +%T)"; \
 	  $(SIGNOFF) run signoff/$${level}_a1.toml -j $(JOBS) $(RELEASE) $(RECORD) --out build/signoff/$${level}_a1 || status=1; \
 	done; \
+	$(MAKE) --no-print-directory flat-timing STEPPING=a1 || status=1; \
+	$(MAKE) --no-print-directory targets STAGE=final STEPPING=a1 || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=final STEPPING=a1 || status=1; \
 	$(MAKE) --no-print-directory equivalence-a1 || status=1; \
 	$(MAKE) --no-print-directory xor || status=1; \
 	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LAYOUTS=build/a1 || status=1; \

@@ -85,7 +85,7 @@ def check_slvt(layout, report):
                 f"at most {100 * bars.SLVT_SHARE:.0f}%")
 
 
-def check_spares(layout, report):
+def check_spares(layout, report, stepping):
     netlist = Netlist(layout)
     clusters = {}
     for name in layout.cells:
@@ -146,8 +146,15 @@ def check_spares(layout, report):
                 f"{len(clusters) - len(wrong_contents)} of {len(clusters)} clusters whole"
                 + (f", cluster {wrong_contents[0]} differs" if wrong_contents else ""),
                 "tie, 2 INV, NAND2, NOR2, AOI21, AO22x1, scan flop")
-    report.item("spare inputs tied", not untied,
-                f"{len(untied)} spare cells off their tie" + (f", such as {untied[0]}" if untied else ""), "none in A0")
+    if stepping == "a0":
+        report.item("spare inputs tied", not untied,
+                    f"{len(untied)} spare cells off their tie" + (f", such as {untied[0]}" if untied else ""), "none in A0")
+    else:
+        # the metal change takes its gates off the ties, so A1 counts them without a bar
+        cells = sum(count for kind, count in total.items() if not kind.startswith("TIE"))
+        report.info("spare cells in use", f"{sum(used.values())} of {cells}, "
+                    f"{len(untied)} off their tie" + (f", such as {untied[0]}" if untied else ""),
+                    "the cells of the A1 changes")
     report.item("spare flops on a clock leaf", not off_leaf,
                 f"{len(off_leaf)} of {len(clusters)} flops not clocked from the port through buffers and inverters alone"
                 + (f", such as {off_leaf[0]}" if off_leaf else ""), "ungated ctrl_clk")
@@ -186,9 +193,9 @@ def check_spares(layout, report):
     return len(clusters), total, used, share
 
 
-def write_record(path, stage, rows):
+def write_record(path, stage, stepping, rows):
     lines = ["Spare cells", "===========", "",
-             f"Spare cells used and left at each level of stepping A0, counted in the {stage} databases. "
+             f"Spare cells used and left at each level of stepping {stepping.upper()}, counted in the {stage} databases. "
              "Each of the four banks holds the same cells.", "",
              ".. list-table::", "   :header-rows: 1", "",
              "   * - Level", "     - Clusters", "     - Spare cells", "     - Used", "     - Left", "     - Share of cell area"]
@@ -212,6 +219,7 @@ def main():
     parser.add_argument("--stage", default="final")
     parser.add_argument("--record", default="build/targets/spares.rst")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--stepping", choices=("a0", "a1"), default="a0")
     arguments = parser.parse_args()
 
     failures = 0
@@ -222,12 +230,12 @@ def main():
         try:
             layout = load_level(level, stage_def(level, arguments.stage, arguments.build), arguments.build, liberty=True)
             check_slvt(layout, report)
-            result = check_spares(layout, report)
+            result = check_spares(layout, report, arguments.stepping)
         except (OSError, KeyError, AttributeError, ZeroDivisionError) as error:
             report.unmeasured(f"cells at {arguments.stage}", str(error) or type(error).__name__)
         failures += report.failures
         rows.append((level, result))
-    write_record(arguments.record, arguments.stage, rows)
+    write_record(arguments.record, arguments.stage, arguments.stepping, rows)
     return 1 if failures else 0
 
 

@@ -45,13 +45,17 @@ def stale_input(report):
 class Runs:
     """Sign-off reports of the levels, each read once and taken only if it ran on the current layout."""
 
-    def __init__(self, folder):
+    def __init__(self, folder, suffix=""):
         self.folder = folder
+        self.suffix = suffix
         self.reports = {}
+
+    def name(self, level):
+        return f"{level}{self.suffix}"
 
     def get(self, level):
         if level not in self.reports:
-            path = f"{self.folder}/{level}/report.json"
+            path = f"{self.folder}/{self.name(level)}/report.json"
             try:
                 report = read_report(path)
                 stale = stale_input(report)
@@ -122,12 +126,12 @@ def check_power(level, runs, out):
         out.unmeasured("sram power", reason)
         return
     # the sign-off command adds power.macro_mw to each copy of the macro after it writes the table
-    table = f"{runs.folder}/{level}/power/instances.tsv"
+    table = f"{runs.folder}/{runs.name(level)}/power/instances.tsv"
     if not os.path.exists(table):
         out.unmeasured("sram power", f"{table} is missing")
         return
     try:
-        settings = tomllib.load(open(f"signoff/{level}.toml", "rb"))
+        settings = tomllib.load(open(f"signoff/{runs.name(level)}.toml", "rb"))
     except (OSError, tomllib.TOMLDecodeError) as error:
         out.unmeasured("sram power", str(error))
         return
@@ -205,7 +209,7 @@ def check_port_registers(level, runs, out):
              f"each within {bars.PORT_REGISTER_OFFSET_PS:g} ps of the mean")
 
 
-def check_credit_loop(path, runs, out):
+def check_credit_loop(path, runs, out, stepping):
     reason = runs.get("rri_repack")[1]
     if reason:
         out.unmeasured("credit loop reserve", reason)
@@ -214,22 +218,28 @@ def check_credit_loop(path, runs, out):
         out.unmeasured("credit loop reserve", f"{path} is missing, see the log beside it")
         return
     fields = open(path).read().split()
-    if len(fields) != 2:
+    if len(fields) not in (2, 4):
         out.unmeasured("credit loop reserve", f"{path} does not read")
         return
+    # A1 starts a line through spare gates, so the loop must be seen to pass them
+    if stepping == "a1" and len(fields) != 4:
+        out.unmeasured("credit loop reserve", f"{path} holds no path through spare gates into the loop registers")
+        return
     slack, ends = float(fields[0]), int(fields[1])
-    out.item("credit loop reserve", slack >= bars.CREDIT_RESERVE_PS,
-             f"worst setup slack {slack:.1f} ps at SS over {ends} loop registers",
-             f"at least {bars.CREDIT_RESERVE_PS:g} ps")
+    figure = f"worst setup slack {slack:.1f} ps at SS over {ends} loop registers"
+    if len(fields) == 4:
+        figure += f", {float(fields[2]):.1f} ps through {int(fields[3])} spare gates in use"
+    out.item("credit loop reserve", slack >= bars.CREDIT_RESERVE_PS, figure, f"at least {bars.CREDIT_RESERVE_PS:g} ps")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True, help="report.json of a bench or sign-off run of the top")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the levels' sign-off runs")
+    parser.add_argument("--stepping", choices=("a0", "a1"), default="a0", help="A1 reads the runs named LEVEL_a1")
     parser.add_argument("--measured", required=True, help="folder of the clock arrival and credit loop measurements")
     arguments = parser.parse_args()
-    runs = Runs(arguments.signoff)
+    runs = Runs(arguments.signoff, "_a1" if arguments.stepping == "a1" else "")
 
     reports = [Report("rri")]
     check_bench(arguments.bench, reports[-1])
@@ -242,7 +252,7 @@ def main():
         reports.append(Report(level))
         check_port_registers(level, runs, reports[-1])
     reports.append(Report("rri_repack"))
-    check_credit_loop(f"{arguments.measured}/credit_loop.txt", runs, reports[-1])
+    check_credit_loop(f"{arguments.measured}/credit_loop.txt", runs, reports[-1], arguments.stepping)
     failures = sum(report.failures for report in reports)
     return 1 if failures else 0
 

@@ -30,7 +30,30 @@ report_checks -path_delay max -to $ends -group_path_count 5 -format full_clock_e
 set path [lindex [find_timing_paths -path_delay max -to $ends] 0]
 set slack [sta::time_sta_ui [$path slack]]
 
+# spare gates that a metal change put into the loop, found by their loaded outputs; the tie cells
+# and flops are left out, since their outputs always drive the cluster's inputs and the scan chain
+set spare_outputs {}
+foreach cell [get_cells -quiet spare_*] {
+  if {[regexp {^(TIE|SDF)} [get_property $cell ref_name]]} continue
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend spare_outputs $pin
+    }
+  }
+}
+set spare_figure ""
+if {[llength $spare_outputs]} {
+  set spare_paths [find_timing_paths -path_delay max -through $spare_outputs -to $ends]
+  if {[llength $spare_paths]} {
+    set spare_slack [sta::time_sta_ui [[lindex $spare_paths 0] slack]]
+    set spare_figure [format " %.1f %d" $spare_slack [llength $spare_outputs]]
+    report_checks -path_delay max -through $spare_outputs -to $ends -format full_clock_expanded -digits 1 >> [file rootname $out_path].rpt
+    puts [format "credit loop: worst setup slack %.1f ps at SS through %d spare gates in use" $spare_slack [llength $spare_outputs]]
+  }
+}
+
 set file [open $out_path w]
-puts $file [format "%.1f %d" $slack [llength $ends]]
+puts $file [format "%.1f %d%s" $slack [llength $ends] $spare_figure]
 close $file
 puts [format "credit loop: worst setup slack %.1f ps at SS over %d endpoints" $slack [llength $ends]]

@@ -1,7 +1,8 @@
 FLAT_RUNS ?= build/signoff
-FLAT_RUN_rri ?= $(FLAT_RUNS)/rri
-FLAT_RUN_rri_bank ?= $(FLAT_RUNS)/rri_bank
-FLAT_RUN_rri_repack ?= $(FLAT_RUNS)/rri_repack
+FLAT_RUN_rri ?= $(FLAT_RUNS)/rri$(stepping_suffix)
+FLAT_RUN_rri_bank ?= $(FLAT_RUNS)/rri_bank$(stepping_suffix)
+FLAT_RUN_rri_repack ?= $(FLAT_RUNS)/rri_repack$(stepping_suffix)
+FLAT_NAME ?= flat$(stepping_suffix)
 FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF
 FLAT_TIMEOUT ?= 600
@@ -14,10 +15,10 @@ flat-timing:
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    dir=build/flat/$$mode/$$corner; \
+	    dir=build/$(FLAT_NAME)/$$mode/$$corner; \
 	    rm -rf $$dir; \
 	    mkdir -p $$dir; \
-	    LEVEL=flat STAGE=timing MODE=$$mode CORNER=$$corner \
+	    LEVEL=$(FLAT_NAME) STAGE=timing MODE=$$mode CORNER=$$corner \
 	      RUN_rri=$(FLAT_RUN_rri) RUN_rri_bank=$(FLAT_RUN_rri_bank) RUN_rri_repack=$(FLAT_RUN_rri_repack) \
 	      timeout $(FLAT_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $$dir/session.log 2>&1 || status=1; \
 	    if [ -s $$dir/result.txt ]; then \

@@ -1,7 +1,8 @@
 STAGE ?= final
-BENCH_REPORT ?= build/signoff/rri/report.json
+BENCH_REPORT ?= build/signoff/rri$(stepping_suffix)/report.json
 SIGNOFF_RUNS ?= build/signoff
-TARGETS_DIR ?= build/targets
+TARGETS_DIR ?= build/targets$(stepping_suffix)
+TARGETS_BUILD ?= $(stepping_build)
 PYTHON ?= python3
 
 TARGET_LEVELS := rri_bank rri_repack rri
@@ -15,21 +16,22 @@ targets:
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; \
 	for level in $(TARGET_LEVELS); do \
-	  $(PYTHON) scripts/check_outline.py $$level --stage $(STAGE) || status=1; \
-	  $(PYTHON) scripts/check_floorplan.py $$level --def build/$$level/$(STAGE).def $(if $(filter place,$(STAGE)),,--routed) || status=1; \
+	  $(PYTHON) scripts/check_outline.py $$level --stage $(STAGE) --build $(TARGETS_BUILD) || status=1; \
+	  $(PYTHON) scripts/check_floorplan.py $$level --def $(TARGETS_BUILD)/$$level/$(STAGE).def --build $(TARGETS_BUILD) $(if $(filter place,$(STAGE)),,--routed) || status=1; \
 	done; \
-	$(PYTHON) scripts/check_cells.py --stage $(STAGE) --record $(TARGETS_DIR)/spares.rst $(TARGET_LEVELS) || status=1; \
+	$(PYTHON) scripts/check_cells.py --stage $(STAGE) --build $(TARGETS_BUILD) --stepping $(STEPPING) --record $(TARGETS_DIR)/spares.rst $(TARGET_LEVELS) || status=1; \
 	for corner in $(ARRIVAL_CORNERS); do \
 	  out=$(TARGETS_DIR)/clock_insertion_$$corner.txt; \
 	  rm -f $$out; \
 	  LEVEL=targets STAGE=clock CORNER=$$corner INSERTION_OUT=$$out \
-	    RUN_rri=$(SIGNOFF_RUNS)/rri RUN_rri_bank=$(SIGNOFF_RUNS)/rri_bank RUN_rri_repack=$(SIGNOFF_RUNS)/rri_repack \
+	    RUN_rri=$(SIGNOFF_RUNS)/rri$(stepping_suffix) RUN_rri_bank=$(SIGNOFF_RUNS)/rri_bank$(stepping_suffix) \
+	    RUN_rri_repack=$(SIGNOFF_RUNS)/rri_repack$(stepping_suffix) \
 	    $(PNR) scripts/clock_insertion.tcl > $(TARGETS_DIR)/clock_insertion_$$corner.log 2>&1 \
 	    && grep -q "^clock insertion:" $(TARGETS_DIR)/clock_insertion_$$corner.log || rm -f $$out; \
 	done; \
 	rm -f $(TARGETS_DIR)/credit_loop.txt; \
-	LEVEL=targets STAGE=loop RUN=$(SIGNOFF_RUNS)/rri_repack LOOP_OUT=$(TARGETS_DIR)/credit_loop.txt \
+	LEVEL=targets STAGE=loop RUN=$(SIGNOFF_RUNS)/rri_repack$(stepping_suffix) LOOP_OUT=$(TARGETS_DIR)/credit_loop.txt \
 	  $(PNR) scripts/credit_loop.tcl > $(TARGETS_DIR)/credit_loop.log 2>&1 \
 	  && grep -q "^credit loop:" $(TARGETS_DIR)/credit_loop.log || rm -f $(TARGETS_DIR)/credit_loop.txt; \
-	$(PYTHON) scripts/check_figures.py --bench $(BENCH_REPORT) --signoff $(SIGNOFF_RUNS) --measured $(TARGETS_DIR) || status=1; \
+	$(PYTHON) scripts/check_figures.py --bench $(BENCH_REPORT) --signoff $(SIGNOFF_RUNS) --stepping $(STEPPING) --measured $(TARGETS_DIR) || status=1; \
 	exit $$status
