@@ -49,11 +49,15 @@ early: synth place-rri_bank
 
 .PHONY: picture
 
-# the README's picture of the routed top, drawn from its final DEF
-picture: build/rri/final.def build/rri_bank/rri_bank.lef build/rri_repack/rri_repack.lef
-	QT_QPA_PLATFORM=offscreen LEVEL=rri DEF=build/rri/final.def IMAGE=doc/images/rri_routed.png \
-	  PARTITION_LEFS="build/rri_bank/rri_bank.lef build/rri_repack/rri_repack.lef" \
-	  openroad -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || (tail -20 build/picture.log; exit 1)
+# the README's picture of the routed top, drawn from its final DEF with the SRAMs taken from the
+# partitions' own DEFs; the display controls need the viewer, which runs offscreen
+PICTURE_LEFS := build/rri_bank/rri_bank.lef build/rri_repack/rri_repack.lef
+PICTURE_DEFS := build/rri_bank/final.def build/rri_repack/final.def
+
+picture: build/rri/final.def $(PICTURE_LEFS) $(PICTURE_DEFS)
+	QT_QPA_PLATFORM=offscreen DEF=build/rri/final.def IMAGE=doc/images/rri_routed.png \
+	  PARTITION_LEFS="$(PICTURE_LEFS)" PARTITION_DEFS="$(PICTURE_DEFS)" \
+	  openroad -gui -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || (tail -20 build/picture.log; exit 1)
 
 .PHONY: signoff signoff-a0 signoff-a1
 
