@@ -68,13 +68,13 @@ build/$(1)/repair.sum: build/$(1)/scan.odb $(BASE) flow/common/repair.tcl FORCE
 build/$(1)/report.sum: build/$(1)/repair.odb $(BASE) flow/common/report.tcl FORCE
 	$$(hash_inputs)
 
-build/$(1)/clock.sum: build/$(1)/repair.odb $(BASE) flow/common/clock.tcl flow/common/balance.tcl flow/$(1)/clock.tcl FORCE
+build/$(1)/clock.sum: build/$(1)/repair.odb $(BASE) flow/common/clock.tcl flow/$(1)/clock.tcl FORCE
 	$$(hash_inputs)
 
 build/$(1)/groute.sum: build/$(1)/clock.odb $(BASE) flow/common/groute.tcl flow/$(1)/clock.tcl FORCE
 	$$(hash_inputs)
 
-build/$(1)/route.sum: build/$(1)/groute.odb $(BASE) flow/common/route.tcl FORCE
+build/$(1)/route.sum: build/$(1)/groute.odb $(BASE) flow/common/route.tcl $(if $(3),flow/common/balance.tcl) FORCE
 	$$(hash_inputs)
 
 build/$(1)/fill.sum: build/$(1)/route.odb $(BASE) flow/common/fill.tcl FORCE
@@ -112,13 +112,13 @@ $(eval $(call level_rules,rri,$(PARTITION_VIEWS),$(PARTITIONS)))
 define view_rules
 views-$(1): build/$(1)/$(1).lef $(foreach c,$(CORNERS),build/$(1)/$(1)_$(c).lib)
 
-build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib build/$(1)/$(1)_SS.insertion &: build/$(1)/final.odb
+build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib build/$(1)/$(1)_SS.insertion &: build/$(1)/final.odb flow/common/views.tcl
 	LEVEL=$(1) STAGE=views CORNER=SS WRITE_LEF=1 $$(PNR) flow/common/run.tcl > build/$(1)/views_SS.log 2>&1 || (tail -20 build/$(1)/views_SS.log; exit 1)
 
-build/$(1)/$(1)_TT.lib build/$(1)/$(1)_TT.insertion &: build/$(1)/final.odb
+build/$(1)/$(1)_TT.lib build/$(1)/$(1)_TT.insertion &: build/$(1)/final.odb flow/common/views.tcl
 	LEVEL=$(1) STAGE=views CORNER=TT $$(PNR) flow/common/run.tcl > build/$(1)/views_TT.log 2>&1 || (tail -20 build/$(1)/views_TT.log; exit 1)
 
-build/$(1)/$(1)_FF.lib build/$(1)/$(1)_FF.insertion &: build/$(1)/final.odb
+build/$(1)/$(1)_FF.lib build/$(1)/$(1)_FF.insertion &: build/$(1)/final.odb flow/common/views.tcl
 	LEVEL=$(1) STAGE=views CORNER=FF $$(PNR) flow/common/run.tcl > build/$(1)/views_FF.log 2>&1 || (tail -20 build/$(1)/views_FF.log; exit 1)
 endef
 

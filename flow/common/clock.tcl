@@ -13,11 +13,6 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 
-# a level with partitions evens out its registers and theirs
-if {[llength [partition_instances]]} {
-  source flow/common/balance.tcl
-}
-
 # chains stitched again by clock leaf
 dict for {clock ports} $scan_chains {
   restitch_by_leaf $clock $ports

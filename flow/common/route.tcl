@@ -24,8 +24,13 @@ if {[route_violations $reports/route_drc.rpt]} {
 # the routed clock wires move the port registers against the mean arrival, so the constraints
 # are read again after extraction, setup and hold are repaired once more and the new cells are routed
 read_extraction $build_dir/route.spef [list $slow_corner $fast_corner]
-read_sdc constraints/${level}_func.sdc
 global_route -start_incremental
+
+# a level with partitions evens out its registers and theirs on the extracted clock wires
+if {[llength [partition_instances]]} {
+  source flow/common/balance.tcl
+}
+read_sdc constraints/${level}_func.sdc
 
 # scan_en is constant in both modes, so the timer carries no slew on its net while the case
 # analysis stands, but sign-off holds its pins to the slew limit, so it is lifted for this repair
@@ -49,3 +54,11 @@ puts $figures "route_violations $violations"
 puts $figures "antenna_violations $antennas"
 close $figures
 puts "route: $violations violations, $antennas antenna violations"
+
+# the levels once more, on the final wires
+if {[llength [partition_instances]]} {
+  read_extraction $build_dir/route_balanced.spef [list $slow_corner $fast_corner]
+  set balance_log [open $reports/clock_balance.txt a]
+  puts $balance_log "routed: [format_means [level_means]]"
+  close $balance_log
+}

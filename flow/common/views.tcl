@@ -10,11 +10,11 @@ set lines [split [read $source] \n]
 close $source
 set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
 set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis .*scan_en}]
-set target [open $build_dir/views.sdc w]
+set target [open $build_dir/views_$corner.sdc w]
 puts $target [join $lines \n]
 close $target
 set ::clock_tree_built 1
-read_sdc $build_dir/views.sdc
+read_sdc $build_dir/views_$corner.sdc
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
 
