@@ -3,8 +3,10 @@
 # at its clock pin plus the mean insertion of its view, the top's over its own flops
 # a level more than the window before the latest is moved to the middle of the window by the size
 # of the buffer that drives its clock, a partition's at its clock pin and the top's at each leaf,
-# since sizes from BUFx2 to BUFx24 move an arrival in steps of 7 ps or less at SS; a buffer more
+# since sizes from BUFx4 to BUFx24 move an arrival in steps of 7 ps or less at SS; a buffer more
 # comes in only where sizing falls short
+# BUFx2 and BUFx3 are left out: a BUFx3 at bank 1's pin read 6 ps further from sign-off's
+# extraction than the other levels' drivers
 # levels inside the window are left alone, since every picosecond that the top's registers move
 # later comes off its input ports' budgets
 
