@@ -140,3 +140,23 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | the repack partition as 164.70 um tall where | and its explanation of the top's height were |                                        |
 |       |          | the routed layout is 165.24 um.              | corrected.                                   |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| C5    | high     | The top corrected its levels in whole        | The balance moved to the top's route stage   | Top routed at commit bf6a132 and its   |
+|       |          | buffers of about 40 ps on the placement      | and reads the router's extraction. A level   | sign-off parasitics: 19.3, 19.9 and    |
+|       |          | estimate, which is 15 ps off between levels. | more than 20 ps before the latest is moved   | 19.1 ps at SS, TT and FF. A release    |
+|       |          | A deficit of 30.4 ps at bank 1 got one       | 10 ps before it by sizing its clock driver,  | run of this commit has not been made.  |
+|       |          | buffer, and on extraction the levels ended   | in steps of 7 ps or less. The widest spread  |                                        |
+|       |          | 31.3 ps apart at SS, over the 30 ps bar.     | left is 25.2 ps (Falun-RRI specification,    |                                        |
+|       |          |                                              | section Clock tree).                         |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| C6    | medium   | The interface manual said that four credits  | The manual asks for L + 4 credits in A0 and  | make credit-sweep at commit 616e4de:   |
+|       |          | outstanding keep a port at one beat per      | L + 7 in A1 for a round trip of L cycles,    | A1 keeps 51.2 GB/s on four credits at  |
+|       |          | cycle. With the one-cycle credit round trip  | and the specification and the integration    | one cycle and needs five at four       |
+|       |          | that the port budgets allow, a credit is     | note give throughput against credits for 1   | cycles. bench run test=credit on the   |
+|       |          | back in use five cycles after its beat was   | and 4 cycles.                                | A1 RTL asserts 51.2 GB/s on four       |
+|       |          | loaded.                                      |                                              | credits, passes.                       |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| C7    | low      | The three views sessions of a partition      | Each views session writes its own            | Partition views rebuilt at commit      |
+|       |          | wrote one shared constraints file, so make   | constraints file.                            | bf6a132, equal to those of release     |
+|       |          | -j could read one corner's file while        |                                              | 1.0.                                   |
+|       |          | another session rewrote it.                  |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+

@@ -630,17 +630,68 @@ Port budgets count from the mean clock arrival at a level's registers. In flat t
      - measured on the routed partition and written with its timing views
    * - partition clock pin in the top
      - the top's mean less the partition's insertion
-     - the top's tree, then one correction in whole clock buffers of about 40 ps at the clock pin of each partition that is 30 ps or more early
+     - the top's tree, then the level balance on the extracted routes of the top
    * - the top's own registers
-     - the latest level's mean
-     - one buffer on each leaf net where the top is 30 ps or more early
+     - within 20 ps of the latest level's mean
+     - the top's tree, then the level balance, which sizes the top's leaf buffers when the top is more than 20 ps early
    * - spread of the levels' means
      - at most 30 ps at SS, TT and FF
      - measured from the top's clock port on the sign-off extraction, in the project's target check
 
 A level whose mean stands apart from the flat mean moves the budgets of its port paths by the difference. For setup, a cross-level path keeps the setup margin of its own level's run (20 ps, section Timing margins) and whatever the outside part of its budget leaves unused, because each budget assumes the longest wire of its interface. For hold, it keeps the hold margin (6 ps) and the clock-to-output time of the launching register, which the zero minimum delay leaves out and which is at least 24 ps at the fast corner. The bar is 30 ps between the means, the setup margin and the smallest unused budget together, and flat timing at SS, TT and FF checks the sum on every path.
 
-The balance is measured on the placement estimate. Against the extraction of the routed top, the estimate on global routes put the top's registers and the repack partition 33 ps from where they are, and the placement estimate 15 ps.
+Level balance
+^^^^^^^^^^^^^
+
+The balance runs in the top's route stage, after detailed routing, on the router's own extraction at SS. It takes each level's mean as the clock arrival at the partition's pin plus the mean insertion of its view, and for the top as the mean over its own flops. A level whose mean lies more than the window W = 20 ps before the latest level's is moved to the middle of the window, 10 ps before the latest, by the size of the buffer that drives its clock: the buffer at the partition's pin, or for the top each leaf buffer of its flops. The sizes BUFx4 to BUFx24 (RVT) give arrivals no more than s = 7 ps apart at SS, so the level lands within s/2 of the middle of the window. Only where sizing cannot reach it does a BUFx12f stage come in ahead of the pin, after which every driver on the way is sized again. Resizing one driver changes the load on the tree ahead of its neighbours, so the levels are measured again and the balance repeats, at most three times, until none lies outside the window. Levels inside the window are not moved, because a later top register takes the same time off the budgets of its input ports.
+
+After the balance every level lies within W of the latest on the router's extraction. The two extractions disagree by a nearly equal amount at every level: sign-off's read each level 8.7 to 13.9 ps earlier than the router's, so they differ by e = 5.2 ps between levels. The widest spread that the rule can leave at sign-off is therefore W + e = 25.2 ps at SS, under the 30 ps bar. At TT and FF both the spread and the error scale down with the cell delays. The earlier rule added whole 40 ps buffers on the placement estimate, whose error between levels was 15 ps, and left 31.3 ps.
+
+.. list-table:: Levels' means in ps on sign-off's extraction, top layout of the balance on extraction
+   :header-rows: 1
+
+   * - Corner
+     - top
+     - bank 0
+     - bank 1
+     - bank 2
+     - bank 3
+     - repack
+     - spread
+   * - SS
+     - 480.9
+     - 485.8
+     - 492.5
+     - 489.8
+     - 496.0
+     - 500.2
+     - 19.3
+   * - TT
+     - 342.1
+     - 345.5
+     - 351.5
+     - 349.7
+     - 354.0
+     - 362.0
+     - 19.9
+   * - FF
+     - 264.5
+     - 267.4
+     - 272.9
+     - 271.3
+     - 274.5
+     - 283.6
+     - 19.1
+
+The figures come from the top routed at commit bf6a132 with the partitions of release 1.0, whose layouts the change leaves as they were, and from sign-off's parasitics of that top (section Verification gives what was and was not run on it). The balance log of that run reads:
+
+.. code-block:: text
+
+   extracted: top 497.0, u_bank0 498.7, u_bank1 491.3, u_bank2 500.1, u_bank3 505.6, u_repack 512.7
+   pass 1: latest 512.7, levels before 492.7 move to 502.7: u_bank1
+   u_bank1: clkbuf_leaf_4_ctrl_clk BUFx12, 501.9
+   pass 2: latest 512.7, levels before 492.7 move to 502.7: none
+   routed: top 494.8, u_bank0 496.6, u_bank1 501.9, u_bank2 499.2, u_bank3 504.7, u_repack 512.7
 
 Layers, power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
