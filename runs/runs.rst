@@ -132,3 +132,12 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 0
      - 0
      - 1,761
+   * - 007
+     - ``rri``
+     - final, router's report (scratch clone at bf6a132)
+     - 33.3
+     - 0
+     - 8.1 (FF)
+     - 0
+     - 0
+     - 1,739
