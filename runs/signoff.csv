@@ -3,36 +3,36 @@ rri,bench_idle_latency_cycles,11
 rri,bench_steady_end_ns,9067
 rri,bench_steady_start_ns,1067
 rri,bench_throughput_gbps,60.36
-rri,cell_area_um2,1776.95
+rri,cell_area_um2,1738.91
 rri,core_area_um2,52981.4
 rri,die_area_um2,55619.8
 rri,excepted_endpoints,253
 rri,exceptions,15
-rri,hold_slack_ns,0.008272
+rri,hold_slack_ns,0.008465
 rri,max_delays_ns,3.25
 rri,period_ns,1
-rri,power_mw,106.332
-rri,setup_slack_ns,0.029341
+rri,power_mw,106.23
+rri,setup_slack_ns,0.027212
 rri,synth_cells,4010
-rri,timed_endpoints,14970
-rri,wire_length_um,343216
+rri,timed_endpoints,14974
+rri,wire_length_um,343367
 rri_a1,bench_idle_latency_cycles,11
 rri_a1,bench_steady_end_ns,9067
 rri_a1,bench_steady_start_ns,1067
 rri_a1,bench_throughput_gbps,60.36
-rri_a1,cell_area_um2,1776.95
+rri_a1,cell_area_um2,1738.91
 rri_a1,core_area_um2,52981.4
 rri_a1,die_area_um2,55619.8
 rri_a1,excepted_endpoints,253
 rri_a1,exceptions,15
-rri_a1,hold_slack_ns,0.008272
+rri_a1,hold_slack_ns,0.008657
 rri_a1,max_delays_ns,3.25
 rri_a1,period_ns,1
-rri_a1,power_mw,106.334
-rri_a1,setup_slack_ns,0.029392
+rri_a1,power_mw,106.232
+rri_a1,setup_slack_ns,0.027153
 rri_a1,synth_cells,4008
-rri_a1,timed_endpoints,14972
-rri_a1,wire_length_um,343371
+rri_a1,timed_endpoints,14976
+rri_a1,wire_length_um,343516
 rri_bank,bench_idle_latency_cycles,11
 rri_bank,bench_steady_end_ns,9067
 rri_bank,bench_steady_start_ns,1067
