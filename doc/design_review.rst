@@ -1,9 +1,9 @@
 Falun-RRI design review
 =======================
 
-The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins).
+The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins). Release 1.1 added three more, C5 to C7, which changed the top's level balance, the interface manual's credit rule and the timing views' constraints files (sections Clock tree and Credits and throughput).
 
-In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
+In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, runs 005 and 006 are the release run of release 1.0 and run 008 that of release 1.1, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
 
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | Id    | Severity | Failing case                                 | Fix, or reason for none                      | Covered by                             |
@@ -119,7 +119,7 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | partition's tree spent skew on its outputs   | mean. The views give each partition's mean   | functional mode, both modes pass at    |
 |       |          | and clocked its credit registers 60 to 76 ps | insertion, and the top delays a level that   | SS, TT and FF. The levels' means lie   |
 |       |          | before the mean that its staging registers   | is 30 ps or more early by one clock buffer.  | 31.3 ps apart at SS against the 30 ps  |
-|       |          | set, and the credit inputs missed by 36.8 ps |                                              | bar of make targets, which is open.    |
+|       |          | set, and the credit inputs missed by 36.8 ps |                                              | bar of make targets, closed by C5.     |
 |       |          | at SS.                                       |                                              |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | C2    | medium   | The top's setup figure moved between -14 and | The level balance uses the placement         | Release run (run 005): top setup +42.4 |
@@ -140,10 +140,10 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | the repack partition as 164.70 um tall where | and its explanation of the top's height were |                                        |
 |       |          | the routed layout is 165.24 um.              | corrected.                                   |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
-| C5    | high     | The top corrected its levels in whole        | The balance moved to the top's route stage   | Top routed at commit bf6a132 and its   |
-|       |          | buffers of about 40 ps on the placement      | and reads the router's extraction. A level   | sign-off parasitics: 19.3, 19.9 and    |
-|       |          | estimate, which is 15 ps off between levels. | more than 20 ps before the latest is moved   | 19.1 ps at SS, TT and FF. A release    |
-|       |          | A deficit of 30.4 ps at bank 1 got one       | 10 ps before it by sizing its clock driver,  | run of this commit has not been made.  |
+| C5    | high     | The top corrected its levels in whole        | The balance moved to the top's route stage   | Target checks in the release run of    |
+|       |          | buffers of about 40 ps on the placement      | and reads the router's extraction. A level   | 1.1 (run 008): 19.3, 19.9 and 19.1 ps  |
+|       |          | estimate, which is 15 ps off between levels. | more than 20 ps before the latest is moved   | at SS, TT and FF in A0 and in A1,      |
+|       |          | A deficit of 30.4 ps at bank 1 got one       | 10 ps before it by sizing its clock driver,  | pass.                                  |
 |       |          | buffer, and on extraction the levels ended   | in steps of 7 ps or less. The widest spread  |                                        |
 |       |          | 31.3 ps apart at SS, over the 30 ps bar.     | left is 25.2 ps (Falun-RRI specification,    |                                        |
 |       |          |                                              | section Clock tree).                         |                                        |
@@ -153,10 +153,11 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | cycle. With the one-cycle credit round trip  | and the specification and the integration    | one cycle and needs five at four       |
 |       |          | that the port budgets allow, a credit is     | note give throughput against credits for 1   | cycles. bench run test=credit on the   |
 |       |          | back in use five cycles after its beat was   | and 4 cycles.                                | A1 RTL asserts 51.2 GB/s on four       |
-|       |          | loaded.                                      |                                              | credits, passes.                       |
+|       |          | loaded.                                      |                                              | credits, passes, also in the A1        |
+|       |          |                                              |                                              | sign-off runs of run 008.              |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
-| C7    | low      | The three views sessions of a partition      | Each views session writes its own            | Partition views rebuilt at commit      |
-|       |          | wrote one shared constraints file, so make   | constraints file.                            | bf6a132, equal to those of release     |
-|       |          | -j could read one corner's file while        |                                              | 1.0.                                   |
+| C7    | low      | The three views sessions of a partition      | Each views session writes its own            | Partition views of run 008, one        |
+|       |          | wrote one shared constraints file, so make   | constraints file.                            | constraints file a corner, equal to    |
+|       |          | -j could read one corner's file while        |                                              | those of release 1.0.                  |
 |       |          | another session rewrote it.                  |                                              |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+

@@ -122,7 +122,7 @@ The specification's static drop limit of 3% per rail is counted from those point
    * - power at the workload, TT (estimate)
      - 19.25 mW
      - 16.21 mW
-     - 106.28 mW for the whole block
+     - 106.23 mW for the whole block
 
 The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
 
@@ -158,21 +158,21 @@ Each clock has its own tree from its west pin. The insertion delay below is the 
      - TT
      - FF
    * - ``ctrl_clk``, mean of the top's registers
-     - 0.484
-     - 0.345
-     - 0.267
+     - 0.481
+     - 0.342
+     - 0.264
    * - ``ctrl_clk``, mean of the partitions' registers
-     - 0.488 to 0.516
-     - 0.348 to 0.367
-     - 0.269 to 0.284
+     - 0.486 to 0.500
+     - 0.346 to 0.362
+     - 0.267 to 0.284
    * - ``fab_clk``, mean of the top's registers
      - 0.076
      - 0.053
-     - 0.040
+     - 0.041
 
-At SS the port registers of the top lie within 4.1 ps of the mean arrival for ``ctrl_clk`` and 0.6 ps for ``fab_clk`` (run S-top). The Liberty views carry the insertion delay as the clock tree path of each clock pin.
+At SS the port registers of the top lie within 4.0 ps of the mean arrival for ``ctrl_clk`` and 1.0 ps for ``fab_clk`` (run S-top). The Liberty views carry the insertion delay as the clock tree path of each clock pin.
 
-The specification allows the levels' means to spread by at most 30 ps. They spread by 31.3 ps at SS, 22.4 ps at TT and 17.4 ps at FF (run T), and the target check fails on the SS figure. At SS ``u_bank1`` is the latest level, 31.3 ps after the top's registers, and the other banks and the repack partition lie 3.9 to 14.7 ps after them. Flat timing checks every path across the levels with these arrivals and passes (section Port budgets). A1 keeps A0's clock trees, which its sign-off runs find unchanged, and its top gives the figures of the table for the top's registers (run S-top-A1).
+The specification allows the levels' means to spread by at most 30 ps. They spread by 19.3 ps at SS, 19.9 ps at TT and 19.1 ps at FF (run T), and the target check passes. At SS the repack partition is the latest level, 19.3 ps after the top's registers, and the banks lie 4.9 to 15.1 ps after them. The top's route stage balances the levels on the router's extraction (Falun-RRI specification, section Clock tree). Flat timing checks every path across the levels with these arrivals and passes (section Port budgets). A1 keeps A0's clock trees, which its sign-off runs find unchanged, and gives the same spreads (run T-A1) and the figures of the table for the top's registers (run S-top-A1).
 
 
 Port budgets
@@ -196,54 +196,54 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - ctrl
      - 400
      - 570
-     - +254.0
-     - +254.8
-     - +11.7
-     - +11.9
+     - +248.0
+     - +248.0
+     - +17.4
+     - +16.6
    * - requester outputs ``reqR_*``
      - ctrl
      - 650
      - 320
-     - +103.2
-     - +102.4
-     - +77.3
-     - +77.1
+     - +101.3
+     - +101.3
+     - +76.2
+     - +77.0
    * - requester credit inputs ``reqR_credit``
      - ctrl
      - 650
      - 320
-     - +42.4
-     - +43.1
-     - +9.1
-     - +9.2
+     - +27.2
+     - +27.2
+     - +21.2
+     - +20.3
    * - slot release outputs ``rel_*``
      - ctrl
      - 450
      - 520
-     - +173.9
-     - +173.2
-     - +106.1
-     - +105.8
+     - +165.9
+     - +165.9
+     - +108.7
+     - +109.5
    * - AHB-Lite inputs ``ahb_*``
      - fab
      - 1,250
      - 1,220
-     - +878.3
-     - +878.1
+     - +877.8
+     - +877.8
      - +8.5
-     - +8.5
+     - +8.7
    * - AHB-Lite outputs ``ahb_*``
      - fab
      - 1,250
      - 1,220
-     - +1,012.9
-     - +1,013.0
-     - +62.2
-     - +62.1
+     - +1,013.6
+     - +1,013.6
+     - +61.9
+     - +61.7
 
 "Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack was read from the top's timing tables of the functional mode in the stepping's sign-off run (SS for setup, FF for hold) as the least slack of the endpoints whose worst path starts at an input of the interface or ends at an output of it. In both steppings the credit inputs have the smallest setup slack of the top's run, and the AHB-Lite inputs its smallest hold slack.
 
-Flat timing of the final layouts (run F) passes at SS, TT and FF in both modes. Its smallest setup slack is +25.6 ps at SS on ``req1_credit``, and its smallest hold slack is +8.4 ps at FF on ``ahb_hwrite``. The top's own run ends a credit path at the pin of the repack partition's timing model, while flat timing follows it to the credit register inside the partition. Flat timing was not run on A1.
+Flat timing of the final layouts (runs F and F-A1) passes at SS, TT and FF in both modes on both steppings. Its smallest setup slack is +6.0 ps at SS on ``req1_credit`` (+6.1 ps in A1), and its smallest hold slack is +8.3 ps at FF on ``ahb_haddr[7]`` (+8.5 ps in A1). The top's own run ends a credit path at the pin of the repack partition's timing model, while flat timing follows it to the credit register inside the partition, and flat timing counts the input budget from the mean of every register in the block rather than the top's. The credit inputs are the thinnest paths of both: a chip that clocks its requesters' credit registers later than the block's mean takes the difference off this slack.
 
 In the shift mode every port has 2.0 ns of the 10 ns period outside the block. In the functional mode the scan ports have 100 ps outside, which only keeps them constrained, since they carry nothing while ``scan_en`` is low.
 
@@ -343,7 +343,7 @@ A0 is the base stepping. A1 adds two changes with spare cells and metal and via 
      - keeps at least L + 4 credits outstanding for one beat per cycle, for a round trip of L cycles
      - keeps at least L + 7, and must hold four before any line can start
 
-``make xor`` compares the two steppings' GDS of each level layer by layer, prints the area that differs on each layer and datatype, and fails on any difference outside the metal and via layers (M1 to M9 and V0 to V9) or on a missing GDS. It took 8.3 s for the bank, 63.3 s for the repack partition and 140.0 s for the top on four threads (run X). The comparison is geometric, so identical placement is checked instance by instance in the sign-off of A1.
+``make xor`` compares the two steppings' GDS of each level layer by layer, prints the area that differs on each layer and datatype, and fails on any difference outside the metal and via layers (M1 to M9 and V0 to V9) or on a missing GDS. It took 9.2 s for the bank, 72.4 s for the repack partition and 189.0 s for the top on four threads (run X). The comparison is geometric, so identical placement is checked instance by instance in the sign-off of A1.
 
 
 Requester credits
@@ -399,7 +399,7 @@ The SRAM macro has a typical-only view, which serves every corner with a 10% der
 Runs behind the figures
 -----------------------
 
-The runs below are parts of the release run at commit bb906b6, which built every level of both steppings from a clean checkout with ``make signoff-a0 RELEASE=--release`` and then ``make signoff-a1 RELEASE=--release``, and held every sign-off run to the release bars. Its A1 part ran after the checkout had moved to commit 718fe71, which adds only the recorded sign-off figures of A1 and the make rule of the layout picture.
+The runs below are parts of the release run of release 1.1 at commit b75c17e (``runs/008_release_1_1.rst``), which ran ``make signoff RELEASE=--release`` in a clean clone, held every sign-off run of both steppings to the release bars and exited 0. Its layouts were built in the same build folder by the record run at commit a8b022f, which differs only in the recorded sign-off figures, so the release run's flow stages had nothing to redo.
 
 .. list-table::
    :header-rows: 1
@@ -408,28 +408,28 @@ The runs below are parts of the release run at commit bb906b6, which built every
    * - Label
      - Run
    * - S-bank
-     - A0 sign-off run of ``rri_bank`` in the release run at commit bb906b6, SIGNOFF PASS
+     - A0 sign-off run of ``rri_bank`` in the release run, SIGNOFF PASS
    * - S-repack
-     - A0 sign-off run of ``rri_repack`` in the release run at commit bb906b6, SIGNOFF PASS
+     - A0 sign-off run of ``rri_repack`` in the release run, SIGNOFF PASS
    * - S-top
-     - A0 sign-off run of ``rri`` in the release run at commit bb906b6, SIGNOFF PASS
-   * - T
-     - target checks (``make targets STAGE=final``) in the release run at commit bb906b6, which fail on the spread of the levels' clock arrival at SS alone
+     - A0 sign-off run of ``rri`` in the release run, SIGNOFF PASS
+   * - T, T-A1
+     - target checks (``make targets STAGE=final``, and with ``STEPPING=a1``) in the release run, which pass
    * - P
-     - pin order checks (``make pin-order-check``, and with ``PIN_ORDER_LAYOUTS=build/a1``) in the release run at commit bb906b6, which found the final layouts of every level of both steppings equal to the pin order files
-   * - C
-     - scan shift simulation (``make scan-sim SIM_STAGE=final``) in the release run at commit bb906b6, 18 chains passed
-   * - F
-     - flat timing (``make flat-timing``) in the release run at commit bb906b6, on the netlists and parasitics of runs S-bank, S-repack and S-top
+     - pin order checks (``make pin-order-check``, and with ``PIN_ORDER_LAYOUTS=build/a1``) in the release run, which found the final layouts of every level of both steppings equal to the pin order files
+   * - C, C-A1
+     - scan shift simulation (``make scan-sim SIM_STAGE=final``, and with ``STEPPING=a1``) in the release run, 18 chains passed in each stepping
+   * - F, F-A1
+     - flat timing (``make flat-timing``, and with ``STEPPING=a1``) in the release run, on the netlists and parasitics of the stepping's sign-off runs
    * - S-bank-A1
-     - A1 sign-off run of ``rri_bank`` in the release run at commit bb906b6, SIGNOFF PASS
+     - A1 sign-off run of ``rri_bank`` in the release run, SIGNOFF PASS
    * - S-repack-A1
-     - A1 sign-off run of ``rri_repack`` in the release run at commit bb906b6, SIGNOFF PASS
+     - A1 sign-off run of ``rri_repack`` in the release run, SIGNOFF PASS
    * - S-top-A1
-     - A1 sign-off run of ``rri`` in the release run at commit bb906b6, SIGNOFF PASS
+     - A1 sign-off run of ``rri`` in the release run, SIGNOFF PASS
    * - X
-     - GDS comparison of A0 and A1 (``make xor``) in the release run at commit bb906b6
+     - GDS comparison of A0 and A1 (``make xor``) in the release run
    * - R
-     - spare cell record of both steppings (``make spares``) in the release run at commit bb906b6
+     - spare cell record of both steppings (``make spares``) in the release run
    * - W
      - credit sweep (``make credit-sweep``) at commit 616e4de, on the RTL of both steppings in the four-state simulator

@@ -683,7 +683,7 @@ After the balance every level lies within W of the latest on the router's extrac
      - 283.6
      - 19.1
 
-The figures come from the top routed at commit bf6a132 with the partitions of release 1.0, whose layouts the change leaves as they were, and from sign-off's parasitics of that top (section Verification gives what was and was not run on it). The balance log of that run reads:
+The figures are those of the target checks in the release run of release 1.1 (run 008), on sign-off's parasitics of the routed top and of its partitions, whose layouts the change left as they were in release 1.0; A1 gives the same figures. The top's route stage ran in the record run that built the release's layouts (run 008), and its balance log reads:
 
 .. code-block:: text
 
@@ -691,6 +691,7 @@ The figures come from the top routed at commit bf6a132 with the partitions of re
    pass 1: latest 512.7, levels before 492.7 move to 502.7: u_bank1
    u_bank1: clkbuf_leaf_4_ctrl_clk BUFx12, 501.9
    pass 2: latest 512.7, levels before 492.7 move to 502.7: none
+   balanced: top 494.8, u_bank0 496.6, u_bank1 501.9, u_bank2 499.2, u_bank3 504.7, u_repack 512.7
    routed: top 494.8, u_bank0 496.6, u_bank1 501.9, u_bank2 499.2, u_bank3 504.7, u_repack 512.7
 
 Layers, power grid and IR drop
@@ -981,10 +982,10 @@ The placement puts clusters on a grid over the rows for 2.8% of the level's cell
      - area share (grid of about 7 um), four anchors
    * - ``rri``
      - 56
-     - 2.92%
+     - 2.96%
      - area share, the 20 um rule along the strips and the spine and at the corners of the rows, one anchor
 
-The figures are those of ``make targets`` in the release run (run 005). The counts vary by a few clusters from one placement to the next. In the top the 20 um rule adds clusters beyond the area share, so its share lies close to the 3% limit and is checked after every placement. Covering every point of the top's rows at 18 um took 59 to 63 clusters, over that limit, so only the corners are covered beyond the cells that the placement holds.
+The figures are those of ``make targets`` in the release run of release 1.1 (run 008); the partitions' layouts are those of release 1.0 (run 005), and the top's new layout moved its share from 2.92 to 2.96%. The counts vary by a few clusters from one placement to the next. In the top the 20 um rule adds clusters beyond the area share, so its share lies close to the 3% limit and is checked after every placement. Covering every point of the top's rows at 18 um took 59 to 63 clusters, over that limit, so only the corners are covered beyond the cells that the placement holds.
 
 
 Verification

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines of the release run's sign-off runs of A0, of its flat timing and of its target checks, copied from its log.
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines of the six sign-off runs of release 1.1's release run (run 008), and the output of its flat timing and target checks for both steppings, copied from its log.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +138,60 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 33.3
      - 0
      - 8.1 (FF)
+     - 0
+     - 0
+     - 1,739
+   * - 008
+     - ``rri_bank``
+     - release run of 1.1, SIGNOFF PASS
+     - 71.1
+     - 0
+     - 12.4 (FF)
+     - 0
+     - 0
+     - 1,220
+   * - 008
+     - ``rri_repack``
+     - release run of 1.1, SIGNOFF PASS
+     - 6.4
+     - 0
+     - 7.1 (FF)
+     - 0
+     - 0
+     - 9,793
+   * - 008
+     - ``rri``
+     - release run of 1.1, SIGNOFF PASS
+     - 27.2
+     - 0
+     - 8.5 (FF)
+     - 0
+     - 0
+     - 1,739
+   * - 008
+     - ``rri_bank_a1``
+     - release run of 1.1, SIGNOFF PASS
+     - 71.1
+     - 0
+     - 12.4 (FF)
+     - 0
+     - 0
+     - 1,220
+   * - 008
+     - ``rri_repack_a1``
+     - release run of 1.1, SIGNOFF PASS
+     - 6.2
+     - 0
+     - 8.0 (FF)
+     - 0
+     - 0
+     - 9,793
+   * - 008
+     - ``rri_a1``
+     - release run of 1.1, SIGNOFF PASS
+     - 27.2
+     - 0
+     - 8.7 (FF)
      - 0
      - 0
      - 1,739
