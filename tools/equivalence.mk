@@ -97,3 +97,16 @@ equivalence-a1: $(addprefix equivalence-a1-,$(EQUIVALENCE_A1_LEVELS))
 $(EQUIVALENCE_A1_DIR)/rri_repack/job.yaml: build/a1/rri_repack/synth.v
 
 $(foreach level,$(EQUIVALENCE_A1_LEVELS),$(eval $(call equivalence_rules,$(EQUIVALENCE_A1_DIR)/$(level),$(level),$(EQUIVALENCE_A1_NETLIST_$(level)),$(EQUIVALENCE_A1_RTL),$(EQUIVALENCE_A1_RTL),$(equivalence_a1_hints_$(level)),$(EQUIVALENCE_A1_BUDGET_S),equivalence-a1-$(level),)))
+
+# stepping B0: the final netlist of every level against B0's RTL, with B0's synthesis stages as
+# hints, since every level is laid out afresh from them
+EQUIVALENCE_B0_DIR ?= build/equivalence_b0
+EQUIVALENCE_B0_RTL ?= build/b0/src/rtl
+EQUIVALENCE_B0_BUDGET_S ?= 600
+EQUIVALENCE_B0_LEVELS := rri_bank rri_repack rri
+
+.PHONY: equivalence-b0
+equivalence-b0: $(addprefix equivalence-b0-,$(EQUIVALENCE_B0_LEVELS))
+
+$(foreach level,$(EQUIVALENCE_B0_LEVELS),$(eval $(EQUIVALENCE_B0_DIR)/$(level)/job.yaml: build/b0/$(level)/synth.v))
+$(foreach level,$(EQUIVALENCE_B0_LEVELS),$(eval $(call equivalence_rules,$(EQUIVALENCE_B0_DIR)/$(level),$(level),build/b0/$(level)/final.v,$(EQUIVALENCE_B0_RTL),$(EQUIVALENCE_B0_RTL),build/b0/synth/$(level)/stages,$(EQUIVALENCE_B0_BUDGET_S),equivalence-b0-$(level),)))

@@ -14,8 +14,8 @@ SIM_NETLIST_rri_repack ?= $(SIM_DIR)/netlist/rri_repack.v
 SIM_NETLIST_rri ?= $(SIM_DIR)/netlist/rri.v
 sim_netlists = $(SIM_NETLIST_rri_bank) $(SIM_NETLIST_rri_repack) $(SIM_NETLIST_rri)
 
-# A1 takes its sources from the patched copy, whose files have the names of rtl/ and tb/
-sim_sources = $(if $(stepping_suffix),$(A1_SOURCE_DIR)/)
+# A1 and B0 take their sources from their patched copies, whose files have the names of rtl/ and tb/
+sim_sources = $(if $(stepping_sources),$(stepping_sources)/)
 SIM_RTL ?= $(addprefix $(sim_sources),rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 sim_memory = $(addprefix $(sim_sources),tb/rri_sram_fault_pkg.sv tb/fakeregfile_64x64.sv)
 sim_cell_sources = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
@@ -83,7 +83,7 @@ reset-sim-netlist: $(SIM_DIR)/cells.v $(addprefix sim-netlist-,$(sim_levels))
 	$(POPPY) -f $(SIM_DIR)/reset_netlist.f --top reset_x_tb > $(SIM_DIR)/reset_netlist.log 2>&1; \
 	  $(call sim_verdict,$(SIM_DIR)/reset_netlist.log,^(known|UNKNOWN)|passed)
 
-reset-sim-rtl: $(SIM_DIR)/cells.v $(if $(stepping_suffix),a1-sources)
+reset-sim-rtl: $(SIM_DIR)/cells.v $(stepping_sources_target)
 	printf '%s\n' $(SIM_DIR)/cells.v $(sim_memory) $(SIM_RTL) tests/reset/reset_x_tb.sv > $(SIM_DIR)/reset_rtl.f
 	$(POPPY) -f $(SIM_DIR)/reset_rtl.f --top reset_x_tb > $(SIM_DIR)/reset_rtl.log 2>&1; \
 	  $(call sim_verdict,$(SIM_DIR)/reset_rtl.log,^(known|UNKNOWN)|passed)
