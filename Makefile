@@ -2,13 +2,16 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := check
 
 # stepping whose final layouts flat timing, the target checks and the netlist simulations read:
-# a0 from build/, a1 from the ECO databases in build/a1, each into folders of its own
+# a0 from build/, a1 from the ECO databases in build/a1, b0 from its own layouts in build/b0,
+# each into folders of its own
 STEPPING ?= a0
-ifeq ($(filter a0 a1,$(STEPPING)),)
-$(error STEPPING is '$(STEPPING)', not a0 or a1)
+ifeq ($(filter a0 a1 b0,$(STEPPING)),)
+$(error STEPPING is '$(STEPPING)', not a0, a1 or b0)
 endif
-stepping_suffix := $(if $(filter a1,$(STEPPING)),_a1)
-stepping_build = $(if $(stepping_suffix),$(A1_BUILD),build)
+stepping_suffix := $(if $(filter-out a0,$(STEPPING)),_$(STEPPING))
+stepping_build = $(if $(filter a1,$(STEPPING)),$(A1_BUILD),$(if $(filter b0,$(STEPPING)),$(B0_BUILD),build))
+stepping_sources = $(if $(filter a1,$(STEPPING)),$(A1_SOURCE_DIR),$(if $(filter b0,$(STEPPING)),$(B0_SOURCE_DIR)))
+stepping_sources_target = $(if $(filter a1,$(STEPPING)),a1-sources,$(if $(filter b0,$(STEPPING)),b0-sources))
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -21,6 +24,7 @@ include eco/eco.mk
 include eco/a1.mk
 include eco/bench.mk
 include eco/credit_sweep.mk
+include b0/b0.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -59,19 +63,21 @@ picture: build/rri/final.def $(PICTURE_LEFS) $(PICTURE_DEFS)
 	  PARTITION_LEFS="$(PICTURE_LEFS)" PARTITION_DEFS="$(PICTURE_DEFS)" \
 	  openroad -gui -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || (tail -20 build/picture.log; exit 1)
 
-.PHONY: signoff signoff-a0 signoff-a1
+.PHONY: signoff signoff-a0 signoff-a1 signoff-b0
 
 # RELEASE=--release holds every level of both steppings to the sign-off command's release bars,
 # and RECORD=--record writes their figures into runs/signoff.csv
 RELEASE ?=
 RECORD ?=
 
-# both steppings from their sources, A0 first since A1 starts at its final databases; every
-# step runs, and the target fails at the end if any failed
+# every stepping from its sources, A0 first since A1 starts at its final databases, then the
+# hand-off views of all three; every step runs, and the target fails at the end if any failed
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-a1 || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # A0: every level to GDS, the sign-off command on each, partitions first since the top's check
@@ -103,5 +109,22 @@ signoff-a1: a1
 	$(MAKE) --no-print-directory equivalence-a1 || status=1; \
 	$(MAKE) --no-print-directory xor || status=1; \
 	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LAYOUTS=build/a1 || status=1; \
-	$(MAKE) --no-print-directory spares || status=1; \
+	$(MAKE) --no-print-directory spares-a1 || status=1; \
+	exit $$status
+
+# B0: every level rebuilt from its own synthesis to GDS, the sign-off command on each, the
+# project's own checks on its layouts, the equivalence of its final netlists with its RTL, pin
+# orders against A0 and its spare record
+signoff-b0: b0
+	@status=0; \
+	for level in rri_bank rri_repack rri; do \
+	  echo "sign-off $${level}_b0 from $$(date -u +%T)"; \
+	  $(SIGNOFF) run signoff/$${level}_b0.toml -j $(JOBS) $(RELEASE) $(RECORD) --out build/signoff/$${level}_b0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing STEPPING=b0 || status=1; \
+	$(MAKE) --no-print-directory targets STAGE=final STEPPING=b0 || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=final STEPPING=b0 || status=1; \
+	$(MAKE) --no-print-directory equivalence-b0 || status=1; \
+	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LAYOUTS=$(B0_BUILD) || status=1; \
+	$(MAKE) --no-print-directory spares-b0 || status=1; \
 	exit $$status

@@ -5,7 +5,7 @@ A1_CHANGED_LEVELS := rri_repack rri
 A1_BANK_FILES = final.odb final.def final.spef final.gds synth.v rri_bank.lef $(foreach c,$(CORNERS),rri_bank_$(c).lib)
 A1_PARTITION_VIEWS = $(foreach p,$(PARTITIONS),$(A1_BUILD)/$(p)/$(p).lef $(foreach c,$(CORNERS),$(A1_BUILD)/$(p)/$(p)_$(c).lib))
 
-.PHONY: a1 a1-synth spares
+.PHONY: a1 a1-synth spares spares-a1
 .PHONY: $(addprefix a1-synth-,$(A1_CHANGED_LEVELS)) $(addprefix a1-eco-,$(A1_CHANGED_LEVELS)) $(addprefix a1-gds-,$(LEVELS))
 
 a1: $(foreach level,$(LEVELS),a1-gds-$(level) $(A1_BUILD)/$(level)/final.v) a1-synth $(addprefix $(A1_BUILD)/rri_bank/,$(A1_BANK_FILES))
@@ -90,6 +90,8 @@ $(A1_BUILD)/rri_repack/final.gds: $(A1_BUILD)/rri_repack/final.def flow/common/m
 $(A1_BUILD)/rri/final.gds: $(A1_BUILD)/rri/final.def flow/common/merge_gds.py $(foreach p,$(PARTITIONS),$(A1_BUILD)/$(p)/final.gds $(A1_BUILD)/$(p)/$(p).lef) | $(A1_RUN)
 	cd $(A1_RUN) && $(PYTHON_EXE) flow/common/merge_gds.py rri build/rri/final.def build/rri/final.gds $(PARTITIONS) > $(CURDIR)/$(A1_BUILD)/rri/gds.log 2>&1 || (tail -20 $(A1_BUILD)/rri/gds.log; exit 1)
 
-# record of the spare cells used and left, from the final layouts of both steppings
-spares: $(foreach level,$(LEVELS),build/$(level)/final.def $(A1_BUILD)/$(level)/final.def) scripts/spare_record.py
+# records of the spare cells used and left, A0 against A1 and B0's own, from the final layouts
+spares: spares-a1 spares-b0
+
+spares-a1: $(foreach level,$(LEVELS),build/$(level)/final.def $(A1_BUILD)/$(level)/final.def) scripts/spare_record.py
 	$(PYTHON) scripts/spare_record.py --a0 build --a1 $(A1_BUILD) --record doc/spares.rst $(LEVELS)

@@ -1,6 +1,7 @@
-STEPPINGS ?= a0 a1
+STEPPINGS ?= a0 a1 b0
 HANDOFF_LAYOUTS_a0 ?= build
 HANDOFF_LAYOUTS_a1 ?= build/a1
+HANDOFF_LAYOUTS_b0 ?= build/b0
 HANDOFF_LEVELS := rri_bank rri_repack rri
 HANDOFF_PARTITIONS := rri_bank rri_repack
 HANDOFF_CORNERS := SS TT FF

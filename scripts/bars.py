@@ -32,10 +32,16 @@ PORT_REGISTER_CORNER = "SS"
 
 # timing
 CREDIT_RESERVE_PS = 150.0
+# setup slack at SS of the repack partition's sign-off and of flat timing, in stepping B0
+SETUP_MARGIN_PS = 20.0
+# hold cells of the repack partition on scan inputs, in stepping B0
+SCAN_HOLD_CELLS = 2000
 
 # power
 IR_SHARE_PCT = 1.5
 SRAM_POWER_MW = 1.2
+# the top's power at the workload at TT, in stepping B0
+BLOCK_POWER_MW = 100.0
 
 # bench
 IDLE_LATENCY_CYCLES = 13

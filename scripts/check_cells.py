@@ -146,9 +146,11 @@ def check_spares(layout, report, stepping):
                 f"{len(clusters) - len(wrong_contents)} of {len(clusters)} clusters whole"
                 + (f", cluster {wrong_contents[0]} differs" if wrong_contents else ""),
                 "tie, 2 INV, NAND2, NOR2, AOI21, AO22x1, scan flop")
-    if stepping == "a0":
+    # B0 is built again from synthesis with spares of its own, so they stand tied as in A0
+    if stepping in ("a0", "b0"):
         report.item("spare inputs tied", not untied,
-                    f"{len(untied)} spare cells off their tie" + (f", such as {untied[0]}" if untied else ""), "none in A0")
+                    f"{len(untied)} spare cells off their tie" + (f", such as {untied[0]}" if untied else ""),
+                    f"none in {stepping.upper()}")
     else:
         # the metal change takes its gates off the ties, so A1 counts them without a bar
         cells = sum(count for kind, count in total.items() if not kind.startswith("TIE"))
@@ -219,7 +221,7 @@ def main():
     parser.add_argument("--stage", default="final")
     parser.add_argument("--record", default="build/targets/spares.rst")
     parser.add_argument("--build", default="build")
-    parser.add_argument("--stepping", choices=("a0", "a1"), default="a0")
+    parser.add_argument("--stepping", choices=("a0", "a1", "b0"), default="a0")
     arguments = parser.parse_args()
 
     failures = 0

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Latency, throughput, IR drop, SRAM power, clock arrival across the levels and the credit loop reserve."""
+"""Latency, throughput, IR drop, SRAM power, clock arrival across the levels and the credit loop reserve,
+and in stepping B0 its power, scan hold cells and setup margins."""
 
 import argparse
 import hashlib
@@ -11,8 +12,10 @@ import sys
 import tomllib
 
 import bars
-from layout_reader import Report
+from layout_reader import Report, load_level, stage_def
+from scan_hold import scan_hold_cells
 
+SUFFIXES = {"a0": "", "a1": "_a1", "b0": "_b0"}
 LEVELS = ("rri_bank", "rri_repack", "rri")
 PARTITIONS = ("rri_bank", "rri_repack")
 SRAM_MASTER = "fakeregfile_64x64"
@@ -232,14 +235,133 @@ def check_credit_loop(path, runs, out, stepping):
     out.item("credit loop reserve", slack >= bars.CREDIT_RESERVE_PS, figure, f"at least {bars.CREDIT_RESERVE_PS:g} ps")
 
 
+def read_pending(path, out):
+    """Keys of the rows of the pending list, each a key and its reason."""
+    keys = set()
+    if not os.path.exists(path):
+        return keys
+    for number, line in enumerate(open(path), 1):
+        if not line.strip():
+            continue
+        match = re.match(r"(\S+)\s+\S", line)
+        if not match:
+            out.unmeasured("pending list", f"{path} line {number} is not a key and a reason: {line.strip()[:60]}")
+            continue
+        keys.add(match.group(1))
+    return keys
+
+
+def target(out, pending, key, name, passed, figure, bar):
+    """A target that the pending list may hold open: a listed miss is printed and does not fail."""
+    if passed or key not in pending:
+        out.item(name, passed, figure, bar + (f", {key} still listed as pending" if key in pending else ""))
+        return
+    print(f"PENDING  {out.level:10}  {name:30}  {figure}  ({bar}, listed as {key})")
+
+
+def check_block_power(runs, out, pending):
+    name = "block power"
+    report, reason = runs.get("rri")
+    if not reason:
+        reason = full_run(report, "power")
+    if reason:
+        out.unmeasured(name, reason)
+        return
+    power = figure(report, "power_mw")
+    total = [each for each in report["checks"]["power"].get("items", []) if each.get("name") == "total"]
+    match = re.search(r"on the run (.+), mode (\S+), corner (\S+)$", total[0].get("text", "")) if total else None
+    if power is None or not match:
+        out.unmeasured(name, f"the {runs.name('rri')} report has no power_mw or no readable item total")
+        return
+    run, mode, corner = match.groups()
+    if corner != "TT" or "test=workload" not in run.split():
+        out.unmeasured(name, f"the {runs.name('rri')} report gives power on {run} at {corner}, not on the workload at TT")
+        return
+    target(out, pending, "b0_power", name, power <= bars.BLOCK_POWER_MW,
+           f"{power:.2f} mW on the workload at TT in mode {mode}", f"at most {bars.BLOCK_POWER_MW:g} mW")
+
+
+def check_scan_hold(build, stage, out, pending):
+    name = "scan hold cells"
+    path = stage_def("rri_repack", stage, build)
+    try:
+        on_scan, total, flops = scan_hold_cells(load_level("rri_repack", path, build))
+    except (OSError, KeyError, AttributeError) as error:
+        out.unmeasured(name, str(error) or type(error).__name__)
+        return
+    target(out, pending, "b0_scan_hold_cells", name, on_scan <= bars.SCAN_HOLD_CELLS,
+           f"{on_scan} of {total} hold cells on the scan inputs of {flops} scan flops", f"at most {bars.SCAN_HOLD_CELLS}")
+
+
+def check_setup_margin(runs, out, pending):
+    name = "setup margin SS"
+    report, reason = runs.get("rri_repack")
+    if not reason:
+        reason = full_run(report, "slack")
+    if reason:
+        out.unmeasured(name, reason)
+        return
+    check = report["checks"]["slack"]
+    slacks = {}
+    for key in set(report.get("figures", {})) | set(check.get("figures", {})):
+        match = re.fullmatch(r"setup_slack_(\w+)_SS_ns", key)
+        if match:
+            slacks[match.group(1)] = figure(report, key)
+    if not slacks or None in slacks.values():
+        out.unmeasured(name, f"the {runs.name('rri_repack')} report has no setup slack at SS for every mode")
+        return
+
+    # the figure of a mode is the worse of its register and output paths, whose items name the path
+    worst = min(slacks, key=slacks.get)
+    path = ""
+    for each in check.get("items", []):
+        match = re.fullmatch(r"(?:output_)?setup/(\w+)/SS", each.get("name", ""))
+        found = re.match(r"([-+0-9.eE]+) ns \([^)]*\), (.*)", each.get("text", ""))
+        if match and found and match.group(1) == worst and abs(float(found.group(1)) - slacks[worst]) < 5e-4:
+            path = f", {found.group(2)}"
+    others = "".join(f"; {mode} {1000 * slacks[mode]:+.1f} ps" for mode in sorted(slacks) if mode != worst)
+    target(out, pending, "b0_setup_margin", name, 1000 * slacks[worst] >= bars.SETUP_MARGIN_PS,
+           f"{1000 * slacks[worst]:+.1f} ps in {worst}{path}{others}", f"at least {bars.SETUP_MARGIN_PS:g} ps")
+
+
+def check_flat_setup(folder, modes, out, pending):
+    name = "flat setup margin SS"
+    if not modes:
+        out.unmeasured(name, "no mode of flat timing given")
+        return
+    slacks = {}
+    for mode in modes:
+        path = f"{folder}/{mode}/SS/result.txt"
+        if not os.path.exists(path):
+            out.unmeasured(name, f"{path} is missing")
+            return
+        lines = open(path).read().splitlines()
+        match = re.fullmatch(r"(\S+)\s+SS\s+(?:PASS|FAIL)\s+setup WNS (-?\d+\.\d+) TNS .* ns", lines[0].strip()) if len(lines) == 1 else None
+        if not match or match.group(1) != mode:
+            out.unmeasured(name, f"{path} does not read: {' '.join(lines)[:80]}")
+            return
+        slacks[mode] = 1000 * float(match.group(2))
+
+    # the session gives its slack in ns to three decimals, so the figure is good to 1 ps
+    worst = min(slacks, key=slacks.get)
+    others = "".join(f"; {mode} {slacks[mode]:+.0f} ps" for mode in modes if mode != worst)
+    target(out, pending, "b0_flat_setup", name, slacks[worst] >= bars.SETUP_MARGIN_PS,
+           f"{slacks[worst]:+.0f} ps in {worst}{others}", f"at least {bars.SETUP_MARGIN_PS:g} ps")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True, help="report.json of a bench or sign-off run of the top")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the levels' sign-off runs")
-    parser.add_argument("--stepping", choices=("a0", "a1"), default="a0", help="A1 reads the runs named LEVEL_a1")
+    parser.add_argument("--stepping", choices=tuple(SUFFIXES), default="a0", help="A1 and B0 read the runs named LEVEL_a1 and LEVEL_b0")
     parser.add_argument("--measured", required=True, help="folder of the clock arrival and credit loop measurements")
+    parser.add_argument("--build", default="build", help="folder of the stepping's layouts, for the scan hold cells of B0")
+    parser.add_argument("--stage", default="final")
+    parser.add_argument("--flat", default="build/flat", help="folder of the stepping's flat timing, for B0")
+    parser.add_argument("--flat-modes", default="func shift", help="modes of flat timing")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, a key and its reason on each line")
     arguments = parser.parse_args()
-    runs = Runs(arguments.signoff, "_a1" if arguments.stepping == "a1" else "")
+    runs = Runs(arguments.signoff, SUFFIXES[arguments.stepping])
 
     reports = [Report("rri")]
     check_bench(arguments.bench, reports[-1])
@@ -253,6 +375,17 @@ def main():
         check_port_registers(level, runs, reports[-1])
     reports.append(Report("rri_repack"))
     check_credit_loop(f"{arguments.measured}/credit_loop.txt", runs, reports[-1], arguments.stepping)
+
+    if arguments.stepping == "b0":
+        reports.append(Report("all"))
+        pending = read_pending(arguments.pending, reports[-1])
+        reports.append(Report("rri"))
+        check_block_power(runs, reports[-1], pending)
+        reports.append(Report("rri_repack"))
+        check_scan_hold(arguments.build, arguments.stage, reports[-1], pending)
+        check_setup_margin(runs, reports[-1], pending)
+        reports.append(Report("all"))
+        check_flat_setup(arguments.flat, arguments.flat_modes.split(), reports[-1], pending)
     failures = sum(report.failures for report in reports)
     return 1 if failures else 0
 

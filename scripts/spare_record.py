@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells used and left at each level, by cell type and cluster, in the final layouts of steppings A0 and A1."""
+"""Spare cells used and left at each level, by cell type and cluster, in the final layouts of steppings A0 and A1,
+or of one stepping laid out afresh."""
 
 import argparse
 import os
@@ -12,6 +13,11 @@ from layout_reader import centre_of, load_level
 
 KINDS = ("INVx1", "NAND2x1", "NOR2x1", "AOI21x1", "AO22x1", "SDFHx1")
 COMMAND = "make spares"
+CLUSTERS = ("Every level carries clusters of spare cells for changes in metal: two inverters (INVx1), a NAND2, "
+            "a NOR2, an AOI21, an AO22 and a scan flop (SDFHx1), with a tie cell that holds their inputs low. "
+            "A cell counts as used once one of its inputs has left the tie cell or its output drives a load. "
+            "The scan flop always drives its chain, so it counts as used once its D input has left the tie cell. "
+            "The four banks are copies of one layout, so the bank's figures hold for each copy.")
 
 
 def spare_use(layout):
@@ -82,9 +88,7 @@ def level_section(level, base, respin, layout):
             totals[kind] += 1
             used_respin[kind] += used
             used_base[kind] += base[index][name][1]
-    unknown = sorted(set(totals) - set(KINDS))
-    if unknown:
-        raise ValueError(f"{level}: spare cell type {unknown[0]} is not one of {', '.join(KINDS)}")
+    check_kinds(level, totals)
 
     spent = sum(used_respin.values())
     lines += [f"The level holds {len(respin)} clusters. Stepping A0 uses {sum(used_base.values())} of its "
@@ -100,19 +104,58 @@ def level_section(level, base, respin, layout):
     touched = sorted(index for index, members in respin.items() if any(used for _, used in members.values()))
     if touched:
         lines += [f"The other {len(respin) - len(touched)} clusters are whole in both steppings.", "",
-                  ".. list-table:: Clusters used in stepping A1", "   :header-rows: 1", "",
-                  "   * - Cluster", "     - Centre (um)", "     - Used", "     - Left"]
-        for index in touched:
-            members = respin[index]
-            flop = next(name for name, (kind, _) in members.items() if kind.startswith("SDF"))
-            x, y = centre_of(layout, flop)
-            used = sorted(kind for kind, taken in members.values() if taken)
-            left = sorted(kind for kind, taken in members.values() if not taken)
-            lines += [f"   * - {index}", f"     - {x:.1f}, {y:.1f}", f"     - {', '.join(used)}",
-                      f"     - {', '.join(left) if left else 'none'}"]
-        lines.append("")
+                  *cluster_table("A1", respin, touched, layout)]
     else:
         lines += ["Every cluster is whole in both steppings.", ""]
+    return lines
+
+
+def fresh_section(level, stepping, clusters, layout):
+    lines = [level, "-" * len(level), ""]
+    totals = Counter()
+    used = Counter()
+    for members in clusters.values():
+        for kind, taken in members.values():
+            totals[kind] += 1
+            used[kind] += taken
+    check_kinds(level, totals)
+
+    spent = sum(used.values())
+    lines += [f"The level holds {len(clusters)} clusters. Stepping {stepping} uses {spent} of its "
+              f"{sum(totals.values())} spare cells.", ""]
+    lines += [".. list-table:: Spare cells by type", "   :header-rows: 1", "",
+              "   * - Cell", "     - In the level", "     - Used", "     - Left"]
+    for kind in KINDS:
+        lines += [f"   * - {kind}", f"     - {totals[kind]}", f"     - {used[kind]}", f"     - {totals[kind] - used[kind]}"]
+    lines += ["   * - All", f"     - {sum(totals.values())}", f"     - {spent}", f"     - {sum(totals.values()) - spent}", ""]
+
+    touched = sorted(index for index, members in clusters.items() if any(taken for _, taken in members.values()))
+    if touched:
+        lines += [f"The other {len(clusters) - len(touched)} clusters are whole.", "",
+                  *cluster_table(stepping, clusters, touched, layout)]
+    else:
+        lines += ["Every cluster is whole.", ""]
+    return lines
+
+
+def check_kinds(level, totals):
+    unknown = sorted(set(totals) - set(KINDS))
+    if unknown:
+        raise ValueError(f"{level}: spare cell type {unknown[0]} is not one of {', '.join(KINDS)}")
+
+
+def cluster_table(stepping, clusters, touched, layout):
+    lines = [f".. list-table:: Clusters used in stepping {stepping}", "   :header-rows: 1", "",
+             "   * - Cluster", "     - Centre (um)", "     - Used", "     - Left"]
+    for index in touched:
+        members = clusters[index]
+        flop = next(name for name, (kind, _) in members.items() if kind.startswith("SDF"))
+        x, y = centre_of(layout, flop)
+        used = sorted(kind for kind, taken in members.values() if taken)
+        left = sorted(kind for kind, taken in members.values() if not taken)
+        lines += [f"   * - {index}", f"     - {x:.1f}, {y:.1f}", f"     - {', '.join(used)}",
+                  f"     - {', '.join(left) if left else 'none'}"]
+    lines.append("")
     return lines
 
 
@@ -126,32 +169,51 @@ def respin_used(respin, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs="+")
-    parser.add_argument("--a0", default="build", help="build folder of stepping A0")
-    parser.add_argument("--a1", default="build/a1", help="build folder of stepping A1")
-    parser.add_argument("--record", default="doc/spares.rst")
+    parser.add_argument("--a0", help="build folder of stepping A0 (build)")
+    parser.add_argument("--a1", help="build folder of stepping A1 (build/a1)")
+    parser.add_argument("--build", help="build folder of a stepping laid out afresh, recorded alone")
+    parser.add_argument("--stepping", help="name of that stepping, such as B0")
+    parser.add_argument("--record", help="doc/spares.rst, or doc/spares_STEPPING.rst for one stepping")
     arguments = parser.parse_args()
 
-    lines = [f".. Generated by {COMMAND} (scripts/spare_record.py) from the final layouts of both steppings. "
-             "Edit the script, not this file.", "",
-             "Spare cells", "===========", "",
-             "Every level carries clusters of spare cells for changes in metal: two inverters (INVx1), a NAND2, "
-             "a NOR2, an AOI21, an AO22 and a scan flop (SDFHx1), with a tie cell that holds their inputs low. "
-             "A cell counts as used once one of its inputs has left the tie cell or its output drives a load. "
-             "The scan flop always drives its chain, so it counts as used once its D input has left the tie cell. "
-             "The four banks are copies of one layout, so the bank's figures hold for each copy.", ""]
+    if arguments.build or arguments.stepping:
+        if not (arguments.build and arguments.stepping):
+            parser.error("--build and --stepping go together")
+        if arguments.a0 or arguments.a1:
+            parser.error("--build records one stepping alone, without --a0 or --a1")
+        record = arguments.record or f"doc/spares_{arguments.stepping.lower()}.rst"
+        title = f"Spare cells of stepping {arguments.stepping}"
+        lines = [f".. Generated by {COMMAND} (scripts/spare_record.py) from the final layouts of stepping "
+                 f"{arguments.stepping}. Edit the script, not this file.", "",
+                 title, "=" * len(title), "",
+                 f"{CLUSTERS} Stepping {arguments.stepping} is laid out afresh from synthesis with clusters "
+                 "of its own, so its spare cells start unused.", ""]
+    else:
+        record = arguments.record or "doc/spares.rst"
+        base = arguments.a0 or "build"
+        respin = arguments.a1 or "build/a1"
+        lines = [f".. Generated by {COMMAND} (scripts/spare_record.py) from the final layouts of both steppings. "
+                 "Edit the script, not this file.", "",
+                 "Spare cells", "===========", "",
+                 CLUSTERS, ""]
+
     try:
         for level in arguments.levels:
-            base_layout = load_level(level, f"{arguments.a0}/{level}/final.def", arguments.a0)
-            respin_layout = load_level(level, f"{arguments.a1}/{level}/final.def", arguments.a1)
+            if arguments.build:
+                layout = load_level(level, f"{arguments.build}/{level}/final.def", arguments.build)
+                lines += fresh_section(level, arguments.stepping, spare_use(layout), layout)
+                continue
+            base_layout = load_level(level, f"{base}/{level}/final.def", base)
+            respin_layout = load_level(level, f"{respin}/{level}/final.def", respin)
             lines += level_section(level, spare_use(base_layout), spare_use(respin_layout), respin_layout)
     except (OSError, ValueError, KeyError) as error:
         print(f"spares: {error}")
         return 1
 
-    os.makedirs(os.path.dirname(arguments.record) or ".", exist_ok=True)
-    with open(arguments.record, "w") as record:
-        record.write("\n".join(lines).rstrip("\n") + "\n")
-    print(f"spares: wrote {arguments.record}")
+    os.makedirs(os.path.dirname(record) or ".", exist_ok=True)
+    with open(record, "w") as file:
+        file.write("\n".join(lines).rstrip("\n") + "\n")
+    print(f"spares: wrote {record}")
     return 0
 
 

@@ -11,7 +11,8 @@ ARRIVAL_CORNERS := SS TT FF
 .PHONY: targets
 
 # every check runs to its end, and the recipe then fails if any item failed or was not measured
-# the timing sessions only measure, and check_figures.py holds their figures to the bars
+# the timing sessions only measure, and check_figures.py holds their figures to the bars, with
+# B0's targets from its runs, its repack layout and its flat timing
 targets:
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; \
@@ -33,5 +34,6 @@ targets:
 	LEVEL=targets STAGE=loop RUN=$(SIGNOFF_RUNS)/rri_repack$(stepping_suffix) LOOP_OUT=$(TARGETS_DIR)/credit_loop.txt \
 	  $(PNR) scripts/credit_loop.tcl > $(TARGETS_DIR)/credit_loop.log 2>&1 \
 	  && grep -q "^credit loop:" $(TARGETS_DIR)/credit_loop.log || rm -f $(TARGETS_DIR)/credit_loop.txt; \
-	$(PYTHON) scripts/check_figures.py --bench $(BENCH_REPORT) --signoff $(SIGNOFF_RUNS) --stepping $(STEPPING) --measured $(TARGETS_DIR) || status=1; \
+	$(PYTHON) scripts/check_figures.py --bench $(BENCH_REPORT) --signoff $(SIGNOFF_RUNS) --stepping $(STEPPING) --measured $(TARGETS_DIR) \
+	  --build $(TARGETS_BUILD) --stage $(STAGE) --flat build/$(FLAT_NAME) --flat-modes "$(FLAT_MODES)" || status=1; \
 	exit $$status

@@ -1,0 +1,10 @@
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# larger leaf clusters take a level out of the tree, and with it 60 ps of insertion and the
+# derate on it
+set clock_cluster_size 40
+set clock_cluster_diameter 60
+
+# the tree is held to one skew, so that the port-path registers stand near the mean arrival
+# from which the port budgets count, and scan hops between the gated branches need no buffers
+set clock_max_skew 20
