@@ -26,7 +26,7 @@ repair_timing -setup -setup_margin $setup_margin
 # in the bank a register fed straight from an input port misses hold by some 30 ps at the fast
 # corner, since the port's minimum delay is zero, so its port buffer becomes the smallest delay
 # cell that covers the miss, where it would otherwise be kept and followed by a delay cell of its
-# own. a level whose port buffers drive long wires keeps its buffers, since a delay cell on such a
+# own. a buffer whose wire spans more than the level's reach stays, since a delay cell on a long
 # wire is slow at the slow corner.
 set swapped 0
 foreach port [expr {[info exists port_delay_cells] && $port_delay_cells ? [$block getBTerms] : {}}] {
@@ -38,6 +38,19 @@ foreach port [expr {[info exists port_delay_cells] && $port_delay_cells ? [$bloc
   if {![string match BUF* $original] && ![string match HB* $original]} continue
   set output [get_pins [$buffer getName]/Y]
   if {[get_property $output slack_min] >= $hold_margin} continue
+  set load [[$buffer findITerm Y] getNet]
+  set x_low [[$buffer getBBox] xMin]
+  set y_low [[$buffer getBBox] yMin]
+  set x_high [[$buffer getBBox] xMax]
+  set y_high [[$buffer getBBox] yMax]
+  foreach sink [$load getITerms] {
+    set sink_box [[$sink getInst] getBBox]
+    set x_low [expr {min($x_low, [$sink_box xMin])}]
+    set y_low [expr {min($y_low, [$sink_box yMin])}]
+    set x_high [expr {max($x_high, [$sink_box xMax])}]
+    set y_high [expr {max($y_high, [$sink_box yMax])}]
+  }
+  if {($x_high - $x_low) + ($y_high - $y_low) > [ord::microns_to_dbu $port_delay_reach]} continue
   set kept $original
   foreach cell $hold_cells {
     replace_cell [$buffer getName] $cell

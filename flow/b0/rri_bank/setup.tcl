@@ -36,3 +36,4 @@ set scan_chains {ctrl_clk {0 1}}
 # each spine input needs about 30 ps more at the fast corner, which a delay cell in place of its
 # port buffer gives with one cell where repair would add a second
 set port_delay_cells 1
+set port_delay_reach 25
