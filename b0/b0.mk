@@ -35,7 +35,8 @@ $(B0_SOURCE_DIR)/rtl: $(if $(B0_CHANGED),b0-inputs-changed)
 	cp --parents $(B0_INPUTS) $(B0_RECORD_DIR)
 
 # B0's flow: the common stage scripts, each replaced by B0's own where flow/b0/common has one,
-# and B0's level settings. Its sessions run from a folder whose build/ is the B0 build.
+# and B0's level settings. Its sessions run from a folder whose build/ is the B0 build, and whose
+# doc/ gives the floorplans A0's pin orders.
 b0_flow_file = $(if $(wildcard flow/b0/common/$(1)),flow/b0/common/$(1),flow/common/$(1))
 B0_COMMON := $(notdir $(wildcard flow/common/* flow/b0/common/*))
 B0_BASE := $(foreach file,run.tcl setup.tcl libraries.tcl cells.tcl read_constraints.tcl,$(call b0_flow_file,$(file)))
@@ -44,6 +45,7 @@ b0-flow: | $(B0_RUN)
 	@mkdir -p $(B0_FLOW)/common
 	@$(foreach file,$(sort $(B0_COMMON)),ln -sfn $(CURDIR)/$(call b0_flow_file,$(file)) $(B0_FLOW)/common/$(file);)
 	@$(foreach level,$(B0_LEVELS),ln -sfn $(CURDIR)/flow/b0/$(level) $(B0_FLOW)/$(level);)
+	@ln -sfn $(CURDIR)/doc $(B0_RUN)/doc
 
 $(B0_RUN):
 	mkdir -p $@
@@ -78,7 +80,7 @@ $(B0_BUILD)/$(1)/synth.v: $(B0_BUILD)/$(1)/synth.sum
 	RTL_DIR=$(B0_RTL) $$(SYNTH) $(1) $(B0_BUILD)/synth/$(1) > $(B0_BUILD)/synth/$(1)/synth.log 2>&1 || (tail -20 $(B0_BUILD)/synth/$(1)/synth.log; exit 1)
 	cp $(B0_BUILD)/synth/$(1)/synth.v $$@
 
-$(B0_BUILD)/$(1)/floorplan.sum: $(B0_BUILD)/$(1)/synth.v constraints/$(1)_func.sdc $(B0_BASE) $(call b0_flow_file,floorplan.tcl) flow/b0/$(1)/setup.tcl flow/b0/$(1)/floorplan.tcl $(2) b0-flow FORCE
+$(B0_BUILD)/$(1)/floorplan.sum: $(B0_BUILD)/$(1)/synth.v constraints/$(1)_func.sdc $(B0_BASE) $(call b0_flow_file,floorplan.tcl) $(call b0_flow_file,pins.tcl) flow/b0/$(1)/setup.tcl flow/b0/$(1)/floorplan.tcl doc/pin_order/$(1).csv $(2) b0-flow FORCE
 	$$(b0_hash)
 
 $(B0_BUILD)/$(1)/pdn.sum: $(B0_BUILD)/$(1)/floorplan.odb $(B0_BASE) $(call b0_flow_file,pdn.tcl) flow/b0/$(1)/pdn.tcl FORCE

@@ -34,18 +34,4 @@ place_macro -macro_name u_bank3 -location [list $east_x $upper_y] -orientation M
 place_macro -macro_name u_repack -location [list $core_margin $repack_y] -orientation R0
 
 # pins
-# pseudo-channel 0 takes the west half of the south edge and pseudo-channel 1 the east half,
-# and the requester ports run west to east in port order
-set die_width [lindex $die 2]
-set half [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [ports_matching {^dfi_pc0_}] -region bottom:0-$half
-set_io_pin_constraint -pin_names [ports_matching {^dfi_pc1_}] -region bottom:$half-$die_width
-set quarter [expr {$die_width / 4}]
-foreach port {0 1 2 3} {
-  set low [expr {$port * $quarter}]
-  set_io_pin_constraint -pin_names [ports_matching "^req${port}_"] -region top:$low-[expr {$low + $quarter}]
-}
-set_io_pin_constraint -pin_names [ports_matching {^(ctrl_clk|fab_clk|ctrl_rst_n|fab_rst_n|rel_|ahb_|scan_)}] -region left:*
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance 1 -min_distance_in_tracks
+source flow/common/pins.tcl

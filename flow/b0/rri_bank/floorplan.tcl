@@ -38,38 +38,4 @@ foreach inst [$block getInsts] {
 }
 
 # pins
-# spine inputs come in at the height of the macro that stores their word, and the check bits,
-# slot, sector and control in the middle
-proc bus_bits {name first count} {
-  set bits {}
-  for {set bit $first} {$bit < $first + $count} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
-foreach word {0 1 2 3} {
-  set slot [dict get $stack_slot $word]
-  set low [expr {$stack_y + $slot * $macro_pitch}]
-  set high [expr {$low + $macro_height}]
-  set names {}
-  foreach channel {0 1} {
-    lappend names {*}[bus_bits sp_pc${channel}_data [expr {64 * $word}] 64]
-  }
-  set_io_pin_constraint -pin_names $names -region right:$low-$high
-}
-
-set low [expr {$stack_y + 2 * $macro_pitch}]
-set high [expr {$low + $macro_height}]
-set names {ctrl_clk rst scan_en}
-foreach channel {0 1} {
-  lappend names sp_pc${channel}_valid {*}[bus_bits sp_pc${channel}_slot 0 5]
-  lappend names {*}[bus_bits sp_pc${channel}_sector 0 2] {*}[bus_bits sp_pc${channel}_check 0 32]
-}
-lappend names {*}[bus_bits scan_in 0 2] {*}[bus_bits scan_out 0 2]
-set_io_pin_constraint -pin_names $names -region right:$low-$high
-
-set_io_pin_constraint -pin_names [ports_matching {^(bk_|rel_|ev_|stg_free)}] -region top:*
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance 1 -min_distance_in_tracks
+source flow/common/pins.tcl
