@@ -13,7 +13,11 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 
-# chains stitched again by clock leaf
+# chains stitched again by clock leaf, in a level that asks for it with its leaves in the order
+# of the clock tree
+if {[info exists scan_tree_order] && $scan_tree_order} {
+  source flow/common/scan_order.tcl
+}
 dict for {clock ports} $scan_chains {
   restitch_by_leaf $clock $ports
 }

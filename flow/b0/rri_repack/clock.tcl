@@ -8,3 +8,8 @@ set clock_cluster_diameter 60
 # the tree is held to one skew, so that the port-path registers stand near the mean arrival
 # from which the port budgets count, and scan hops between the gated branches need no buffers
 set clock_max_skew 20
+
+# scan hops
+# a hop between leaves of different gated branches takes hold cells for the derates on the
+# unshared clock path, so the chains walk the leaves in the order of the tree
+set scan_tree_order 1
