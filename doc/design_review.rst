@@ -1,9 +1,9 @@
 Falun-RRI design review
 =======================
 
-The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins). Release 1.1 added three more, C5 to C7, which changed the top's level balance, the interface manual's credit rule and the timing views' constraints files (sections Clock tree and Credits and throughput).
+The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins). Release 1.1 added three more, C5 to C7, which changed the top's level balance, the interface manual's credit rule and the timing views' constraints files (sections Clock tree and Credits and throughput). Stepping B0 added B1 to B3, which changed clocks and scan order in B0 alone (section Stepping B0).
 
-In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, runs 005 and 006 are the release run of release 1.0 and run 008 that of release 1.1, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
+In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, runs 005 and 006 are the release run of release 1.0, run 008 that of release 1.1 and run 010 the first sign-off of stepping B0, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
 
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | Id    | Severity | Failing case                                 | Fix, or reason for none                      | Covered by                             |
@@ -160,4 +160,31 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | wrote one shared constraints file, so make   | constraints file.                            | constraints file a corner, equal to    |
 |       |          | -j could read one corner's file while        |                                              | those of release 1.0.                  |
 |       |          | another session rewrote it.                  |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| Stepping B0                                                                                                                                             |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| B1    | medium   | The bank's spine input registers, its read-  | In B0 each group takes its clock through a   | The sign-off command's bench, gate-    |
+|       |          | out data registers and the repack            | clock gate that its valid opens, and holds   | level simulation and mutants on B0's   |
+|       |          | partition's bank input registers load on     | its value while valid is low, which the      | RTL and netlists, and B0's power at TT |
+|       |          | every cycle, while their data is valid on 23 | interface leaves undefined (Falun-RRI        | (run 010).                             |
+|       |          | to 46% of cycles. In stepping A1 they took   | specification, section Stepping B0).         |                                        |
+|       |          | about 2.0 mW in each bank and 1.7 mW in the  |                                              |                                        |
+|       |          | repack partition at the workload, most of it |                                              |                                        |
+|       |          | on their clock pins (run 009).               |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| B2    | medium   | The repack partition's tree reaches the      | In B0 each credit sample register takes its  | The sign-off run of B0's repack        |
+|       |          | credit sample registers about 36 ps before   | clock through a clock gate that is open in   | partition: setup +20.6 ps at SS on the |
+|       |          | the staging registers, whose mean arrival    | both modes, so that its branch ends in a     | credit input of port 1 (run 010). The  |
+|       |          | the port budgets count from, at the slow     | gate like the staging lines' branches, and   | bench and mutants on B0's RTL.         |
+|       |          | corner and 32 ps after them at the fast one. | no hold cell is left on the credit inputs    |                                        |
+|       |          | The credit inputs' zero minimum delay then   | (Falun-RRI specification, section Stepping   |                                        |
+|       |          | asked for about 85 ps of hold cells, which   | B0).                                         |                                        |
+|       |          | left 6.2 ps of setup at SS in A1.            |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| B3    | medium   | The repack partition's chains walk the clock | In B0 the chains walk the leaves in the      | The repack partition's final layout of |
+|       |          | leaves in a snake of bands, so a hop between | order of the clock tree (Falun-RRI           | run 010: 19 hold cells on scan inputs. |
+|       |          | leaves often joins two gated branches. The   | specification, section Stepping B0).         | The scan shift through every chain on  |
+|       |          | derates on the unshared clock path asked for |                                              | B0's netlists.                         |
+|       |          | a hold cell on almost every such hop: 2,277  |                                              |                                        |
+|       |          | of 3,573 hold cells in A1.                   |                                              |                                        |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+

@@ -1,7 +1,7 @@
 Falun-RRI integration
 =====================
 
-Falun-RRI is delivered to the chip as one hard block, ``rri``, that contains its four slot banks and its repack partition. The chip places it as a macro with the PHY against its south edge and the network's injection routers across the channel spine from its north edge. It is timed from its Liberty views or from its netlist and parasitics, and it is powered through the M9 straps of its own grid. Each stepping has its own set of views. A1 is a metal-only change of A0 and must keep A0's outline, pins and placement.
+Falun-RRI is delivered to the chip as one hard block, ``rri``, that contains its four slot banks and its repack partition. The chip places it as a macro with the PHY against its south edge and the network's injection routers across the channel spine from its north edge. It is timed from its Liberty views or from its netlist and parasitics, and it is powered through the M9 straps of its own grid. Each stepping has its own set of views. A1 is a metal-only change of A0 and must keep A0's outline, pins and placement. B0 is a full-layer stepping that keeps A0's outline and pins and can take A0's place.
 
 Figures below name their run by a label. The runs are listed in section Runs behind the figures, which is the one place to change when the figures are refreshed.
 
@@ -9,7 +9,7 @@ Figures below name their run by a label. The runs are listed in section Runs beh
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level for each stepping into ``build/handoff/STEPPING/LEVEL/``. A0 is read from the layouts in ``build/LEVEL/`` and A1 from ``build/a1/LEVEL/``. A stepping whose layouts are missing stops the target with the list of missing files, and ``make handoff STEPPINGS=a0`` writes A0 alone. A view is written again only when the layout or a script or constraint that it is made from changes in content.
+``make handoff`` writes the views of every level for each stepping into ``build/handoff/STEPPING/LEVEL/``. A0 is read from the layouts in ``build/LEVEL/``, A1 from ``build/a1/LEVEL/`` and B0 from ``build/b0/LEVEL/``. A stepping whose layouts are missing stops the target with the list of missing files, and ``make handoff STEPPINGS=a0`` writes A0 alone. A view is written again only when the layout or a script or constraint that it is made from changes in content.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ The specification's static drop limit of 3% per rail is counted from those point
      - 16.21 mW
      - 106.23 mW for the whole block
 
-The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
+The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1). B0 draws 16.89 mW in each bank, 16.21 mW in the repack partition and 97.48 mW for the whole block, with static drops of 0.57, 0.61 and 0.64% (runs S-bank-B0, S-repack-B0, S-top-B0). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
 
 
 Clocks
@@ -172,7 +172,7 @@ Each clock has its own tree from its west pin. The insertion delay below is the 
 
 At SS the port registers of the top lie within 4.0 ps of the mean arrival for ``ctrl_clk`` and 1.0 ps for ``fab_clk`` (run S-top). The Liberty views carry the insertion delay as the clock tree path of each clock pin.
 
-The specification allows the levels' means to spread by at most 30 ps. They spread by 19.3 ps at SS, 19.9 ps at TT and 19.1 ps at FF (run T), and the target check passes. At SS the repack partition is the latest level, 19.3 ps after the top's registers, and the banks lie 4.9 to 15.1 ps after them. The top's route stage balances the levels on the router's extraction (Falun-RRI specification, section Clock tree). Flat timing checks every path across the levels with these arrivals and passes (section Port budgets). A1 keeps A0's clock trees, which its sign-off runs find unchanged, and gives the same spreads (run T-A1) and the figures of the table for the top's registers (run S-top-A1).
+The specification allows the levels' means to spread by at most 30 ps. They spread by 19.3 ps at SS, 19.9 ps at TT and 19.1 ps at FF (run T), and the target check passes. At SS the repack partition is the latest level, 19.3 ps after the top's registers, and the banks lie 4.9 to 15.1 ps after them. The top's route stage balances the levels on the router's extraction (Falun-RRI specification, section Clock tree). Flat timing checks every path across the levels with these arrivals and passes (section Port budgets). A1 keeps A0's clock trees, which its sign-off runs find unchanged, and gives the same spreads (run T-A1) and the figures of the table for the top's registers (run S-top-A1). B0 spreads by 16.9 ps at SS, 29.9 ps at TT and 33.0 ps at FF (run T-B0), so its target check fails at FF: the top balances on the slow corner, and B0's repack partition, whose tree is deeper behind its clock gates, ends 30 ps later than the other levels at FF. A chip that times B0 with its own clock skew budget must allow for this.
 
 
 Port budgets
@@ -180,9 +180,9 @@ Port budgets
 
 The budgets of the Falun-RRI interface, section Ports, are timed against the mean arrival of each clock at the block's registers. The chip must therefore clock the registers on the other side of each interface as late as the block's own, that is, by the insertion delay above after the edge at the block's clock pin. The minimum delay of every port is zero, so a register that drives an input must not be clocked earlier than that. Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by 10 fF.
 
-.. list-table:: Port budgets in the functional mode and sign-off slack (runs S-top and S-top-A1)
+.. list-table:: Port budgets in the functional mode and sign-off slack (runs S-top, S-top-A1 and S-top-B0)
    :header-rows: 1
-   :widths: 24 8 10 10 12 12 12 12
+   :widths: 22 7 9 9 9 9 9 9 9 9
 
    * - Interface
      - Clock
@@ -190,58 +190,72 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - Inside (ps)
      - Setup at SS, A0 (ps)
      - Setup at SS, A1 (ps)
+     - Setup at SS, B0 (ps)
      - Hold at FF, A0 (ps)
      - Hold at FF, A1 (ps)
+     - Hold at FF, B0 (ps)
    * - DFI inputs ``dfi_*``
      - ctrl
      - 400
      - 570
      - +248.0
      - +248.0
+     - +232.6
      - +17.4
      - +16.6
+     - +20.4
    * - requester outputs ``reqR_*``
      - ctrl
      - 650
      - 320
      - +101.3
      - +101.3
+     - +103.5
      - +76.2
      - +77.0
+     - +91.8
    * - requester credit inputs ``reqR_credit``
      - ctrl
      - 650
      - 320
      - +27.2
      - +27.2
+     - +20.8
      - +21.2
      - +20.3
+     - +8.5
    * - slot release outputs ``rel_*``
      - ctrl
      - 450
      - 520
      - +165.9
      - +165.9
+     - +224.9
      - +108.7
      - +109.5
+     - +97.8
    * - AHB-Lite inputs ``ahb_*``
      - fab
      - 1,250
      - 1,220
      - +877.8
      - +877.8
+     - +940.5
      - +8.5
      - +8.7
+     - +9.3
    * - AHB-Lite outputs ``ahb_*``
      - fab
      - 1,250
      - 1,220
      - +1,013.6
      - +1,013.6
+     - +998.7
      - +61.9
      - +61.7
+     - +61.7
 
-"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack was read from the top's timing tables of the functional mode in the stepping's sign-off run (SS for setup, FF for hold) as the least slack of the endpoints whose worst path starts at an input of the interface or ends at an output of it. In both steppings the credit inputs have the smallest setup slack of the top's run, and the AHB-Lite inputs its smallest hold slack.
+"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack was read from the top's timing tables of the functional mode in the stepping's sign-off run (SS for setup, FF for hold) as the least slack of the endpoints whose worst path starts at an input of the interface or ends at an output of it. In A0 and A1 the credit inputs have the smallest setup slack of the top's run, and the AHB-Lite inputs its smallest hold slack. In B0 the credit inputs have both.
 
 Flat timing of the final layouts (runs F and F-A1) passes at SS, TT and FF in both modes on both steppings. Its smallest setup slack is +6.0 ps at SS on ``req1_credit`` (+6.1 ps in A1), and its smallest hold slack is +8.3 ps at FF on ``ahb_haddr[7]`` (+8.5 ps in A1). The top's own run ends a credit path at the pin of the repack partition's timing model, while flat timing follows it to the credit register inside the partition, and flat timing counts the input budget from the mean of every register in the block rather than the top's. The credit inputs are the thinnest paths of both: a chip that clocks its requesters' credit registers later than the block's mean takes the difference off this slack.
 
@@ -315,33 +329,40 @@ The block has 18 scan chains, each inside one clock domain, with ``scan_in[17:0]
 Steppings
 ---------
 
-A0 is the base stepping. A1 adds two changes with spare cells and metal and via edits on A0's databases, with no instance added, moved or resized. It uses 12 of the 1,974 spare cells of the repack partition and 10 of the top's 392 (run R). The banks are the same in both steppings.
+A0 is the base stepping. A1 adds two changes with spare cells and metal and via edits on A0's databases, with no instance added, moved or resized. B0 carries both changes in its RTL and takes A1's behaviour at the ports. It uses 12 of the 1,974 spare cells of the repack partition and 10 of the top's 392 (run R). The banks are the same in both steppings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 19 27 27 27
 
    * - Item
      - A0
      - A1
+     - B0
    * - start of a line on a requester port
      - with one credit, and each later beat waits for its own credit
      - only with at least four credits, and the four beats leave in consecutive cycles
+     - as A1
    * - ``STATUS`` bit 2
      - reads 0, and a write of one has no effect
      - set by an uncorrectable beat of any bank, cleared by writing one
+     - as A1
    * - layout
      - base
      - the repack partition and the top differ on M2 to M6 and V1 to V5 only, and the bank is A0's (run X)
+     - laid out afresh at every level from its own synthesis, with clock gates on the banks' and the repack partition's data registers (Falun-RRI specification, section Stepping B0)
    * - outline and pins
      - base
      - the same as A0, checked by ``make pin-order-check PIN_ORDER_LAYOUTS=build/a1``
+     - the same as A0, checked by ``make pin-order-check PIN_ORDER_LAYOUTS=build/b0``
    * - timing models, netlist, parasitics, constraints
      - base
      - written from A1's layouts, and different from A0's for the repack partition and the top
+     - written from B0's layouts, different from A0's and A1's at every level
    * - requester
      - keeps at least L + 4 credits outstanding for one beat per cycle, for a round trip of L cycles
      - keeps at least L + 7, and must hold four before any line can start
+     - as A1
 
 ``make xor`` compares the two steppings' GDS of each level layer by layer, prints the area that differs on each layer and datatype, and fails on any difference outside the metal and via layers (M1 to M9 and V0 to V9) or on a missing GDS. It took 9.2 s for the bank, 72.4 s for the repack partition and 189.0 s for the top on four threads (run X). The comparison is geometric, so identical placement is checked instance by instance in the sign-off of A1.
 
@@ -399,7 +420,7 @@ The SRAM macro has a typical-only view, which serves every corner with a 10% der
 Runs behind the figures
 -----------------------
 
-The runs below are parts of the release run of release 1.1 at commit b75c17e (``runs/008_release_1_1.rst``), which ran ``make signoff RELEASE=--release`` in a clean clone, held every sign-off run of both steppings to the release bars and exited 0. Its layouts were built in the same build folder by the record run at commit a8b022f, which differs only in the recorded sign-off figures, so the release run's flow stages had nothing to redo.
+The B0 runs (labels ending in B0) are the sign-off runs of the three B0 levels and the project's checks on them at commit a92af19 (``runs/010_stepping_b0.rst``), which are not part of a release. The other runs below are parts of the release run of release 1.1 at commit b75c17e (``runs/008_release_1_1.rst``), which ran ``make signoff RELEASE=--release`` in a clean clone, held every sign-off run of both steppings to the release bars and exited 0. Its layouts were built in the same build folder by the record run at commit a8b022f, which differs only in the recorded sign-off figures, so the release run's flow stages had nothing to redo.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +448,10 @@ The runs below are parts of the release run of release 1.1 at commit b75c17e (``
      - A1 sign-off run of ``rri_repack`` in the release run, SIGNOFF PASS
    * - S-top-A1
      - A1 sign-off run of ``rri`` in the release run, SIGNOFF PASS
+   * - S-bank-B0, S-repack-B0, S-top-B0
+     - B0 sign-off runs of ``rri_bank``, ``rri_repack`` and ``rri`` (run 010), every check passing but the record of figures, which B0 did not have yet, and the top's check of its levels, which reads the partitions' runs
+   * - T-B0, F-B0
+     - target checks and flat timing with ``STEPPING=b0`` (run 010); flat timing passes, and the target checks fail on the levels' clock arrival at FF, the repack partition's port register arrival and the flat setup margin
    * - X
      - GDS comparison of A0 and A1 (``make xor``) in the release run
    * - R

@@ -814,6 +814,89 @@ The checks below hold for A0 only and change with the A1 patch.
      - ``RriModel(a1=True)``
 
 
+Stepping B0
+-----------
+
+B0 is a full-layer stepping that a chip can put in the place of A0. Its RTL is A0's with the A1 patch, so it has the four-credit start and the sticky status bit in logic of its own, and with a patch of B0's own (``b0/rtl.patch``) that gates the clocks of data registers and of the credit sample registers. Every level is laid out again from synthesis, with its own placement, clock tree, scan chains, spare clusters and routing, on A0's outlines and pins. B0 has A0's limits, port budgets, modes and spare-cell rules. Its flow settings are those of A0 except where ``flow/b0`` has a file of its own, and its stages run in a folder of their own, so no A0 or A1 stage reads them. A0 and A1 stay as released.
+
+Clock gates
+~~~~~~~~~~~
+
+In A1 the registers below loaded on every cycle, although their data is valid on a quarter to a half of the cycles at the workload. A register that loads on every cycle takes about 1.8 uW at 1 GHz on its clock pin alone (Falun-RRI run record 009). In B0 each group takes its clock through an ``ICGx1`` that its valid opens. The registers then hold their last value while valid is low, where A0 loaded whatever the spine or the bank's read port carried. The interface leaves those values undefined and every reader qualifies them with the valid, so the ports behave as in A1. The gates pass the clock while ``scan_en`` is high, so the chains shift as before.
+
+.. list-table:: Gated data registers
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - Registers
+     - Flops
+     - Enable
+     - Duty of the enable at the workload
+   * - bank, spine input registers of each pseudo-channel (``u_input``)
+     - 2 x 295
+     - the channel's spine valid
+     - 0.23
+   * - bank, read-out data, check and status (``u_readout.out_*``)
+     - 296
+     - ``read_valid``
+     - 0.46
+   * - bank, beat data (``u_readout.bk_data``)
+     - 256
+     - ``out_valid``
+     - 0.46
+   * - repack, bank input registers (``g_input[*].u_input.beat_*``)
+     - 4 x 265
+     - the bank's valid
+     - 0.46
+
+The repack partition's requester output registers are not gated. A gate there put a gated branch into the port band, whose tracks the requester wires already fill, and global routing left an overflow that detailed routing did not clear.
+
+Credit sample gate
+~~~~~~~~~~~~~~~~~~
+
+The port budgets of the repack partition count from the mean arrival of its registers, and the 16,384 staging registers, all behind clock gates, set that mean. In A1 the tree reached the ungated credit sample registers about 36 ps before that mean at SS and 32 ps after it at FF, so the zero minimum delay of the credit inputs asked for about 85 ps of hold cells, which left 6.2 ps of setup at SS. In B0 each credit sample register takes its clock through a gate whose enable is ``!scan_en`` and whose ``SE`` is ``scan_en``, so the gate is open in both modes. Synthesis removes a gate with a constant enable, so the enable is not tied high. The branch then ends in a gate as the staging lines' branches do, and the credit inputs need no hold cells.
+
+Scan order
+~~~~~~~~~~
+
+A0 cuts its chains by clock leaf and walks the leaves in a snake of bands across the core. A hop between two leaves then often joins leaves of different gated branches, and the derates on the part of the clock path that the two do not share asked for a hold cell on almost every such hop: 2,277 of the repack partition's 3,573 hold cells in A1 stood on scan inputs. In B0 the repack partition's chains walk the leaves in the order of the clock tree, so that neighbouring leaves share their path down to the last buffers, and the flops of a leaf follow each other by distance as before. The chains keep their ports and lengths.
+
+Pins and flow
+~~~~~~~~~~~~~
+
+Every B0 floorplan places each pin at the edge, layer and centre that ``doc/pin_order`` gives for A0, with A0's pin shapes, so B0 keeps A0's abstract. The gates add a level behind them to the bank's tree, which the tree builder balances against the rest, so the bank's clock pin to mean register grows from 187 ps to 198 ps at SS. The bank's leaf clusters hold 40 flops within 50 um, twice A0's. The spine inputs need about 30 ps more delay at FF for hold, because their minimum delay is zero. In B0 the bank's input port buffer becomes the smallest delay cell (``HB1xp67`` to ``HB4xp67``) that covers this, except where its wire spans more than 25 um, so most spine inputs take one cell where A0 had a buffer and a delay cell.
+
+Budgets
+~~~~~~~
+
+B0 is held to every target of A0 and A1, and to the four targets below, which ``make targets STEPPING=b0`` checks. The block's power takes 12% off the 51.2 mW that A1 spent outside the SRAMs. The SRAMs are counted as in A1, each at no less than 1.2 mW. No level that B0 rebuilds may grow in cell area or power. The bank and the repack partition meet this, and the top does not: its cell area is 1,920.2 um2 against 1,738.9 and its own power 13.72 mW against 13.00, nearly all in repair buffers on the requester outputs and the spine (Falun-RRI run record 010).
+
+.. list-table:: Targets of stepping B0
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - A1 (release 1.1)
+     - Bar
+     - B0 (run 010)
+   * - block power at the workload at TT
+     - 106.2 mW
+     - at most 100 mW
+     - 97.48 mW
+   * - hold cells on scan inputs, repack partition
+     - 2,277
+     - at most 2,000
+     - 19
+   * - setup slack of the repack partition at SS, every path
+     - +6.2 ps
+     - at least 20 ps
+     - +20.6 ps
+   * - flat timing setup slack at SS
+     - +6.1 ps
+     - at least 20 ps
+     - +12 ps, open
+
+
 Sizes and margins
 -----------------
 
@@ -884,6 +967,8 @@ Sign-off passes at zero slack. The flow's repair aims higher, so that A0 keeps r
    * - hold at FF
      - 6 ps
      - hold inside a block reads 4 to 6 ps worse in flat timing than in the block's own run
+
+The repack partition also aims for at most 2,000 hold cells on scan inputs, about one for every ten of its scan flops. A hold cell on a scan input hangs on the functional output of the flop ahead of it in the chain, so it switches with that flop on every cycle of the functional mode and costs power as well as area.
 
 The requester paths of the repack partition do not reach the setup margin. Their 250 ps inside the partition carry the 30 ps uncertainty, the 5% derate on both clock paths (about 35 ps on 320 ps of insertion), and, on the credit inputs, the hold cells that a zero minimum delay asks for at the fast corner, which cost about 1.8 times their fast-corner delay at the slow corner.
 

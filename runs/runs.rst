@@ -195,3 +195,39 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 0
      - 0
      - 1,739
+   * - 009
+     - every level
+     - A1 power by class, from the runs of 008
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 010
+     - ``rri_bank_b0``
+     - sign-off at a92af19, every check but record passes
+     - 53.2
+     - 0
+     - 7.1 (FF)
+     - 0
+     - 0
+     - 1,203
+   * - 010
+     - ``rri_repack_b0``
+     - sign-off at a92af19, every check but record passes
+     - 20.6
+     - 0
+     - 6.1 (FF)
+     - 0
+     - 0
+     - 9,778
+   * - 010
+     - ``rri_b0``
+     - sign-off at a92af19, every check but record and levels passes
+     - 20.8
+     - 0
+     - 8.5 (FF)
+     - 0
+     - 0
+     - 1,920
