@@ -33,6 +33,23 @@ rri_a1,setup_slack_ns,0.027153
 rri_a1,synth_cells,4008
 rri_a1,timed_endpoints,14976
 rri_a1,wire_length_um,343516
+rri_b0,bench_idle_latency_cycles,11
+rri_b0,bench_steady_end_ns,9067
+rri_b0,bench_steady_start_ns,1067
+rri_b0,bench_throughput_gbps,60.36
+rri_b0,cell_area_um2,1791.42
+rri_b0,core_area_um2,52981.4
+rri_b0,die_area_um2,55619.8
+rri_b0,excepted_endpoints,253
+rri_b0,exceptions,15
+rri_b0,hold_slack_ns,0.012954
+rri_b0,max_delays_ns,3.25
+rri_b0,period_ns,1
+rri_b0,power_mw,96.9006
+rri_b0,setup_slack_ns,0.014283
+rri_b0,synth_cells,4008
+rri_b0,timed_endpoints,14980
+rri_b0,wire_length_um,342778
 rri_bank,bench_idle_latency_cycles,11
 rri_bank,bench_steady_end_ns,9067
 rri_bank,bench_steady_start_ns,1067
@@ -65,6 +82,22 @@ rri_bank_a1,setup_slack_ns,0.071076
 rri_bank_a1,synth_cells,5487
 rri_bank_a1,timed_endpoints,7602
 rri_bank_a1,wire_length_um,81001.8
+rri_bank_b0,bench_idle_latency_cycles,11
+rri_bank_b0,bench_steady_end_ns,9067
+rri_bank_b0,bench_steady_start_ns,1067
+rri_bank_b0,bench_throughput_gbps,60.36
+rri_bank_b0,cell_area_um2,1202.82
+rri_bank_b0,core_area_um2,1778.29
+rri_bank_b0,die_area_um2,5484.31
+rri_bank_b0,excepted_endpoints,0
+rri_bank_b0,exceptions,2
+rri_bank_b0,hold_slack_ns,0.007075
+rri_bank_b0,period_ns,1
+rri_bank_b0,power_mw,16.8884
+rri_bank_b0,setup_slack_ns,0.053189
+rri_bank_b0,synth_cells,5546
+rri_bank_b0,timed_endpoints,7610
+rri_bank_b0,wire_length_um,77514.4
 rri_repack,bench_idle_latency_cycles,11
 rri_repack,bench_steady_end_ns,9067
 rri_repack,bench_steady_start_ns,1067
@@ -97,3 +130,19 @@ rri_repack_a1,setup_slack_ns,0.006243
 rri_repack_a1,synth_cells,30455
 rri_repack_a1,timed_endpoints,78782
 rri_repack_a1,wire_length_um,702541
+rri_repack_b0,bench_idle_latency_cycles,11
+rri_repack_b0,bench_steady_end_ns,9067
+rri_repack_b0,bench_steady_start_ns,1067
+rri_repack_b0,bench_throughput_gbps,60.36
+rri_repack_b0,cell_area_um2,9777.86
+rri_repack_b0,core_area_um2,16908.1
+rri_repack_b0,die_area_um2,17489
+rri_repack_b0,excepted_endpoints,0
+rri_repack_b0,exceptions,2
+rri_repack_b0,hold_slack_ns,0.0061
+rri_repack_b0,period_ns,1
+rri_repack_b0,power_mw,16.2118
+rri_repack_b0,setup_slack_ns,0.020633
+rri_repack_b0,synth_cells,30455
+rri_repack_b0,timed_endpoints,78780
+rri_repack_b0,wire_length_um,745139
