@@ -65,7 +65,8 @@ define b0_session
 cd $(B0_RUN) && LEVEL=$(1) STAGE=$(2) $(3) $$(PNR) flow/common/run.tcl > $(CURDIR)/$(B0_BUILD)/$(1)/$(4).log 2>&1 || (tail -20 $(CURDIR)/$(B0_BUILD)/$(1)/$(4).log; exit 1)
 endef
 
-# $(1) level, $(2) further inputs of the floorplan, $(3) partitions
+# $(1) level, $(2) the partitions' views, which every stage of the top reads for its timing,
+# $(3) partitions
 define b0_level_rules
 b0-synth-$(1): $(B0_BUILD)/$(1)/synth.v
 b0-place-$(1): $(B0_BUILD)/$(1)/report.done
@@ -83,34 +84,34 @@ $(B0_BUILD)/$(1)/synth.v: $(B0_BUILD)/$(1)/synth.sum
 $(B0_BUILD)/$(1)/floorplan.sum: $(B0_BUILD)/$(1)/synth.v constraints/$(1)_func.sdc $(B0_BASE) $(call b0_flow_file,floorplan.tcl) $(call b0_flow_file,pins.tcl) flow/b0/$(1)/setup.tcl flow/b0/$(1)/floorplan.tcl doc/pin_order/$(1).csv $(2) b0-flow FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/pdn.sum: $(B0_BUILD)/$(1)/floorplan.odb $(B0_BASE) $(call b0_flow_file,pdn.tcl) flow/b0/$(1)/pdn.tcl FORCE
+$(B0_BUILD)/$(1)/pdn.sum: $(B0_BUILD)/$(1)/floorplan.odb $(2) $(B0_BASE) $(call b0_flow_file,pdn.tcl) flow/b0/$(1)/pdn.tcl FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/place.sum: $(B0_BUILD)/$(1)/pdn.odb $(B0_BASE) $(call b0_flow_file,place.tcl) flow/b0/$(1)/place.tcl FORCE
+$(B0_BUILD)/$(1)/place.sum: $(B0_BUILD)/$(1)/pdn.odb $(2) $(B0_BASE) $(call b0_flow_file,place.tcl) flow/b0/$(1)/place.tcl FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/scan.sum: $(B0_BUILD)/$(1)/place.odb $(B0_BASE) $(call b0_flow_file,scan.tcl) FORCE
+$(B0_BUILD)/$(1)/scan.sum: $(B0_BUILD)/$(1)/place.odb $(2) $(B0_BASE) $(call b0_flow_file,scan.tcl) FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/repair.sum: $(B0_BUILD)/$(1)/scan.odb $(B0_BASE) $(call b0_flow_file,repair.tcl) FORCE
+$(B0_BUILD)/$(1)/repair.sum: $(B0_BUILD)/$(1)/scan.odb $(2) $(B0_BASE) $(call b0_flow_file,repair.tcl) FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/report.sum: $(B0_BUILD)/$(1)/repair.odb $(B0_BASE) $(call b0_flow_file,report.tcl) FORCE
+$(B0_BUILD)/$(1)/report.sum: $(B0_BUILD)/$(1)/repair.odb $(2) $(B0_BASE) $(call b0_flow_file,report.tcl) FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/clock.sum: $(B0_BUILD)/$(1)/repair.odb $(B0_BASE) $(call b0_flow_file,clock.tcl) $(call b0_flow_file,scan_order.tcl) flow/b0/$(1)/clock.tcl FORCE
+$(B0_BUILD)/$(1)/clock.sum: $(B0_BUILD)/$(1)/repair.odb $(2) $(B0_BASE) $(call b0_flow_file,clock.tcl) $(call b0_flow_file,scan_order.tcl) flow/b0/$(1)/clock.tcl FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/groute.sum: $(B0_BUILD)/$(1)/clock.odb $(B0_BASE) $(call b0_flow_file,groute.tcl) flow/b0/$(1)/clock.tcl FORCE
+$(B0_BUILD)/$(1)/groute.sum: $(B0_BUILD)/$(1)/clock.odb $(2) $(B0_BASE) $(call b0_flow_file,groute.tcl) flow/b0/$(1)/clock.tcl FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/route.sum: $(B0_BUILD)/$(1)/groute.odb $(B0_BASE) $(call b0_flow_file,route.tcl) $(if $(3),$(call b0_flow_file,balance.tcl)) FORCE
+$(B0_BUILD)/$(1)/route.sum: $(B0_BUILD)/$(1)/groute.odb $(2) $(B0_BASE) $(call b0_flow_file,route.tcl) $(if $(3),$(call b0_flow_file,balance.tcl)) FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/fill.sum: $(B0_BUILD)/$(1)/route.odb $(B0_BASE) $(call b0_flow_file,fill.tcl) FORCE
+$(B0_BUILD)/$(1)/fill.sum: $(B0_BUILD)/$(1)/route.odb $(2) $(B0_BASE) $(call b0_flow_file,fill.tcl) FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/final.sum: $(B0_BUILD)/$(1)/fill.odb $(B0_BASE) $(call b0_flow_file,final.tcl) FORCE
+$(B0_BUILD)/$(1)/final.sum: $(B0_BUILD)/$(1)/fill.odb $(2) $(B0_BASE) $(call b0_flow_file,final.tcl) FORCE
 	$$(b0_hash)
 
 $(B0_BUILD)/$(1)/route.odb: $(B0_BUILD)/$(1)/route.sum | b0-flow
