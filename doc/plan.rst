@@ -869,7 +869,7 @@ Every B0 floorplan places each pin at the edge, layer and centre that ``doc/pin_
 Budgets
 ~~~~~~~
 
-B0 is held to every target of A0 and A1, and to the four targets below, which ``make targets STEPPING=b0`` checks. The block's power takes 12% off the 51.2 mW that A1 spent outside the SRAMs. The SRAMs are counted as in A1, each at no less than 1.2 mW. No level that B0 rebuilds may grow in cell area or power. The bank and the repack partition meet this, and the top does not: its cell area is 1,920.2 um2 against 1,738.9 and its own power 13.72 mW against 13.00, nearly all in repair buffers on the requester outputs and the spine (Falun-RRI run record 010).
+B0 is held to every target of A0 and A1, and to the four targets below, which ``make targets STEPPING=b0`` checks. The block's power takes 12% off the 51.2 mW that A1 spent outside the SRAMs. The SRAMs are counted as in A1, each at no less than 1.2 mW. No level that B0 rebuilds may grow in cell area or power. The bank and the repack partition meet this, and the top does not: its cell area is 1,791.4 um2 against 1,738.9 and its own power 13.14 mW against 13.00. The difference is hold cells on the DFI inputs, 1,801 cells against 985 (Falun-RRI run record 010).
 
 .. list-table:: Targets of stepping B0
    :header-rows: 1
@@ -882,7 +882,7 @@ B0 is held to every target of A0 and A1, and to the four targets below, which ``
    * - block power at the workload at TT
      - 106.2 mW
      - at most 100 mW
-     - 97.48 mW
+     - 96.90 mW
    * - hold cells on scan inputs, repack partition
      - 2,277
      - at most 2,000
@@ -894,7 +894,7 @@ B0 is held to every target of A0 and A1, and to the four targets below, which ``
    * - flat timing setup slack at SS
      - +6.1 ps
      - at least 20 ps
-     - +12 ps, open
+     - +17 ps, open
 
 
 Sizes and margins

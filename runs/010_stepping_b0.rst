@@ -1,12 +1,12 @@
 010 Stepping B0
 ===============
 
-Stepping B0 was built from synthesis to GDS at every level (``make b0``) and signed off level by level with the sign-off command (``signoff run signoff/LEVEL_b0.toml``) at commit a92af19, in this repository's build folder. ``make flat-timing STEPPING=b0`` and ``make targets STAGE=final STEPPING=b0`` then ran on those layouts and runs. The figures below come from these runs unless a row names another. B0's record run (``make signoff-b0 RECORD=--record``) was started in a clean clone at a3b9885, which changes only ``signoff/pending``; its result is in the README.
+Stepping B0's record run, ``make signoff-b0 RECORD=--record``, ran in a clean clone at commit a3b9885 with ``build/`` a link to an empty folder, from 23:49 to 00:31 UTC. It built every B0 level from synthesis to GDS, gave SIGNOFF PASS at ``rri_bank_b0``, ``rri_repack_b0`` and ``rri_b0``, wrote their figures into ``runs/signoff.csv`` (commit b20463b), and ran flat timing, the target checks, the scan shift, the reset simulation, ``make equivalence-b0``, the pin-order check and the spare record. Every project script passed but the target checks, so make exited non-zero. The figures below come from this run unless a row names another. The trials before it ran in this repository's build folder, judged on the flow's reports and on sign-off runs of single levels.
 
 Changes and what each gained
 ----------------------------
 
-Run 009 showed that outside the SRAMs the largest share of A1's power was registers that load on every cycle although their data is valid on a quarter to a half of the cycles. B0 gates the bank's spine input registers, its read-out data registers and the repack partition's bank input registers with their valids (Falun-RRI specification, section Stepping B0). A gated register of the bank takes 0.66 uW at the workload where it took 2.0 uW, and the bank went from 19.25 to 16.89 mW. The block went from 106.23 to 97.48 mW, under the 100 mW bar.
+Run 009 showed that outside the SRAMs the largest share of A1's power was registers that load on every cycle although their data is valid on a quarter to a half of the cycles. B0 gates the bank's spine input registers, its read-out data registers and the repack partition's bank input registers with their valids (Falun-RRI specification, section Stepping B0). A gated register of the bank takes 0.66 uW at the workload where it took 2.0 uW, and the bank went from 19.25 to 16.89 mW. The block went from 106.23 to 96.90 mW, under the 100 mW bar.
 
 Each change was judged on a routed layout of its level. The trials kept in the table were the ones that changed the decision.
 
@@ -53,28 +53,28 @@ Before and after
      - 54.99
    * - registers
      - 18.83
-     - 13.72
+     - 13.69
    * - repair buffers
      - 8.88
-     - 9.36
+     - 8.71
    * - clock network and gates
      - 7.46
-     - 6.06
+     - 6.01
    * - logic
      - 6.49
-     - 5.91
+     - 5.94
    * - spine and port buffers
      - 5.62
-     - 5.41
+     - 5.29
    * - hold cells
      - 3.40
-     - 1.46
+     - 1.70
    * - spare cells
      - 0.57
      - 0.57
    * - block
      - 106.23
-     - 97.48
+     - 96.90
 
 .. list-table:: A1 against B0 by level
    :header-rows: 1
@@ -92,28 +92,28 @@ Before and after
      - 16.22
      - 16.21
      - 13.00
-     - 13.72
+     - 13.14
    * - cell area (um2)
      - 1,219.9
      - 1,202.8
      - 9,793.1
      - 9,777.9
      - 1,738.9
-     - 1,920.2
+     - 1,791.4
    * - placed cells
      - 9,419
      - 9,180
      - 44,607
      - 43,272
      - 14,693
-     - 16,839
+     - 15,489
    * - hold cells (on scan inputs)
      - 1,564
      - 1,483
      - 3,573 (2,277)
      - 1,951 (19)
      - 985
-     - 894
+     - 1,801
    * - clock pin to mean register at SS (ps)
      - 187.4
      - 198.3
@@ -127,30 +127,33 @@ Before and after
      - +6.2, +8.0
      - +20.6, +6.1
      - +27.2, +8.7
-     - +20.8, +8.5
+     - +14.3, +13.0
 
-The top grew by 181 um2 and 0.72 mW, nearly all in repair buffers: 8,833 against 6,613, of which 887 sit on the requester data outputs, where A1 had none. The repack partition's gated branches put its registers 32 ps later behind its clock pin at SS, its requester outputs leave about 16 ps later, and the top's repair buffers those paths to its 20 ps margin. The global route of the top also found 1,022 long wires where A1's found 205. The cause of that was not found.
+The top grew by 52.5 um2 and 0.13 mW. Its repair buffers are those of A1 in count and area, and its hold cells on the DFI inputs grew from 985 to 1,801 (130.8 um2 against 72.4). The top's tree reaches its own registers 95 ps later than in A1 at SS (575.5 against 480.9 ps from its clock port), to stand with the repack partition, whose gated branches put its registers 32 ps later behind its clock pin. Why the DFI inputs then need more hold delay was not traced, and no attempt at the top's growth was made.
+
+A top laid out in this repository's build folder during the trials had 1,920.2 um2 and gave the block 97.48 mW. Its stages after the floorplan had been kept from a placement against earlier views of the repack partition, because only the top's floorplan hashed the partitions' views. Since b0/b0.mk's commit after a3b9885 every stage of the B0 top hashes them. The B0 top built afresh in this folder is then equal to the record run's.
 
 Target checks and flat timing
 -----------------------------
 
 ::
 
-  PASS  rri         block power                     97.48 mW on the workload at TT in mode func  (at most 100 mW)
-  PASS  rri_repack  scan hold cells                 19 of 1951 hold cells on the scan inputs of 19248 scan flops  (at most 2000)
-  PASS  rri_repack  setup margin SS                 +20.6 ps in func, req1_credit to g_port[1].u_port.credit_pulse$_SDFF_PP0_/D; shift +7458.5 ps  (at least 20 ps)
-  FAIL  all         flat setup margin SS            +12 ps in func; shift +742 ps  (at least 20 ps)
-  PASS  all         level clock arrival SS          ... largest difference 16.9 ps  (at most 30 ps)
-  PASS  all         level clock arrival TT          ... largest difference 29.9 ps  (at most 30 ps)
-  FAIL  all         level clock arrival FF          mean register arrival top 265.0, u_bank0 264.5, u_bank1 269.0, u_bank2 262.6, u_bank3 270.6, u_repack 295.6 ps, largest difference 33.0 ps  (at most 30 ps)
+  PASS  all         level clock arrival SS          ... largest difference 16.4 ps  (at most 30 ps)
+  PASS  all         level clock arrival TT          ... largest difference 13.0 ps  (at most 30 ps)
+  PASS  all         level clock arrival FF          ... largest difference 10.3 ps  (at most 30 ps)
+  PASS  rri_bank    port register arrival SS        10.2 ps from the level's mean at u_readout.bk_data[235]$_DFF_P_/CLK, 874 port registers  (each within 20 ps of the mean)
   FAIL  rri_repack  port register arrival SS        21.0 ps from the level's mean at g_port[1].u_port.line_free[2]$_DFF_P_/CLK, 2186 port registers  (each within 20 ps of the mean)
   PASS  rri_repack  credit loop reserve             worst setup slack 272.9 ps at SS over 152 loop registers  (at least 150 ps)
+  PASS  rri         block power                     96.90 mW on the workload at TT in mode func  (at most 100 mW)
+  PASS  rri_repack  scan hold cells                 19 of 1951 hold cells on the scan inputs of 19248 scan flops  (at most 2000)
+  PASS  rri_repack  setup margin SS                 +20.6 ps in func, req1_credit to g_port[1].u_port.credit_pulse$_SDFF_PP0_/D; shift +7458.5 ps  (at least 20 ps)
+  PENDING  all         flat setup margin SS            +17 ps in func; shift +760 ps  (at least 20 ps, listed as b0_flat_setup)
 
-Flat timing passes in both modes at SS, TT and FF, with setup +12 ps at SS on ``req1_credit`` and hold +6 ps at FF. The flat setup margin was written into ``signoff/pending`` (``b0_flat_setup``). Its miss is the top's hold repair on the credit inputs, two buffers of 51 ps at SS in all, which the repack partition's hold requirement at its credit pins asks for.
+Flat timing passes in both modes at SS, TT and FF, with setup +17 ps at SS on ``req1_credit`` and hold +6 ps at FF. The flat setup margin is in ``signoff/pending`` (``b0_flat_setup``). Its miss is the top's hold repair on the credit inputs, which the repack partition's hold requirement at its credit pins asks for.
 
-The level clock arrival at FF and the repack partition's port register arrival fail. The top balances its levels on the slow corner's extraction, where they lie 11.8 ps apart. The repack partition's tree, with its gated branches, ends 30 ps later than the others at FF. A balance that also reads the fast corner would move the banks and the top about 25 ps later at SS, which the flat timing's +12 ps on the credit inputs does not allow without another change there. Neither was tried. The port register is the staging-line free flag of port 1 for bank 2, 21.0 ps from the partition's mean at SS. Without the gates on the bank input registers the farthest port register lies 16.2 ps from the mean, but the partition then draws 16.45 mW, more than in A1.
+The one target check that fails is the repack partition's port register arrival. The staging-line free flag of port 1 for bank 2 stands 21.0 ps from the partition's mean at SS, against 20 ps. Without the gates on the bank input registers the farthest port register lay 16.2 ps from the mean, but the partition then drew 16.45 mW, more than in A1. The top's own setup at SS, +14.3 ps on the credit inputs, is also short of the flow's 20 ps margin, which sign-off does not hold.
 
 What was not run
 ----------------
 
-The sign-off runs of the three levels in this folder fail only on ``record``, since ``runs/signoff.csv`` has no B0 rows yet, and the top's ``levels`` check fails with them. The scan shift, the reset simulation, ``make equivalence-b0`` and ``make spares-b0`` ran on these layouts only within B0's record run. The record run and release 1.2 are described in the README.
+The trials' sign-off runs of single levels ran in this repository's build folder and are not part of the record. Release 1.2, the release run of all three steppings, has not been run.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines of the six sign-off runs of release 1.1's release run (run 008), and the output of its flat timing and target checks for both steppings, copied from its log.
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines of the six sign-off runs of release 1.1's release run (run 008), and the output of its flat timing and target checks for both steppings, copied from its log. The files ending in ``_b0`` hold the same for B0's record run (run 010).
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 
    * - 010
      - ``rri_bank_b0``
-     - sign-off at a92af19, every check but record passes
+     - B0 record run at a3b9885, SIGNOFF PASS
      - 53.2
      - 0
      - 7.1 (FF)
@@ -215,7 +215,7 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 1,203
    * - 010
      - ``rri_repack_b0``
-     - sign-off at a92af19, every check but record passes
+     - B0 record run at a3b9885, SIGNOFF PASS
      - 20.6
      - 0
      - 6.1 (FF)
@@ -224,10 +224,10 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 9,778
    * - 010
      - ``rri_b0``
-     - sign-off at a92af19, every check but record and levels passes
-     - 20.8
+     - B0 record run at a3b9885, SIGNOFF PASS
+     - 14.3
      - 0
-     - 8.5 (FF)
+     - 13.0 (FF)
      - 0
      - 0
-     - 1,920
+     - 1,791
