@@ -36,6 +36,8 @@ Each change was judged on a routed layout of its level. The trials kept in the t
      - 2,540 hold cells on scan inputs; dropped
    * - scan chains walking the clock leaves in the order of the tree
      - 19 hold cells on scan inputs, 1,951 hold cells in all, cell area 9,777.9 um2; kept
+   * - the repack partition's tree builder bound to 12 ps of skew in place of 20, after the record run
+     - the same layout, cell for cell, so the bound does not reach the 21.0 ps port register; not taken
    * - no gate on the repack partition's bank input registers (with the tree's scan order)
      - repack 9,606.9 um2 and top 1,830.4 um2 on the flow's reports; the repack partition's own sign-off power and clock checks give 16.45 mW, over A1's 16.22, and its farthest port register 16.2 ps from the mean; not taken, since the partition's power would grow
 
