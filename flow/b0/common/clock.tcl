@@ -23,6 +23,19 @@ dict for {clock ports} $scan_chains {
 }
 
 estimate_parasitics -placement
+
+# port leaves
+# the builder drives the leaves beside the clock pin as fast as the rest, so the port band's
+# registers there stand before the level's mean, where the port budgets count from the mean. A
+# leaf buffer whose port registers stand further than the level's bound from the mean becomes the
+# strongest clock buffer that brings them within it, and the constraints are read again, so that
+# the budgets count from the new mean.
+if {[info exists clock_port_bound]} {
+  source flow/common/port_leaves.tcl
+  balance_port_leaves $clock_port_bound
+  read_sdc constraints/${level}_func.sdc
+  estimate_parasitics -placement
+}
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/clock_hold_before.rpt
 repair_timing -setup -setup_margin $setup_margin
 

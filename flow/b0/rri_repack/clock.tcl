@@ -6,8 +6,16 @@ set clock_cluster_size 40
 set clock_cluster_diameter 60
 
 # the tree is held to one skew, so that the port-path registers stand near the mean arrival
-# from which the port budgets count, and scan hops between the gated branches need no buffers
+# from which the port budgets count, and scan hops between the gated branches need no buffers;
+# a bound of 12 gave the same tree (run 010)
 set clock_max_skew 20
+
+# port leaves
+# the leaves beside the clock pin, which hold the port band's registers, stood 21.0 ps before the
+# mean at SS in sign-off (run 010), against the clock plan's 20 ps; after the tree their buffers
+# are weakened until the port registers stand within 15 ps of the mean in the flow's own timing at
+# SS. That estimate shows about half the offset that the routed clock wires give (run 011)
+set clock_port_bound 15
 
 # scan hops
 # a hop between leaves of different gated branches takes hold cells for the derates on the
