@@ -37,19 +37,19 @@ rri_b0,bench_idle_latency_cycles,11
 rri_b0,bench_steady_end_ns,9067
 rri_b0,bench_steady_start_ns,1067
 rri_b0,bench_throughput_gbps,60.36
-rri_b0,cell_area_um2,1791.42
+rri_b0,cell_area_um2,1779.11
 rri_b0,core_area_um2,52981.4
 rri_b0,die_area_um2,55619.8
 rri_b0,excepted_endpoints,253
 rri_b0,exceptions,15
-rri_b0,hold_slack_ns,0.012954
+rri_b0,hold_slack_ns,0.009714
 rri_b0,max_delays_ns,3.25
 rri_b0,period_ns,1
-rri_b0,power_mw,96.9006
-rri_b0,setup_slack_ns,0.014283
+rri_b0,power_mw,96.5912
+rri_b0,setup_slack_ns,0.033315
 rri_b0,synth_cells,4008
-rri_b0,timed_endpoints,14980
-rri_b0,wire_length_um,342778
+rri_b0,timed_endpoints,14982
+rri_b0,wire_length_um,343414
 rri_bank,bench_idle_latency_cycles,11
 rri_bank,bench_steady_end_ns,9067
 rri_bank,bench_steady_start_ns,1067
@@ -134,15 +134,15 @@ rri_repack_b0,bench_idle_latency_cycles,11
 rri_repack_b0,bench_steady_end_ns,9067
 rri_repack_b0,bench_steady_start_ns,1067
 rri_repack_b0,bench_throughput_gbps,60.36
-rri_repack_b0,cell_area_um2,9777.86
+rri_repack_b0,cell_area_um2,9790.31
 rri_repack_b0,core_area_um2,16908.1
 rri_repack_b0,die_area_um2,17489
 rri_repack_b0,excepted_endpoints,0
 rri_repack_b0,exceptions,2
-rri_repack_b0,hold_slack_ns,0.0061
+rri_repack_b0,hold_slack_ns,0.0102
 rri_repack_b0,period_ns,1
-rri_repack_b0,power_mw,16.2118
-rri_repack_b0,setup_slack_ns,0.020633
+rri_repack_b0,power_mw,15.9235
+rri_repack_b0,setup_slack_ns,0.020478
 rri_repack_b0,synth_cells,30455
 rri_repack_b0,timed_endpoints,78780
-rri_repack_b0,wire_length_um,745139
+rri_repack_b0,wire_length_um,720530
