@@ -866,10 +866,12 @@ Pins and flow
 
 Every B0 floorplan places each pin at the edge, layer and centre that ``doc/pin_order`` gives for A0, with A0's pin shapes, so B0 keeps A0's abstract. The gates add a level behind them to the bank's tree, which the tree builder balances against the rest, so the bank's clock pin to mean register grows from 187 ps to 198 ps at SS. The bank's leaf clusters hold 40 flops within 50 um, twice A0's. The spine inputs need about 30 ps more delay at FF for hold, because their minimum delay is zero. In B0 the bank's input port buffer becomes the smallest delay cell (``HB1xp67`` to ``HB4xp67``) that covers this, except where its wire spans more than 25 um, so most spine inputs take one cell where A0 had a buffer and a delay cell.
 
+The repack partition's port budgets count from its mean arrival, and the clock plan keeps every port register within 20 ps of it. The tree builder drives the leaves next to the partition's clock pin, which hold port-band registers, as fast as the far ones, and in the first B0 layout thirty port registers stood 20 to 21 ps before the mean at SS. Once the tree stands, B0's flow swaps a leaf buffer whose port registers stand more than 15 ps from the mean in the flow's own timing at SS for the strongest clock buffer that brings them within that bound (``flow/b0/common/port_leaves.tcl``), and reads the constraints again. The estimate there shows about half of the routed offset, so the step alone does not hold the 20 ps: for the recorded layout it swapped one leaf, and there the farthest port register stands 14.6 ps from the mean (Falun-RRI run record 011).
+
 Budgets
 ~~~~~~~
 
-B0 is held to every target of A0 and A1, and to the four targets below, which ``make targets STEPPING=b0`` checks. The block's power takes 12% off the 51.2 mW that A1 spent outside the SRAMs. The SRAMs are counted as in A1, each at no less than 1.2 mW. No level that B0 rebuilds may grow in cell area or power. The bank and the repack partition meet this, and the top does not: its cell area is 1,791.4 um2 against 1,738.9 and its own power 13.14 mW against 13.00. The difference is hold cells on the DFI inputs, 1,801 cells against 985 (Falun-RRI run record 010).
+B0 is held to every target of A0 and A1, and to the four targets below, which ``make targets STEPPING=b0`` checks. The block's power takes 12% off the 51.2 mW that A1 spent outside the SRAMs. The SRAMs are counted as in A1, each at no less than 1.2 mW. No level that B0 rebuilds may grow in cell area or power. The bank and the repack partition meet this, and the top does not: its cell area is 1,779.1 um2 against 1,738.9 and its own power 13.11 mW against 13.00. The difference is hold cells on the DFI inputs, 1,244 cells against 985. Their minimum delay counts from a register at the top's mean arrival, which the timer gives no reconvergence credit against the capture registers, so their hold check carries the derates of the whole tree, and B0's top tree is 80 ps deeper at SS than A1's (Falun-RRI run record 011).
 
 .. list-table:: Targets of stepping B0
    :header-rows: 1
@@ -878,11 +880,11 @@ B0 is held to every target of A0 and A1, and to the four targets below, which ``
    * - Figure
      - A1 (release 1.1)
      - Bar
-     - B0 (run 010)
+     - B0 (run 011)
    * - block power at the workload at TT
      - 106.2 mW
      - at most 100 mW
-     - 96.90 mW
+     - 96.59 mW
    * - hold cells on scan inputs, repack partition
      - 2,277
      - at most 2,000
@@ -890,11 +892,11 @@ B0 is held to every target of A0 and A1, and to the four targets below, which ``
    * - setup slack of the repack partition at SS, every path
      - +6.2 ps
      - at least 20 ps
-     - +20.6 ps
+     - +20.5 ps
    * - flat timing setup slack at SS
      - +6.1 ps
      - at least 20 ps
-     - +17 ps, open
+     - +21 ps
 
 
 Sizes and margins

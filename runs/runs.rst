@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines of the six sign-off runs of release 1.1's release run (run 008), and the output of its flat timing and target checks for both steppings, copied from its log. The files ending in ``_b0`` hold the same for B0's record run (run 010).
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines of the six sign-off runs of release 1.1's release run (run 008), and the output of its flat timing and target checks for both steppings, copied from its log. The files ending in ``_b0`` hold the same for B0's record run at ddfa296 (run 011).
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +231,30 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 0
      - 0
      - 1,791
+   * - 011
+     - ``rri_bank_b0``
+     - B0 record run at ddfa296, SIGNOFF PASS (the layout of run 010)
+     - 53.2
+     - 0
+     - 7.1 (FF)
+     - 0
+     - 0
+     - 1,203
+   * - 011
+     - ``rri_repack_b0``
+     - B0 record run at ddfa296, SIGNOFF PASS; spare reach 22.9 um
+     - 20.5
+     - 0
+     - 10.2 (FF)
+     - 0
+     - 0
+     - 9,790
+   * - 011
+     - ``rri_b0``
+     - B0 record run at ddfa296, SIGNOFF PASS
+     - 33.3
+     - 0
+     - 9.7 (FF)
+     - 0
+     - 0
+     - 1,779
