@@ -23,7 +23,9 @@ The tree is read here with placement parasitics, which show about half of the of
    * - the step after the tree (kept)
      - one leaf swapped; in a sign-off run of the partition's timing and clocks, port registers within 14.6 ps and setup +20.5 ps at SS; taken, and recorded in this run
    * - spare cells fixed before the tree, on top of the step
-     - farthest cell from a spare cluster 15.9 um; setup at SS +5.8 ps in the flow's final report against +18.2 ps for the recorded layout; not taken, not run to sign-off
+     - farthest cell from a spare cluster 17.5 um; no leaf swapped; setup at SS -1.2 ps in the flow's final report, on ``req2_credit``, against +18.2 ps for the recorded layout; not taken, not run to sign-off
+   * - spare cells fixed once the tree stands, ahead of the repairs
+     - farthest cell from a spare cluster 15.9 um; setup at SS +5.8 ps in the flow's final report; not taken, not run to sign-off
    * - spare cells put back after the setup repair and fixed once legalized
      - the first detailed route left two end-of-line faults on M5 between ``req1_data[41]`` and ``req1_data[46]`` at the north pins after three calls; stopped there
 
@@ -36,7 +38,7 @@ The record run's target checks failed on one item:
 
   FAIL  rri_repack  cell to spare cluster           farthest cell 22.9 um (u_staging.g_requester[2].g_bank[0].g_beat[2].stored_data[4]$_DFF_P_), 64 cells beyond 20 um  (at most 20 um)
 
-The placement stage puts the spare clusters on a grid that leaves every cell within 20 um of one, and that stage is the same as in run 010, byte for byte. The clock stage's setup repair may place all cells again. In run 010 it put the cells back (``The cells were placed again, and put back for the sake of the clocks``); in this run it kept the new placement (``wire -3.2%``). The spare cells were not fixed, so 271 of the 282 clusters moved, by up to 33.5 um, and 64 cells are left beyond the reach. The two trials above that keep the spares in place did not reach a routed layout with the margins of this one, so the miss stays open in stepping B0.
+The placement stage puts the spare clusters on a grid that leaves every cell within 20 um of one, and that stage is the same as in run 010, byte for byte. The clock stage's setup repair may place all cells again. In run 010 it put the cells back (``The cells were placed again, and put back for the sake of the clocks``); in this run it kept the new placement (``wire -3.2%``). The spare cells were not fixed, so 271 of the 282 clusters moved, by up to 33.5 um, and 64 cells are left beyond the reach. The three trials above that keep the spares in place did not reach a routed layout with the margins of this one, so the miss stays open in stepping B0.
 
 Top growth
 ----------
@@ -180,4 +182,4 @@ Flat timing passes in both modes at SS, TT and FF, with setup +21 ps at SS and h
 What was not run
 ----------------
 
-The trials ran in this repository's build folder. Only the step at global routing and the kept step were run through sign-off, and then only its timing and clock checks. The two trials that fix the spare cells were judged on the flow's reports and stopped there. The release run of all three steppings started at 03:05 UTC in the same clone, at commit 38dbf79.
+The trials ran in this repository's build folder. Only the step at global routing and the kept step were run through sign-off, and then only its timing and clock checks. The three trials that fix the spare cells were judged on the flow's reports and stopped there. The release run of all three steppings started at 03:05 UTC in the same clone, at commit 38dbf79.
