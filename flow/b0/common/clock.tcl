@@ -1,6 +1,14 @@
 source flow/$level/clock.tcl
 file mkdir $build_dir/reports
 
+# the spare clusters' spots before the stage's repair, for the route stage of a level that keeps
+# their reach
+file delete -force $build_dir/spare_spots.txt
+if {[info exists spare_reach_aim]} {
+  source flow/common/spare_reach.tcl
+  write_spare_spots $build_dir/spare_spots.txt $spare_reach_aim
+}
+
 # a level's skew limit bounds the whole tree, and at the top the builder counts the partitions'
 # registers through the insertion delay of their timing views
 set skew_bound [expr {[info exists clock_max_skew] ? [list -max_skew $clock_max_skew] : {}}]

@@ -43,6 +43,12 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 detailed_placement
+
+# spare reach, where the clock stage wrote the clusters' spots
+if {[file exists $build_dir/spare_spots.txt]} {
+  source flow/common/spare_reach.tcl
+  restore_spare_reach {*}[read_spare_spots $build_dir/spare_spots.txt]
+}
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $top_layer -verbose 1
 # as after the first route, a second call goes on from the wires where the first left violations

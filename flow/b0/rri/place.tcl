@@ -8,6 +8,12 @@ set spare_anchors {
   {^u_regs\.status_}
 }
 set spare_clock ctrl_clk
+# the planned count of clusters is spread over points every 2 um along the rows, which lie in the
+# strips and the spine between the partitions, and every such point is then within reach too, so
+# that a cell that repair adds later is; a grid over the core put most of its clusters on the
+# partitions, and the clusters that the reach then added took the count to 58 or 59, 2.99% and
+# 3.12% of the final cell area against the specification's 3% (runs 012 and 013)
+set spare_row_step 2.0
 
 # nets between partitions
 # the lower banks' beats cross the upper banks on M7, where no cell can stand, so a net that joins

@@ -21,3 +21,10 @@ set clock_port_bound 15
 # a hop between leaves of different gated branches takes hold cells for the derates on the
 # unshared clock path, so the chains walk the leaves in the order of the tree
 set scan_tree_order 1
+
+# spare reach
+# setup repair after the tree places the cells again, spare clusters too, which left 64 cells up
+# to 22.9 um from a spare cell against the 20 um that the specification allows (run 012); after
+# the route stage's repair, clusters go back to their spots until every cell is within 18 um of
+# one, the placement stage's aim
+set spare_reach_aim 18
