@@ -105,7 +105,7 @@ $(B0_BUILD)/$(1)/clock.sum: $(B0_BUILD)/$(1)/repair.odb $(2) $(B0_BASE) $(call b
 $(B0_BUILD)/$(1)/groute.sum: $(B0_BUILD)/$(1)/clock.odb $(2) $(B0_BASE) $(call b0_flow_file,groute.tcl) flow/b0/$(1)/clock.tcl FORCE
 	$$(b0_hash)
 
-$(B0_BUILD)/$(1)/route.sum: $(B0_BUILD)/$(1)/groute.odb $(2) $(B0_BASE) $(call b0_flow_file,route.tcl) $(call b0_flow_file,spare_reach.tcl) $(if $(3),$(call b0_flow_file,balance.tcl)) FORCE
+$(B0_BUILD)/$(1)/route.sum: $(B0_BUILD)/$(1)/groute.odb $(2) $(B0_BASE) $(call b0_flow_file,route.tcl) $(call b0_flow_file,spare_reach.tcl) $(call b0_flow_file,hold_trim.tcl) $(wildcard flow/b0/$(1)/route.tcl) $(if $(3),$(call b0_flow_file,balance.tcl)) FORCE
 	$$(b0_hash)
 
 $(B0_BUILD)/$(1)/fill.sum: $(B0_BUILD)/$(1)/route.odb $(2) $(B0_BASE) $(call b0_flow_file,fill.tcl) FORCE

@@ -42,6 +42,15 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+
+# hold cells on input ports that the extracted wires do not need, in a level that asks for it
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+if {[info exists port_hold_trim]} {
+  source flow/common/hold_trim.tcl
+  trim_port_hold {*}$port_hold_trim
+}
 detailed_placement
 
 # spare reach, where the clock stage wrote the clusters' spots
