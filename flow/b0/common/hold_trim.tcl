@@ -2,9 +2,10 @@
 # the top's DFI inputs take their hold cells in the clock stage, timed on estimated wires against
 # the tree before the level balance; on the routed and extracted top those cells left 20 to 45 ps
 # of hold slack at FF above what the check asks for, two to three cells on each of the 532 inputs
-# (run 013). On each input port that matches the pattern, the hold cells between the port and its
-# register are taken out, one at a time from the register back, while the register's hold slack
-# less the cell's delay at the fast corner stays above the margin. Setup only gains.
+# (run 013). On each input port that matches a pattern, each hold cell between the port and its
+# register, or the partition pin that it feeds, is taken out, from the register back, while the
+# hold slack there less the cell's delay at the fast corner stays above the pattern's margin, and
+# otherwise made the smallest hold cell that keeps the slack above it. Setup only gains.
 
 # the chain of single-load cells from an input port to its register: the cells, and the register's
 # data pin, or "" where the port fans out first
@@ -21,7 +22,7 @@ proc port_chain {port} {
     if {[llength $loads] != 1} break
     set load [lindex $loads 0]
     set inst [$load getInst]
-    if {[[$inst getMaster] isSequential]} {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       return [list $cells "[$inst getName]/[[$load getMTerm] getName]"]
     }
     set output [$inst findITerm Y]
@@ -44,23 +45,42 @@ proc fast_delay {name} {
 }
 
 proc trim_port_hold {pattern margin} {
-  global block
+  global block hold_cells
   set removed 0
+  set resized 0
   set ports 0
   foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || ![string match $pattern [$port getName]]} continue
     lassign [port_chain $port] cells endpoint
     if {$endpoint eq ""} continue
     incr ports
+    set endpoint [get_pins $endpoint]
     foreach inst [lreverse $cells] {
       set name [$inst getName]
       if {![string match hold* $name]} continue
-      set slack [get_property [get_pins $endpoint] slack_min]
-      if {$slack - [fast_delay $name] < $margin} continue
-      remove_buffers [list $name]
-      incr removed
+      set slack [get_property $endpoint slack_min]
+      if {$slack - [fast_delay $name] >= $margin} {
+        remove_buffers [list $name]
+        incr removed
+        continue
+      }
+      # the smallest hold cell that keeps the margin, where one is smaller than the cell there
+      set original [[$inst getMaster] getName]
+      if {[lsearch -exact $hold_cells $original] <= 0} continue
+      set kept $original
+      foreach cell [lrange $hold_cells 0 [expr {[lsearch -exact $hold_cells $original] - 1}]] {
+        replace_cell $name $cell
+        if {[get_property $endpoint slack_min] >= $margin} {
+          set kept $cell
+          break
+        }
+      }
+      replace_cell $name $kept
+      if {$kept ne $original} {
+        incr resized
+      }
     }
   }
-  puts [format "hold trim: %d hold cells taken off %d inputs matching %s, margin %.1f ps" \
-    $removed $ports $pattern $margin]
+  puts [format "hold trim: %d hold cells taken off and %d made smaller on %d inputs matching %s, margin %.1f ps" \
+    $removed $resized $ports $pattern $margin]
 }

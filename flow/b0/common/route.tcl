@@ -49,7 +49,9 @@ if {[file exists flow/$level/route.tcl]} {
 }
 if {[info exists port_hold_trim]} {
   source flow/common/hold_trim.tcl
-  trim_port_hold {*}$port_hold_trim
+  foreach {pattern margin} $port_hold_trim {
+    trim_port_hold $pattern $margin
+  }
 }
 detailed_placement
 
