@@ -37,19 +37,19 @@ rri_b0,bench_idle_latency_cycles,11
 rri_b0,bench_steady_end_ns,9067
 rri_b0,bench_steady_start_ns,1067
 rri_b0,bench_throughput_gbps,60.36
-rri_b0,cell_area_um2,1779.11
+rri_b0,cell_area_um2,1712.39
 rri_b0,core_area_um2,52981.4
 rri_b0,die_area_um2,55619.8
 rri_b0,excepted_endpoints,253
 rri_b0,exceptions,15
-rri_b0,hold_slack_ns,0.009714
+rri_b0,hold_slack_ns,0.005612
 rri_b0,max_delays_ns,3.25
 rri_b0,period_ns,1
-rri_b0,power_mw,96.5912
-rri_b0,setup_slack_ns,0.033315
+rri_b0,power_mw,96.3335
+rri_b0,setup_slack_ns,0.029277
 rri_b0,synth_cells,4008
-rri_b0,timed_endpoints,14982
-rri_b0,wire_length_um,343414
+rri_b0,timed_endpoints,14966
+rri_b0,wire_length_um,342443
 rri_bank,bench_idle_latency_cycles,11
 rri_bank,bench_steady_end_ns,9067
 rri_bank,bench_steady_start_ns,1067
@@ -141,8 +141,8 @@ rri_repack_b0,excepted_endpoints,0
 rri_repack_b0,exceptions,2
 rri_repack_b0,hold_slack_ns,0.0102
 rri_repack_b0,period_ns,1
-rri_repack_b0,power_mw,15.9235
-rri_repack_b0,setup_slack_ns,0.020478
+rri_repack_b0,power_mw,15.925
+rri_repack_b0,setup_slack_ns,0.020198
 rri_repack_b0,synth_cells,30455
 rri_repack_b0,timed_endpoints,78780
-rri_repack_b0,wire_length_um,720530
+rri_repack_b0,wire_length_um,720646
