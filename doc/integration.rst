@@ -124,7 +124,7 @@ The specification's static drop limit of 3% per rail is counted from those point
      - 16.21 mW
      - 106.23 mW for the whole block
 
-The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1). B0 draws 16.89 mW in each bank, 15.92 mW in the repack partition and 96.59 mW for the whole block, with static drops of 0.57, 0.59 and 0.64% (runs S-bank-B0, S-repack-B0, S-top-B0). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
+The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1). B0 draws 16.89 mW in each bank, 15.93 mW in the repack partition and 96.33 mW for the whole block, with static drops of 0.57, 0.59 and 0.64% (runs S-bank-B0, S-repack-B0, S-top-B0). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
 
 
 Clocks
@@ -172,7 +172,7 @@ Each clock has its own tree from its west pin. The insertion delay below is the 
 
 At SS the port registers of the top lie within 4.0 ps of the mean arrival for ``ctrl_clk`` and 1.0 ps for ``fab_clk`` (run S-top). The Liberty views carry the insertion delay as the clock tree path of each clock pin.
 
-The specification allows the levels' means to spread by at most 30 ps. They spread by 19.3 ps at SS, 19.9 ps at TT and 19.1 ps at FF (run T), and the target check passes. At SS the repack partition is the latest level, 19.3 ps after the top's registers, and the banks lie 4.9 to 15.1 ps after them. The top's route stage balances the levels on the router's extraction (Falun-RRI specification, section Clock tree). Flat timing checks every path across the levels with these arrivals and passes (section Port budgets). A1 keeps A0's clock trees, which its sign-off runs find unchanged, and gives the same spreads (run T-A1) and the figures of the table for the top's registers (run S-top-A1). B0 spreads by 24.2 ps at SS, 22.9 ps at TT and 21.8 ps at FF (run T-B0). Its repack partition is the latest level at SS, 8.8 ps after the top's registers, and its banks lie 12.7 to 15.4 ps before them.
+The specification allows the levels' means to spread by at most 30 ps. They spread by 19.3 ps at SS, 19.9 ps at TT and 19.1 ps at FF (run T), and the target check passes. At SS the repack partition is the latest level, 19.3 ps after the top's registers, and the banks lie 4.9 to 15.1 ps after them. The top's route stage balances the levels on the router's extraction (Falun-RRI specification, section Clock tree). Flat timing checks every path across the levels with these arrivals and passes (section Port budgets). A1 keeps A0's clock trees, which its sign-off runs find unchanged, and gives the same spreads (run T-A1) and the figures of the table for the top's registers (run S-top-A1). B0 spreads by 11.9 ps at SS, 15.8 ps at TT and 20.5 ps at FF (run T-B0). At SS its bank ``u_bank2`` and the top's registers are the latest levels (540.4 and 540.1 ps), the repack partition lies 5.3 ps before the top's registers and the other banks 5.5 to 11.6 ps before them; at FF the repack partition is the latest level, 20.6 ps after the top's registers.
 
 
 Port budgets
@@ -200,64 +200,64 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - 570
      - +248.0
      - +248.0
-     - +204.8
+     - +249.6
      - +17.4
      - +16.6
-     - +18.2
+     - +10.8
    * - requester outputs ``reqR_*``
      - ctrl
      - 650
      - 320
      - +101.3
      - +101.3
-     - +127.6
+     - +129.7
      - +76.2
      - +77.0
-     - +75.0
+     - +79.6
    * - requester credit inputs ``reqR_credit``
      - ctrl
      - 650
      - 320
      - +27.2
      - +27.2
-     - +33.3
+     - +29.3
      - +21.2
      - +20.3
-     - +15.7
+     - +5.6
    * - slot release outputs ``rel_*``
      - ctrl
      - 450
      - 520
      - +165.9
      - +165.9
-     - +176.7
+     - +161.7
      - +108.7
      - +109.5
-     - +91.7
+     - +102.9
    * - AHB-Lite inputs ``ahb_*``
      - fab
      - 1,250
      - 1,220
      - +877.8
      - +877.8
-     - +916.5
+     - +921.5
      - +8.5
      - +8.7
-     - +9.7
+     - +9.9
    * - AHB-Lite outputs ``ahb_*``
      - fab
      - 1,250
      - 1,220
      - +1,013.6
      - +1,013.6
-     - +1,026.4
+     - +1,004.1
      - +61.9
      - +61.7
-     - +58.9
+     - +59.7
 
-"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack was read from the top's timing tables of the functional mode in the stepping's sign-off run (SS for setup, FF for hold) as the least slack of the endpoints whose worst path starts at an input of the interface or ends at an output of it. In every stepping the credit inputs have the smallest setup slack of the top's run, and the AHB-Lite inputs its smallest hold slack.
+"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack was read from the top's timing tables of the functional mode in the stepping's sign-off run (SS for setup, FF for hold) as the least slack of the endpoints whose worst path starts at an input of the interface or ends at an output of it. In every stepping the credit inputs have the smallest setup slack of the top's run. The AHB-Lite inputs have its smallest hold slack in A0 and A1, and the credit inputs in B0, whose top trims their hold cells down to 3 ps of its own check, since the repack partition's view already counts the partition's own hold cells on the same paths (Falun-RRI specification, section Stepping B0).
 
-Flat timing of the final layouts (runs F, F-A1 and F-B0) passes at SS, TT and FF in both modes on every stepping. Its smallest setup slack is +6.0 ps at SS on ``req1_credit`` (+6.1 ps in A1), and its smallest hold slack is +8.3 ps at FF on ``ahb_haddr[7]`` (+8.5 ps in A1). In B0 they are +21 ps and +10 ps, the setup slack on a path that the script's summary does not name. The top's own run ends a credit path at the pin of the repack partition's timing model, while flat timing follows it to the credit register inside the partition, and flat timing counts the input budget from the mean of every register in the block rather than the top's. The credit inputs are the thinnest paths of both: a chip that clocks its requesters' credit registers later than the block's mean takes the difference off this slack.
+Flat timing of the final layouts (runs F, F-A1 and F-B0) passes at SS, TT and FF in both modes on every stepping. Its smallest setup slack is +6.0 ps at SS on ``req1_credit`` (+6.1 ps in A1), and its smallest hold slack is +8.3 ps at FF on ``ahb_haddr[7]`` (+8.5 ps in A1). In B0 they are +27 ps at SS on ``req1_credit`` and +9.8 ps at FF on ``ahb_haddr[8]``. The top's own run ends a credit path at the pin of the repack partition's timing model, while flat timing follows it to the credit register inside the partition, and flat timing counts the input budget from the mean of every register in the block rather than the top's. The credit inputs are the thinnest paths of both: a chip that clocks its requesters' credit registers later than the block's mean takes the difference off this slack.
 
 In the shift mode every port has 2.0 ns of the 10 ns period outside the block. In the functional mode the scan ports have 100 ps outside, which only keeps them constrained, since they carry nothing while ``scan_en`` is low.
 
@@ -420,7 +420,7 @@ The SRAM macro has a typical-only view, which serves every corner with a 10% der
 Runs behind the figures
 -----------------------
 
-The B0 runs (labels ending in B0) are parts of B0's record run at commit ddfa296 (``runs/011_port_leaves.rst``), which ran ``make signoff-b0 RECORD=--record`` in a clean clone and is not part of a release. The other runs below are parts of the release run of release 1.1 at commit b75c17e (``runs/008_release_1_1.rst``), which ran ``make signoff RELEASE=--release`` in a clean clone, held every sign-off run of both steppings to the release bars and exited 0. Its layouts were built in the same build folder by the record run at commit a8b022f, which differs only in the recorded sign-off figures, so the release run's flow stages had nothing to redo.
+The B0 runs (labels ending in B0) are parts of B0's record run at commit 08396c6 (``runs/013_spare_reach.rst``), which ran ``make signoff-b0 RECORD=--record`` in a clean clone with ``build/`` a link to an empty folder and exited 0; release 1.2's release run then ran in the same clone on its layouts. The other runs below are parts of the release run of release 1.1 at commit b75c17e (``runs/008_release_1_1.rst``), which ran ``make signoff RELEASE=--release`` in a clean clone, held every sign-off run of both steppings to the release bars and exited 0. Its layouts were built in the same build folder by the record run at commit a8b022f, which differs only in the recorded sign-off figures, so the release run's flow stages had nothing to redo.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ The B0 runs (labels ending in B0) are parts of B0's record run at commit ddfa296
    * - S-bank-B0, S-repack-B0, S-top-B0
      - B0 sign-off runs of ``rri_bank``, ``rri_repack`` and ``rri`` in the record run, SIGNOFF PASS
    * - T-B0, F-B0
-     - target checks and flat timing with ``STEPPING=b0`` in the record run; flat timing passes, and the target checks fail on the repack partition's reach to a spare cluster, 22.9 um for its farthest cell against 20 um
+     - target checks and flat timing with ``STEPPING=b0`` in the record run; both pass
    * - X
      - GDS comparison of A0 and A1 (``make xor``) in the release run
    * - R

@@ -868,10 +868,24 @@ Every B0 floorplan places each pin at the edge, layer and centre that ``doc/pin_
 
 The repack partition's port budgets count from its mean arrival, and the clock plan keeps every port register within 20 ps of it. The tree builder drives the leaves next to the partition's clock pin, which hold port-band registers, as fast as the far ones, and in the first B0 layout thirty port registers stood 20 to 21 ps before the mean at SS. Once the tree stands, B0's flow swaps a leaf buffer whose port registers stand more than 15 ps from the mean in the flow's own timing at SS for the strongest clock buffer that brings them within that bound (``flow/b0/common/port_leaves.tcl``), and reads the constraints again. The estimate there shows about half of the routed offset, so the step alone does not hold the 20 ps: for the recorded layout it swapped one leaf, and there the farthest port register stands 14.6 ps from the mean (Falun-RRI run record 011).
 
+Spare clusters
+~~~~~~~~~~~~~~
+
+B0 keeps A0's spare cluster and rules. The repack partition's clock stage repairs setup after the tree, and that repair places the cells again, spare clusters too: in release 1.2's release run 2,247 of its 2,256 spare cells had moved, by 13.3 um on average, and 64 cells stood more than 20 um from a spare cell, the farthest 22.9 um (Falun-RRI run record 013). The clock stage therefore writes the clusters' spots from before its repair, and the route stage, after its own repair, moves a whole cluster back to its spot wherever a cell stands more than 18 um from every spare cell, the cluster that covers most such cells there, and only if no other cell loses its cover by the move. Only the moved clusters are legalized, and the router takes their nets with the repair's (``flow/b0/common/spare_reach.tcl``).
+
+In the top most points of a grid over the core fall on the partitions, and the clusters that the 20 um rule then added took the count to 58 or 59, 2.99 and 3.12% of the final cell area. B0's top spreads the planned count (2.8% of the placed cell area) over points every 2 um along every fourth row, each next cluster at the row point farthest from those taken, and then holds every row point within 18 um of a cluster, so that a cell that repair adds later on a row is within reach too (``flow/b0/common/place.tcl``).
+
+DFI hold cells
+~~~~~~~~~~~~~~
+
+The DFI inputs' minimum delay of zero counts from the register at the top's mean arrival. That register shares most of its clock path with the DFI capture registers, but the timer gives an input delay no reconvergence credit, so the 5% derates on the shared path stand in every hold check, about 30 ps at FF, and each input needs about 45 ps of delay at FF between its port and its register. The clock stage puts hold cells there on estimated wires and against the tree before the level balance. On the routed top every DFI input kept 20 to 45 ps of hold slack at FF beyond that, with 1,272 hold cells on the 532 inputs where A1 has 961 (Falun-RRI run record 013). After the route stage's repair, B0's top takes those cells off again, one at a time from the register back, while the register's hold slack at the fast corner, less the cell's delay, stays above 12 ps, twice the flow's hold margin, and makes a cell smaller where taking it out would break that floor (``flow/b0/common/hold_trim.tcl``).
+
+The credit inputs are padded twice. The repack partition puts hold cells on each credit input for the zero minimum delay at its own pins, and its timing view hands the resulting requirement to the top, whose hold repair then puts cells of its own on the same input for the zero minimum delay at the top's ports. Read flat, the four credit paths kept 20.6 to 26.7 ps of hold slack at FF, while the top's own check read 9.4 to 15.0 ps, and the second set of cells cost flat setup at SS (+13 ps on ``req0_credit``). B0's top trims its credit inputs' hold cells in the same way down to 3 ps of its own check, which leaves the flat hold check of these paths above the flow's 6 ps margin (Falun-RRI run record 013).
+
 Budgets
 ~~~~~~~
 
-B0 is held to every target of A0 and A1, and to the four targets below, which ``make targets STEPPING=b0`` checks. The block's power takes 12% off the 51.2 mW that A1 spent outside the SRAMs. The SRAMs are counted as in A1, each at no less than 1.2 mW. No level that B0 rebuilds may grow in cell area or power. The bank and the repack partition meet this, and the top does not: its cell area is 1,779.1 um2 against 1,738.9 and its own power 13.11 mW against 13.00. The difference is hold cells on the DFI inputs, 1,244 cells against 985. Their minimum delay counts from a register at the top's mean arrival, which the timer gives no reconvergence credit against the capture registers, so their hold check carries the derates of the whole tree, and B0's top tree is 80 ps deeper at SS than A1's (Falun-RRI run record 011).
+B0 is held to every target of A0 and A1, and to the four targets below, which ``make targets STEPPING=b0`` checks. The block's power takes 12% off the 51.2 mW that A1 spent outside the SRAMs. The SRAMs are counted as in A1, each at no less than 1.2 mW. No level that B0 rebuilds may grow in cell area or power. All three meet this: the bank has 1,202.8 um2 of cells against 1,219.9 and draws 16.89 mW against 19.25, the repack partition 9,790.3 um2 against 9,793.1 and 15.93 mW against 16.22, and the top 1,712.4 um2 against 1,738.9 and 12.86 mW of its own against 13.00. The top grew in earlier B0 layouts (1,779.1 um2 and 13.11 mW in run 011), through hold cells on the DFI inputs; B0's hold trim (section DFI hold cells) took 548 of them out and made 185 smaller (Falun-RRI run record 013).
 
 .. list-table:: Targets of stepping B0
    :header-rows: 1
@@ -880,11 +894,11 @@ B0 is held to every target of A0 and A1, and to the four targets below, which ``
    * - Figure
      - A1 (release 1.1)
      - Bar
-     - B0 (run 011)
+     - B0 (run 013)
    * - block power at the workload at TT
      - 106.2 mW
      - at most 100 mW
-     - 96.59 mW
+     - 96.33 mW
    * - hold cells on scan inputs, repack partition
      - 2,277
      - at most 2,000
@@ -892,11 +906,11 @@ B0 is held to every target of A0 and A1, and to the four targets below, which ``
    * - setup slack of the repack partition at SS, every path
      - +6.2 ps
      - at least 20 ps
-     - +20.5 ps
+     - +20.2 ps
    * - flat timing setup slack at SS
      - +6.1 ps
      - at least 20 ps
-     - +21 ps
+     - +27 ps
 
 
 Sizes and margins
@@ -1073,6 +1087,8 @@ The placement puts clusters on a grid over the rows for 2.8% of the level's cell
      - area share, the 20 um rule along the strips and the spine and at the corners of the rows, one anchor
 
 The figures are those of ``make targets`` in the release run of release 1.1 (run 008); the partitions' layouts are those of release 1.0 (run 005), and the top's new layout moved its share from 2.92 to 2.96%. The counts vary by a few clusters from one placement to the next. In the top the 20 um rule adds clusters beyond the area share, so its share lies close to the 3% limit and is checked after every placement. Covering every point of the top's rows at 18 um took 59 to 63 clusters, over that limit, so only the corners are covered beyond the cells that the placement holds.
+
+B0's top places its clusters otherwise (section Stepping B0): the planned count, 49 clusters, goes to the row points farthest from those already taken, which leaves every point of its rows within 16.5 um of a cluster, and with the status register's anchor it has 50 clusters, 2.68% of its routed cell area. B0's repack partition keeps A0's rule, 282 clusters and 2.65%, and its route stage moves two of them back to their spots from before the clock stage's repair (Falun-RRI run record 013).
 
 
 Verification

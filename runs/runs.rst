@@ -267,3 +267,39 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 
      - 
      - 
+   * - 013
+     - ``rri_b0``
+     - trial record run at abe4fb5 (spare reach restored, DFI hold cells trimmed), SIGNOFF PASS at all three B0 levels; flat setup +13 ps at SS against 20, not committed
+     - 16.4
+     - 0
+     - 9.3 (FF)
+     - 0
+     - 0
+     - 1,715
+   * - 013
+     - ``rri_bank_b0``
+     - B0 record run at 08396c6, SIGNOFF PASS (the layout of run 010)
+     - 53.2
+     - 0
+     - 7.1 (FF)
+     - 0
+     - 0
+     - 1,203
+   * - 013
+     - ``rri_repack_b0``
+     - B0 record run at 08396c6, SIGNOFF PASS; spare reach 18.0 um
+     - 20.2
+     - 0
+     - 10.2 (FF)
+     - 0
+     - 0
+     - 9,790
+   * - 013
+     - ``rri_b0``
+     - B0 record run at 08396c6, SIGNOFF PASS; spare reach 17.8 um, 50 clusters; flat setup +27 ps
+     - 29.3
+     - 0
+     - 5.6 (FF)
+     - 0
+     - 0
+     - 1,712
