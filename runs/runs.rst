@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the nine sign-off runs of release 1.2's release run (run 012), and the output of its flat timing and target checks for the three steppings, copied from its log; files ending in ``_a1`` and ``_b0`` belong to those steppings.
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the nine sign-off runs of release 1.2's release run (run 014), and the output of its flat timing and target checks for the three steppings, copied from its log; files ending in ``_a1`` and ``_b0`` belong to those steppings.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,12 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 0
      - 0
      - 1,712
+   * - 014
+     - every level of A0, A1 and B0
+     - release run of release 1.2 at b981a19, SIGNOFF PASS at all nine with the release bars; every project script passed, the hand-off views built, make exited 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
