@@ -143,6 +143,20 @@ Flat timing and the target checks are in ``runs/excerpts/flat_timing*.txt`` and 
 
 Release 1.2 meets its definition of done: every level of A0, A1 and B0 gives SIGNOFF PASS with the release bars, every project script passes on each stepping, the hand-off views are built, and make exited 0. A0 and A1 are as in release 1.1, now with their hand-off views. The spare record that the run wrote for B0 equals the record run's and is committed as ``doc/spares_b0.rst``.
 
+B0's targets on a bad input
+---------------------------
+
+On 2026-12-25, after the release, the target script (``scripts/check_figures.py --stepping b0``) was run once more on the release clone's build folder, with B0's run names pointing at A1's sign-off runs, and with A1's bench report, clock measurements, layouts and flat timing, which miss all four of B0's bars. With the committed ``signoff/pending``, which lists none of B0's four keys, it failed on each and exited 1:
+
+::
+
+  FAIL  rri         block power                     106.23 mW on the workload at TT in mode func  (at most 100 mW)
+  FAIL  rri_repack  scan hold cells                 2277 of 3573 hold cells on the scan inputs of 19248 scan flops  (at most 2000)
+  FAIL  rri_repack  setup margin SS                 +6.2 ps in func, req2_credit to g_port[2].u_port.credit_pulse$_DFF_P_/D; shift +7638.8 ps  (at least 20 ps)
+  FAIL  all         flat setup margin SS            +6 ps in func; shift +754 ps  (at least 20 ps)
+
+With a pending list that names the four keys (``b0_power``, ``b0_scan_hold_cells``, ``b0_setup_margin``, ``b0_flat_setup``) the same four lines read PENDING and it exited 0; on B0's own runs with that list it passed each and noted that the key is still listed. This run used the files of commit b981a19 and wrote nothing into the repository.
+
 What was not run
 ----------------
 
