@@ -312,3 +312,12 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 
      - 
      - 
+   * - 016
+     - every level of A0, A1 and B0
+     - release history of releases 1.0, 1.1 and 1.2, from runs 005 to 014; no run of its own
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
