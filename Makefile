@@ -13,6 +13,11 @@ stepping_build = $(if $(filter a1,$(STEPPING)),$(A1_BUILD),$(if $(filter b0,$(ST
 stepping_sources = $(if $(filter a1,$(STEPPING)),$(A1_SOURCE_DIR),$(if $(filter b0,$(STEPPING)),$(B0_SOURCE_DIR)))
 stepping_sources_target = $(if $(filter a1,$(STEPPING)),a1-sources,$(if $(filter b0,$(STEPPING)),b0-sources))
 
+# settings of a stepping, $(1): A1 changes only metal on A0's layouts and keeps A0's settings, and
+# every later stepping reads its own folder, whose common files replace those of flow/common
+stepping_flow = $(if $(filter a0 a1,$(1)),flow,flow/$(1))
+stepping_common = $(firstword $(wildcard $(call stepping_flow,$(1))/common/$(2)) flow/common/$(2))
+
 include flow/flow.mk
 include flow/handoff.mk
 include tools/equivalence.mk

@@ -152,4 +152,4 @@ $(foreach p,$(PARTITIONS),$(eval $(call b0_view_rules,$(p),FF,)))
 
 # record of B0's spare cells, which a fresh base layout holds unused
 spares-b0: $(foreach level,$(B0_LEVELS),$(B0_BUILD)/$(level)/final.def) scripts/spare_record.py
-	$(PYTHON) scripts/spare_record.py --stepping B0 --build $(B0_BUILD) --record doc/spares_b0.rst $(B0_LEVELS)
+	$(PYTHON) scripts/spare_record.py --stepping B0 --build $(B0_BUILD) --flow $(call stepping_flow,b0) --record doc/spares_b0.rst $(B0_LEVELS)

@@ -6,7 +6,7 @@ HANDOFF_LEVELS := rri_bank rri_repack rri
 HANDOFF_PARTITIONS := rri_bank rri_repack
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/setup.tcl flow/common/libraries.tcl
+HANDOFF_SCRIPT := flow/common/handoff.tcl
 PYTHON ?= python3
 
 .PHONY: handoff pin-order pin-order-check xor
@@ -33,12 +33,16 @@ define handoff_sum
 @cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
+# the script and the settings that a stepping's views read: $(1) stepping, $(2) level
+handoff_settings = $(HANDOFF_SCRIPT) $(call stepping_common,$(1),setup.tcl) $(call stepping_common,$(1),libraries.tcl) \
+  $(call stepping_flow,$(1))/$(2)/setup.tcl
+
 # one session of the place-and-route tool on one stepping's layout: $(1) stepping, $(2) level,
 # $(3) layout folder, $(4) step settings, $(5) log name
 define handoff_session
 @mkdir -p build/handoff/$(1)/$(2)
-LEVEL=$(2) $(4) LAYOUT_DIR=$(3) HANDOFF_WORK=build/handoff_work/$(1)/$(2) PARTITION_VIEWS=build/handoff/$(1) \
-  $(PNR) flow/common/handoff.tcl > build/handoff_work/$(1)/$(2)/$(5).log 2>&1 || (tail -20 build/handoff_work/$(1)/$(2)/$(5).log; exit 1)
+LEVEL=$(2) $(4) LAYOUT_DIR=$(3) FLOW_DIR=$(call stepping_flow,$(1)) HANDOFF_WORK=build/handoff_work/$(1)/$(2) PARTITION_VIEWS=build/handoff/$(1) \
+  $(PNR) $(HANDOFF_SCRIPT) > build/handoff_work/$(1)/$(2)/$(5).log 2>&1 || (tail -20 build/handoff_work/$(1)/$(2)/$(5).log; exit 1)
 endef
 
 # $(1) stepping, $(2) level, $(3) layout folder, $(4) the level's partitions
@@ -67,7 +71,7 @@ build/handoff/$(1)/$(2)/$(2).v: build/handoff_work/$(1)/$(2)/netlist.sum
 	mv build/handoff_work/$(1)/$(2)/$(2).v $$@
 
 # the top is timed with the partitions' views of its own stepping
-build/handoff_work/$(1)/$(2)/views.sum: build/handoff_work/$(1)/$(2)/layout.sum $(HANDOFF_SCRIPTS) flow/$(2)/setup.tcl constraints/$(2)_func.sdc \
+build/handoff_work/$(1)/$(2)/views.sum: build/handoff_work/$(1)/$(2)/layout.sum $(call handoff_settings,$(1),$(2)) constraints/$(2)_func.sdc \
   $(foreach partition,$(4),$(foreach corner,$(HANDOFF_CORNERS),build/handoff/$(1)/$(partition)/$(partition)_$(corner).lib)) FORCE
 	$$(call handoff_sum,)
 
@@ -88,7 +92,7 @@ endef
 
 # the constraints of one mode as read on the routed tree
 define handoff_mode_rules
-build/handoff_work/$(1)/$(2)/sdc_$(5).sum: build/handoff_work/$(1)/$(2)/layout.sum $(HANDOFF_SCRIPTS) flow/$(2)/setup.tcl constraints/$(2)_$(5).sdc \
+build/handoff_work/$(1)/$(2)/sdc_$(5).sum: build/handoff_work/$(1)/$(2)/layout.sum $(call handoff_settings,$(1),$(2)) constraints/$(2)_$(5).sdc \
   $(foreach partition,$(4),$(foreach corner,$(HANDOFF_CORNERS),build/handoff/$(1)/$(partition)/$(partition)_$(corner).lib)) FORCE
 	$$(call handoff_sum,)
 

@@ -78,6 +78,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--def", dest="def_path", help="layout DEF (default BUILD/LEVEL/final.def)")
     parser.add_argument("--build", default="build", help="build folder that holds the partitions' abstracts")
+    parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
     style = parser.add_mutually_exclusive_group()
     style.add_argument("--rst", action="store_true", help="reStructuredText list tables")
     style.add_argument("--markdown", action="store_true", help="Markdown tables")
@@ -86,7 +87,7 @@ def main():
     def_path = arguments.def_path or stage_def(arguments.level, "final", arguments.build)
 
     try:
-        layout = load_level(arguments.level, def_path, arguments.build, liberty=True)
+        layout = load_level(arguments.level, def_path, arguments.build, liberty=True, flow=arguments.flow)
         netlist = Netlist(layout)
     except (OSError, KeyError, ValueError) as error:
         print(f"error: {error}", file=sys.stderr)

@@ -221,6 +221,7 @@ def main():
     parser.add_argument("--stage", default="final")
     parser.add_argument("--record", default="build/targets/spares.rst")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
     parser.add_argument("--stepping", choices=("a0", "a1", "b0"), default="a0")
     arguments = parser.parse_args()
 
@@ -230,7 +231,8 @@ def main():
         report = Report(level)
         result = None
         try:
-            layout = load_level(level, stage_def(level, arguments.stage, arguments.build), arguments.build, liberty=True)
+            layout = load_level(level, stage_def(level, arguments.stage, arguments.build), arguments.build, liberty=True,
+                                flow=arguments.flow)
             check_slvt(layout, report)
             result = check_spares(layout, report, arguments.stepping)
         except (OSError, KeyError, AttributeError, ZeroDivisionError) as error:

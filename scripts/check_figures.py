@@ -281,11 +281,11 @@ def check_block_power(runs, out, pending):
            f"{power:.2f} mW on the workload at TT in mode {mode}", f"at most {bars.BLOCK_POWER_MW:g} mW")
 
 
-def check_scan_hold(build, stage, out, pending):
+def check_scan_hold(build, flow, stage, out, pending):
     name = "scan hold cells"
     path = stage_def("rri_repack", stage, build)
     try:
-        on_scan, total, flops = scan_hold_cells(load_level("rri_repack", path, build))
+        on_scan, total, flops = scan_hold_cells(load_level("rri_repack", path, build, flow=flow))
     except (OSError, KeyError, AttributeError) as error:
         out.unmeasured(name, str(error) or type(error).__name__)
         return
@@ -356,6 +356,7 @@ def main():
     parser.add_argument("--stepping", choices=tuple(SUFFIXES), default="a0", help="A1 and B0 read the runs named LEVEL_a1 and LEVEL_b0")
     parser.add_argument("--measured", required=True, help="folder of the clock arrival and credit loop measurements")
     parser.add_argument("--build", default="build", help="folder of the stepping's layouts, for the scan hold cells of B0")
+    parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
     parser.add_argument("--stage", default="final")
     parser.add_argument("--flat", default="build/flat", help="folder of the stepping's flat timing, for B0")
     parser.add_argument("--flat-modes", default="func shift", help="modes of flat timing")
@@ -382,7 +383,7 @@ def main():
         reports.append(Report("rri"))
         check_block_power(runs, reports[-1], pending)
         reports.append(Report("rri_repack"))
-        check_scan_hold(arguments.build, arguments.stage, reports[-1], pending)
+        check_scan_hold(arguments.build, arguments.flow, arguments.stage, reports[-1], pending)
         check_setup_margin(runs, reports[-1], pending)
         reports.append(Report("all"))
         check_flat_setup(arguments.flat, arguments.flat_modes.split(), reports[-1], pending)

@@ -246,13 +246,14 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed or routed DEF (default build/LEVEL/place.def)")
     parser.add_argument("--routed", action="store_true", help="hold utilization to the band of a routed layout")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
     arguments = parser.parse_args()
     level = arguments.level
     def_path = arguments.def_path or f"{arguments.build}/{level}/place.def"
 
     report = Report(level)
     try:
-        layout = load_level(level, def_path, arguments.build, liberty=True)
+        layout = load_level(level, def_path, arguments.build, liberty=True, flow=arguments.flow)
         limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
     except (OSError, KeyError, AttributeError, tomllib.TOMLDecodeError) as error:
         report.unmeasured(f"layout {def_path}", str(error))

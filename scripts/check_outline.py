@@ -111,10 +111,12 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--stage", default="final")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
     arguments = parser.parse_args()
     report = Report(arguments.level)
     try:
-        layout = load_level(arguments.level, stage_def(arguments.level, arguments.stage, arguments.build), arguments.build)
+        layout = load_level(arguments.level, stage_def(arguments.level, arguments.stage, arguments.build), arguments.build,
+                            flow=arguments.flow)
     except (OSError, KeyError, AttributeError) as error:
         report.unmeasured(f"layout at {arguments.stage}", str(error))
         return 1

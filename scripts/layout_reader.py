@@ -159,16 +159,24 @@ def platform_dir():
     return os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 
 
-def load_level(level, def_path, build="build", liberty=False):
-    """Raise OSError when an input is missing, so that the caller reports the level as not measured."""
-    for path in (def_path, "flow/common/setup.tcl", f"flow/{level}/setup.tcl"):
+def common_file(flow, name):
+    """A stepping's own copy of a common flow file where it has one, as its flow takes it."""
+    own = f"{flow}/common/{name}"
+    return own if os.path.exists(own) else f"flow/common/{name}"
+
+
+def load_level(level, def_path, build="build", liberty=False, flow="flow"):
+    """Raise OSError when an input is missing, so that the caller reports the level as not measured.
+    flow is the stepping's settings folder, such as flow/b0."""
+    common = common_file(flow, "setup.tcl")
+    for path in (def_path, common, f"{flow}/{level}/setup.tcl"):
         if not os.path.exists(path):
             raise OSError(f"{path} is missing")
 
-    settings = read_tcl_settings("flow/common/setup.tcl")
-    settings.update(read_tcl_settings(f"flow/{level}/setup.tcl"))
-    if os.path.exists(f"flow/{level}/place.tcl"):
-        settings.update(read_tcl_settings(f"flow/{level}/place.tcl"))
+    settings = read_tcl_settings(common)
+    settings.update(read_tcl_settings(f"{flow}/{level}/setup.tcl"))
+    if os.path.exists(f"{flow}/{level}/place.tcl"):
+        settings.update(read_tcl_settings(f"{flow}/{level}/place.tcl"))
 
     platform = platform_dir()
     lefs = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + glob.glob(f"{platform}/lef/fakeregfile_64x64.lef")

@@ -52,9 +52,11 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--stage", default="final")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
     arguments = parser.parse_args()
 
-    layout = load_level(arguments.level, stage_def(arguments.level, arguments.stage, arguments.build), arguments.build)
+    layout = load_level(arguments.level, stage_def(arguments.level, arguments.stage, arguments.build), arguments.build,
+                        flow=arguments.flow)
     on_scan, total, flops = scan_hold_cells(layout)
     print(f"{arguments.level}: {on_scan} of {total} hold cells on the scan inputs of {flops} scan flops")
     return 0

@@ -173,6 +173,7 @@ def main():
     parser.add_argument("--a1", help="build folder of stepping A1 (build/a1)")
     parser.add_argument("--build", help="build folder of a stepping laid out afresh, recorded alone")
     parser.add_argument("--stepping", help="name of that stepping, such as B0")
+    parser.add_argument("--flow", default="flow", help="settings folder of that stepping, such as flow/b0")
     parser.add_argument("--record", help="doc/spares.rst, or doc/spares_STEPPING.rst for one stepping")
     arguments = parser.parse_args()
 
@@ -200,7 +201,7 @@ def main():
     try:
         for level in arguments.levels:
             if arguments.build:
-                layout = load_level(level, f"{arguments.build}/{level}/final.def", arguments.build)
+                layout = load_level(level, f"{arguments.build}/{level}/final.def", arguments.build, flow=arguments.flow)
                 lines += fresh_section(level, arguments.stepping, spare_use(layout), layout)
                 continue
             base_layout = load_level(level, f"{base}/{level}/final.def", base)

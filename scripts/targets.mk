@@ -3,6 +3,7 @@ BENCH_REPORT ?= build/signoff/rri$(stepping_suffix)/report.json
 SIGNOFF_RUNS ?= build/signoff
 TARGETS_DIR ?= build/targets$(stepping_suffix)
 TARGETS_BUILD ?= $(stepping_build)
+TARGETS_FLOW ?= $(call stepping_flow,$(STEPPING))
 PYTHON ?= python3
 
 TARGET_LEVELS := rri_bank rri_repack rri
@@ -17,10 +18,11 @@ targets:
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; \
 	for level in $(TARGET_LEVELS); do \
-	  $(PYTHON) scripts/check_outline.py $$level --stage $(STAGE) --build $(TARGETS_BUILD) || status=1; \
-	  $(PYTHON) scripts/check_floorplan.py $$level --def $(TARGETS_BUILD)/$$level/$(STAGE).def --build $(TARGETS_BUILD) $(if $(filter place,$(STAGE)),,--routed) || status=1; \
+	  $(PYTHON) scripts/check_outline.py $$level --stage $(STAGE) --build $(TARGETS_BUILD) --flow $(TARGETS_FLOW) || status=1; \
+	  $(PYTHON) scripts/check_floorplan.py $$level --def $(TARGETS_BUILD)/$$level/$(STAGE).def --build $(TARGETS_BUILD) --flow $(TARGETS_FLOW) $(if $(filter place,$(STAGE)),,--routed) || status=1; \
 	done; \
-	$(PYTHON) scripts/check_cells.py --stage $(STAGE) --build $(TARGETS_BUILD) --stepping $(STEPPING) --record $(TARGETS_DIR)/spares.rst $(TARGET_LEVELS) || status=1; \
+	$(PYTHON) scripts/check_cells.py --stage $(STAGE) --build $(TARGETS_BUILD) --stepping $(STEPPING) --flow $(TARGETS_FLOW) \
+	  --record $(TARGETS_DIR)/spares.rst $(TARGET_LEVELS) || status=1; \
 	for corner in $(ARRIVAL_CORNERS); do \
 	  out=$(TARGETS_DIR)/clock_insertion_$$corner.txt; \
 	  rm -f $$out; \
@@ -35,5 +37,5 @@ targets:
 	  $(PNR) scripts/credit_loop.tcl > $(TARGETS_DIR)/credit_loop.log 2>&1 \
 	  && grep -q "^credit loop:" $(TARGETS_DIR)/credit_loop.log || rm -f $(TARGETS_DIR)/credit_loop.txt; \
 	$(PYTHON) scripts/check_figures.py --bench $(BENCH_REPORT) --signoff $(SIGNOFF_RUNS) --stepping $(STEPPING) --measured $(TARGETS_DIR) \
-	  --build $(TARGETS_BUILD) --stage $(STAGE) --flat build/$(FLAT_NAME) --flat-modes "$(FLAT_MODES)" || status=1; \
+	  --build $(TARGETS_BUILD) --flow $(TARGETS_FLOW) --stage $(STAGE) --flat build/$(FLAT_NAME) --flat-modes "$(FLAT_MODES)" || status=1; \
 	exit $$status

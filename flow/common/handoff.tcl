@@ -1,5 +1,15 @@
-source flow/common/setup.tcl
-source flow/$level/setup.tcl
+# settings of the layout's own stepping, whose common files replace those of flow/common
+set flow_dir $::env(FLOW_DIR)
+proc common_file {name} {
+  global flow_dir
+  if {[file exists $flow_dir/common/$name]} {
+    return $flow_dir/common/$name
+  }
+  return flow/common/$name
+}
+
+source [common_file setup.tcl]
+source $flow_dir/$level/setup.tcl
 
 # the layout of one stepping, and the folder that takes the views until make moves them
 set layout_dir $::env(LAYOUT_DIR)
@@ -9,7 +19,7 @@ set work_dir $::env(HANDOFF_WORK)
 set views_dir $::env(PARTITION_VIEWS)
 set level_partitions [expr {$level eq "rri" ? $partitions : {}}]
 set partitions {}
-source flow/common/libraries.tcl
+source [common_file libraries.tcl]
 
 proc read_partition_views {corners} {
   global level_partitions views_dir
