@@ -9,6 +9,9 @@ PYTHON ?= python3
 TARGET_LEVELS := rri_bank rri_repack rri
 ARRIVAL_CORNERS := SS TT FF
 
+# steppings whose credit sample registers take their clock through a gate
+GATED_STEPPINGS := b0 w
+
 .PHONY: targets
 
 # every check runs to its end, and the recipe then fails if any item failed or was not measured
@@ -23,6 +26,7 @@ targets:
 	done; \
 	$(PYTHON) scripts/check_cells.py --stage $(STAGE) --build $(TARGETS_BUILD) --stepping $(STEPPING) --flow $(TARGETS_FLOW) \
 	  --record $(TARGETS_DIR)/spares.rst $(TARGET_LEVELS) || status=1; \
+	$(if $(filter $(STEPPING),$(GATED_STEPPINGS)),$(PYTHON) scripts/check_sample_gates.py $(TARGETS_BUILD)/rri_repack/final.v || status=1;) \
 	for corner in $(ARRIVAL_CORNERS); do \
 	  out=$(TARGETS_DIR)/clock_insertion_$$corner.txt; \
 	  rm -f $$out; \
