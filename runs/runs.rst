@@ -312,6 +312,15 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 
      - 
      - 
+   * - 015
+     - ``rri_repack_b0``
+     - check of the credit sample gates on the final netlist of run 013, 4 of 4 gated; exit 1 on a copy with the gates bypassed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - 016
      - every level of A0, A1 and B0
      - release history of releases 1.0, 1.1 and 1.2, from runs 005 to 014; no run of its own
