@@ -110,3 +110,15 @@ equivalence-b0: $(addprefix equivalence-b0-,$(EQUIVALENCE_B0_LEVELS))
 
 $(foreach level,$(EQUIVALENCE_B0_LEVELS),$(eval $(EQUIVALENCE_B0_DIR)/$(level)/job.yaml: build/b0/$(level)/synth.v))
 $(foreach level,$(EQUIVALENCE_B0_LEVELS),$(eval $(call equivalence_rules,$(EQUIVALENCE_B0_DIR)/$(level),$(level),build/b0/$(level)/final.v,$(EQUIVALENCE_B0_RTL),$(EQUIVALENCE_B0_RTL),build/b0/synth/$(level)/stages,$(EQUIVALENCE_B0_BUDGET_S),equivalence-b0-$(level),)))
+
+# derivative W: the final netlist of every level against B0's RTL, with B0's synthesis stages as
+# hints, since W lays out B0's netlists afresh
+EQUIVALENCE_W_DIR ?= build/equivalence_w
+EQUIVALENCE_W_BUDGET_S ?= 600
+EQUIVALENCE_W_LEVELS := rri_bank rri_repack rri
+
+.PHONY: equivalence-w
+equivalence-w: $(addprefix equivalence-w-,$(EQUIVALENCE_W_LEVELS))
+
+$(foreach level,$(EQUIVALENCE_W_LEVELS),$(eval $(EQUIVALENCE_W_DIR)/$(level)/job.yaml: build/b0/$(level)/synth.v))
+$(foreach level,$(EQUIVALENCE_W_LEVELS),$(eval $(call equivalence_rules,$(EQUIVALENCE_W_DIR)/$(level),$(level),build/w/$(level)/final.v,$(EQUIVALENCE_B0_RTL),$(EQUIVALENCE_B0_RTL),build/b0/synth/$(level)/stages,$(EQUIVALENCE_W_BUDGET_S),equivalence-w-$(level),)))
