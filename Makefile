@@ -2,21 +2,21 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := check
 
 # stepping whose final layouts flat timing, the target checks and the netlist simulations read:
-# a0 from build/, a1 from the ECO databases in build/a1, b0 from its own layouts in build/b0,
-# each into folders of its own
+# a0 from build/, a1 from the ECO databases in build/a1, b0 from its own layouts in build/b0 and
+# the derivative w, which has B0's RTL, from build/w, each into folders of its own
 STEPPING ?= a0
-ifeq ($(filter a0 a1 b0,$(STEPPING)),)
-$(error STEPPING is '$(STEPPING)', not a0, a1 or b0)
+ifeq ($(filter a0 a1 b0 w,$(STEPPING)),)
+$(error STEPPING is '$(STEPPING)', not a0, a1, b0 or w)
 endif
 stepping_suffix := $(if $(filter-out a0,$(STEPPING)),_$(STEPPING))
-stepping_build = $(if $(filter a1,$(STEPPING)),$(A1_BUILD),$(if $(filter b0,$(STEPPING)),$(B0_BUILD),build))
-stepping_sources = $(if $(filter a1,$(STEPPING)),$(A1_SOURCE_DIR),$(if $(filter b0,$(STEPPING)),$(B0_SOURCE_DIR)))
-stepping_sources_target = $(if $(filter a1,$(STEPPING)),a1-sources,$(if $(filter b0,$(STEPPING)),b0-sources))
+stepping_build = $(if $(filter a1,$(STEPPING)),$(A1_BUILD),$(if $(filter b0,$(STEPPING)),$(B0_BUILD),$(if $(filter w,$(STEPPING)),$(W_BUILD),build)))
+stepping_sources = $(if $(filter a1,$(STEPPING)),$(A1_SOURCE_DIR),$(if $(filter b0 w,$(STEPPING)),$(B0_SOURCE_DIR)))
+stepping_sources_target = $(if $(filter a1,$(STEPPING)),a1-sources,$(if $(filter b0 w,$(STEPPING)),b0-sources))
 
 # settings of a stepping, $(1): A1 changes only metal on A0's layouts and keeps A0's settings, and
 # every later stepping reads its own folder, whose common files replace those of flow/common
 stepping_flow = $(if $(filter a0 a1,$(1)),flow,flow/$(1))
-stepping_common = $(firstword $(wildcard $(call stepping_flow,$(1))/common/$(2)) flow/common/$(2))
+stepping_common = $(firstword $(wildcard $(call stepping_flow,$(1))/common/$(2) $(if $(filter w,$(1)),flow/b0/common/$(2))) flow/common/$(2))
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -30,6 +30,7 @@ include eco/a1.mk
 include eco/bench.mk
 include eco/credit_sweep.mk
 include b0/b0.mk
+include w/w.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -68,7 +69,17 @@ picture: build/rri/final.def $(PICTURE_LEFS) $(PICTURE_DEFS)
 	  PARTITION_LEFS="$(PICTURE_LEFS)" PARTITION_DEFS="$(PICTURE_DEFS)" \
 	  openroad -gui -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || (tail -20 build/picture.log; exit 1)
 
-.PHONY: signoff signoff-a0 signoff-a1 signoff-b0
+# the picture of W's routed top, drawn in the same way
+W_PICTURE_LEFS := $(W_BUILD)/rri_bank/rri_bank.lef $(W_BUILD)/rri_repack/rri_repack.lef
+W_PICTURE_DEFS := $(W_BUILD)/rri_bank/final.def $(W_BUILD)/rri_repack/final.def
+
+.PHONY: picture-w
+picture-w: $(W_BUILD)/rri/final.def $(W_PICTURE_LEFS) $(W_PICTURE_DEFS)
+	QT_QPA_PLATFORM=offscreen DEF=$(W_BUILD)/rri/final.def IMAGE=doc/images/rri_w_routed.png \
+	  PARTITION_LEFS="$(W_PICTURE_LEFS)" PARTITION_DEFS="$(W_PICTURE_DEFS)" \
+	  openroad -gui -exit scripts/layout_picture.tcl > $(W_BUILD)/picture.log 2>&1 || (tail -20 $(W_BUILD)/picture.log; exit 1)
+
+.PHONY: signoff signoff-a0 signoff-a1 signoff-b0 signoff-w
 
 # RELEASE=--release holds every level of both steppings to the sign-off command's release bars,
 # and RECORD=--record writes their figures into runs/signoff.csv
@@ -76,12 +87,14 @@ RELEASE ?=
 RECORD ?=
 
 # every stepping from its sources, A0 first since A1 starts at its final databases, then the
-# hand-off views of all three; every step runs, and the target fails at the end if any failed
+# derivative W and the hand-off views of all four; every step runs, and the target fails at the
+# end if any failed
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-a1 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	$(MAKE) --no-print-directory signoff-w || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -132,4 +145,21 @@ signoff-b0: b0
 	$(MAKE) --no-print-directory equivalence-b0 || status=1; \
 	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LAYOUTS=$(B0_BUILD) || status=1; \
 	$(MAKE) --no-print-directory spares-b0 || status=1; \
+	exit $$status
+
+# W: B0's netlists laid out again on the outline 180 um wide, the sign-off command on each level,
+# the project's own checks on its layouts, the equivalence of its final netlists with B0's RTL,
+# pin orders against W's own and its spare record
+signoff-w: w
+	@status=0; \
+	for level in rri_bank rri_repack rri; do \
+	  echo "sign-off $${level}_w from $$(date -u +%T)"; \
+	  $(SIGNOFF) run signoff/$${level}_w.toml -j $(JOBS) $(RELEASE) $(RECORD) --out build/signoff/$${level}_w || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing STEPPING=w || status=1; \
+	$(MAKE) --no-print-directory targets STAGE=final STEPPING=w || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=final STEPPING=w || status=1; \
+	$(MAKE) --no-print-directory equivalence-w || status=1; \
+	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LAYOUTS=$(W_BUILD) PIN_ORDER_SUFFIX=_w || status=1; \
+	$(MAKE) --no-print-directory spares-w || status=1; \
 	exit $$status

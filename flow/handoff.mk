@@ -1,7 +1,8 @@
-STEPPINGS ?= a0 a1 b0
+STEPPINGS ?= a0 a1 b0 w
 HANDOFF_LAYOUTS_a0 ?= build
 HANDOFF_LAYOUTS_a1 ?= build/a1
 HANDOFF_LAYOUTS_b0 ?= build/b0
+HANDOFF_LAYOUTS_w ?= build/w
 HANDOFF_LEVELS := rri_bank rri_repack rri
 HANDOFF_PARTITIONS := rri_bank rri_repack
 HANDOFF_CORNERS := SS TT FF
@@ -104,14 +105,17 @@ endef
 
 $(foreach stepping,$(STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(stepping),$(level),$(HANDOFF_LAYOUTS_$(stepping))/$(level),$(if $(filter rri,$(level)),$(HANDOFF_PARTITIONS))))))
 
-# pin order of the A0 layouts, and a check of any stepping's layouts against it
+# pin order of the A0 layouts, and a check of any stepping's layouts against it; the derivative W
+# has orders of its own, written from its layouts with PIN_ORDER_SUFFIX=_w
 PIN_ORDER_LAYOUTS ?= build
+PIN_ORDER_SUFFIX ?=
+PIN_ORDER_SOURCE := $(if $(filter _w,$(PIN_ORDER_SUFFIX)),$(HANDOFF_LAYOUTS_w),build)
 
 pin-order:
-	$(PYTHON) scripts/pin_order.py --layouts build $(HANDOFF_LEVELS)
+	$(PYTHON) scripts/pin_order.py --layouts $(PIN_ORDER_SOURCE) $(if $(PIN_ORDER_SUFFIX),--suffix $(PIN_ORDER_SUFFIX)) $(HANDOFF_LEVELS)
 
 pin-order-check:
-	$(PYTHON) scripts/pin_order.py --check --layouts $(PIN_ORDER_LAYOUTS) $(HANDOFF_LEVELS)
+	$(PYTHON) scripts/pin_order.py --check --layouts $(PIN_ORDER_LAYOUTS) $(if $(PIN_ORDER_SUFFIX),--suffix $(PIN_ORDER_SUFFIX)) $(HANDOFF_LEVELS)
 
 # every level is compared, and the target fails after the last one if any failed
 XOR_A ?= $(HANDOFF_LAYOUTS_a0)

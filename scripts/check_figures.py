@@ -15,7 +15,7 @@ import bars
 from layout_reader import Report, load_level, stage_def
 from scan_hold import scan_hold_cells
 
-SUFFIXES = {"a0": "", "a1": "_a1", "b0": "_b0"}
+SUFFIXES = {"a0": "", "a1": "_a1", "b0": "_b0", "w": "_w"}
 LEVELS = ("rri_bank", "rri_repack", "rri")
 PARTITIONS = ("rri_bank", "rri_repack")
 SRAM_MASTER = "fakeregfile_64x64"
@@ -259,7 +259,7 @@ def target(out, pending, key, name, passed, figure, bar):
     print(f"PENDING  {out.level:10}  {name:30}  {figure}  ({bar}, listed as {key})")
 
 
-def check_block_power(runs, out, pending):
+def check_block_power(runs, out, pending, stepping):
     name = "block power"
     report, reason = runs.get("rri")
     if not reason:
@@ -277,11 +277,11 @@ def check_block_power(runs, out, pending):
     if corner != "TT" or "test=workload" not in run.split():
         out.unmeasured(name, f"the {runs.name('rri')} report gives power on {run} at {corner}, not on the workload at TT")
         return
-    target(out, pending, "b0_power", name, power <= bars.BLOCK_POWER_MW,
+    target(out, pending, f"{stepping}_power", name, power <= bars.BLOCK_POWER_MW,
            f"{power:.2f} mW on the workload at TT in mode {mode}", f"at most {bars.BLOCK_POWER_MW:g} mW")
 
 
-def check_scan_hold(build, flow, stage, out, pending):
+def check_scan_hold(build, flow, stage, out, pending, stepping):
     name = "scan hold cells"
     path = stage_def("rri_repack", stage, build)
     try:
@@ -289,11 +289,11 @@ def check_scan_hold(build, flow, stage, out, pending):
     except (OSError, KeyError, AttributeError) as error:
         out.unmeasured(name, str(error) or type(error).__name__)
         return
-    target(out, pending, "b0_scan_hold_cells", name, on_scan <= bars.SCAN_HOLD_CELLS,
+    target(out, pending, f"{stepping}_scan_hold_cells", name, on_scan <= bars.SCAN_HOLD_CELLS,
            f"{on_scan} of {total} hold cells on the scan inputs of {flops} scan flops", f"at most {bars.SCAN_HOLD_CELLS}")
 
 
-def check_setup_margin(runs, out, pending):
+def check_setup_margin(runs, out, pending, stepping):
     name = "setup margin SS"
     report, reason = runs.get("rri_repack")
     if not reason:
@@ -320,11 +320,11 @@ def check_setup_margin(runs, out, pending):
         if match and found and match.group(1) == worst and abs(float(found.group(1)) - slacks[worst]) < 5e-4:
             path = f", {found.group(2)}"
     others = "".join(f"; {mode} {1000 * slacks[mode]:+.1f} ps" for mode in sorted(slacks) if mode != worst)
-    target(out, pending, "b0_setup_margin", name, 1000 * slacks[worst] >= bars.SETUP_MARGIN_PS,
+    target(out, pending, f"{stepping}_setup_margin", name, 1000 * slacks[worst] >= bars.SETUP_MARGIN_PS,
            f"{1000 * slacks[worst]:+.1f} ps in {worst}{path}{others}", f"at least {bars.SETUP_MARGIN_PS:g} ps")
 
 
-def check_flat_setup(folder, modes, out, pending):
+def check_flat_setup(folder, modes, out, pending, stepping):
     name = "flat setup margin SS"
     if not modes:
         out.unmeasured(name, "no mode of flat timing given")
@@ -345,7 +345,7 @@ def check_flat_setup(folder, modes, out, pending):
     # the session gives its slack in ns to three decimals, so the figure is good to 1 ps
     worst = min(slacks, key=slacks.get)
     others = "".join(f"; {mode} {slacks[mode]:+.0f} ps" for mode in modes if mode != worst)
-    target(out, pending, "b0_flat_setup", name, slacks[worst] >= bars.SETUP_MARGIN_PS,
+    target(out, pending, f"{stepping}_flat_setup", name, slacks[worst] >= bars.SETUP_MARGIN_PS,
            f"{slacks[worst]:+.0f} ps in {worst}{others}", f"at least {bars.SETUP_MARGIN_PS:g} ps")
 
 
@@ -377,16 +377,18 @@ def main():
     reports.append(Report("rri_repack"))
     check_credit_loop(f"{arguments.measured}/credit_loop.txt", runs, reports[-1], arguments.stepping)
 
-    if arguments.stepping == "b0":
+    # B0's four targets, which the derivative W, on B0's RTL, keeps under keys of its own
+    if arguments.stepping in ("b0", "w"):
+        stepping = arguments.stepping
         reports.append(Report("all"))
         pending = read_pending(arguments.pending, reports[-1])
         reports.append(Report("rri"))
-        check_block_power(runs, reports[-1], pending)
+        check_block_power(runs, reports[-1], pending, stepping)
         reports.append(Report("rri_repack"))
-        check_scan_hold(arguments.build, arguments.flow, arguments.stage, reports[-1], pending)
-        check_setup_margin(runs, reports[-1], pending)
+        check_scan_hold(arguments.build, arguments.flow, arguments.stage, reports[-1], pending, stepping)
+        check_setup_margin(runs, reports[-1], pending, stepping)
         reports.append(Report("all"))
-        check_flat_setup(arguments.flat, arguments.flat_modes.split(), reports[-1], pending)
+        check_flat_setup(arguments.flat, arguments.flat_modes.split(), reports[-1], pending, stepping)
     failures = sum(report.failures for report in reports)
     return 1 if failures else 0
 

@@ -6,13 +6,13 @@ import re
 import sys
 
 import bars
-from layout_reader import Report, box_of, load_level, stage_def
+from layout_reader import Report, box_of, load_level, read_tcl_settings, stage_def
 
 # repack south edge quarters, west to east
 BANK_QUARTERS = [0, 2, 3, 1]
 
 
-def check_channels(layout, report):
+def check_channels(layout, report, spine=True):
     boxes = {name: box_of(layout, name) for name in layout.blocks}
     if not boxes:
         report.unmeasured("partition channels", "the top holds no partition")
@@ -36,7 +36,7 @@ def check_channels(layout, report):
                            and min(box[3], across[1]) > max(box[1], across[0])]
                 kind = "east-west"
                 # the gap across the centre line between west and east partitions is the spine
-                if min(a[2], b[2]) <= centre <= max(a[0], b[0]):
+                if spine and min(a[2], b[2]) <= centre <= max(a[0], b[0]):
                     report.info(f"spine {first}-{second}", f"{gap:.2f} um", "the top's spine, outside the channel limit")
                     continue
             else:
@@ -106,12 +106,53 @@ def check_pins(layout, report):
                    *span[4], 1)
 
 
+def row_places(flow):
+    """Places of the banks and the repack partition in W's top, from its row settings."""
+    settings = read_tcl_settings(f"{flow}/common/row.tcl")
+    return float(settings["row_bank_x"]), float(settings["row_bank_pitch"]), float(settings["row_repack_x"])
+
+
+def bank_width(build):
+    text = open(f"{build}/rri_bank/rri_bank.lef").read()
+    return float(re.search(r"SIZE\s+([0-9.]+)\s+BY", text).group(1))
+
+
+def check_w(layout, report, flow, build):
+    """The derivative W: the exact width of the top, each bank's pins in the repack partition over
+    that bank, and the bank's spine pins on its south edge with M3 only between the stacks."""
+    die = layout.die
+    width = die[2] - die[0]
+    if layout.level == "rri":
+        wanted = float(layout.settings["die_width"])
+        report.item("outline width", abs(width - wanted) < 0.0005, f"{width:.3f} um", f"exactly {wanted:.3f} um")
+    elif layout.level == "rri_repack":
+        first, pitch, repack_x = row_places(flow)
+        span = bank_width(build)
+        for bank in range(4):
+            low = first + bank * pitch - repack_x
+            check_span(layout, report, f"bank{bank} over bank {bank}", rf"bank{bank}_", low, low + span, 0)
+    elif layout.level == "rri_bank":
+        check_span(layout, report, "spine pins on the south edge", r"(sp_pc|ctrl_clk|rst|scan_)", die[1], die[1] + 0.1, 1)
+        stacks = [box_of(layout, name) for name in layout.blocks]
+        if not stacks:
+            report.unmeasured("M3 pins between the stacks", "the bank holds no macros")
+            return
+        low = min(box[2] for box in stacks if box[0] < (die[0] + die[2]) / 2)
+        high = max(box[0] for box in stacks if box[0] > (die[0] + die[2]) / 2)
+        points = [(name, point) for name, (point, layers, special) in layout.pins.items() if not special and "M3" in layers]
+        outside = [name for name, point in points if not low <= point[0] / layout.units <= high]
+        report.item("M3 pins between the stacks", points and not outside,
+                    f"{len(points)} M3 pins" + (f", {len(outside)} over a stack such as {outside[0]}" if outside else ""),
+                    f"{low:.2f} to {high:.2f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
     parser.add_argument("--stage", default="final")
     parser.add_argument("--build", default="build")
     parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
+    parser.add_argument("--stepping", default="a0", help="w holds the derivative W to its own outline and pins")
     arguments = parser.parse_args()
     report = Report(arguments.level)
     try:
@@ -120,9 +161,15 @@ def main():
     except (OSError, KeyError, AttributeError) as error:
         report.unmeasured(f"layout at {arguments.stage}", str(error))
         return 1
-    if layout.level == "rri":
-        check_channels(layout, report)
-    check_pins(layout, report)
+    try:
+        if layout.level == "rri":
+            check_channels(layout, report, spine=arguments.stepping != "w")
+        if arguments.stepping == "w":
+            check_w(layout, report, arguments.flow, arguments.build)
+        else:
+            check_pins(layout, report)
+    except (OSError, KeyError, AttributeError, ValueError) as error:
+        report.unmeasured(f"outline of {arguments.stepping}", str(error))
     return 1 if report.failures else 0
 
 

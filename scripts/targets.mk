@@ -21,7 +21,7 @@ targets:
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; \
 	for level in $(TARGET_LEVELS); do \
-	  $(PYTHON) scripts/check_outline.py $$level --stage $(STAGE) --build $(TARGETS_BUILD) --flow $(TARGETS_FLOW) || status=1; \
+	  $(PYTHON) scripts/check_outline.py $$level --stage $(STAGE) --build $(TARGETS_BUILD) --flow $(TARGETS_FLOW) --stepping $(STEPPING) || status=1; \
 	  $(PYTHON) scripts/check_floorplan.py $$level --def $(TARGETS_BUILD)/$$level/$(STAGE).def --build $(TARGETS_BUILD) --flow $(TARGETS_FLOW) $(if $(filter place,$(STAGE)),,--routed) || status=1; \
 	done; \
 	$(PYTHON) scripts/check_cells.py --stage $(STAGE) --build $(TARGETS_BUILD) --stepping $(STEPPING) --flow $(TARGETS_FLOW) \

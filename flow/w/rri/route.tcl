@@ -1,0 +1,59 @@
+# hold cells on the DFI inputs
+# the hold cells that the clock stage put on the DFI inputs keep 20 to 45 ps more hold slack at FF
+# on the extracted top than the check asks for (run 013); after the route stage's repair they are
+# taken off or made smaller down to 12 ps, twice the flow's hold margin, for the final routing and
+# sign-off's extraction
+#
+# hold cells on the credit inputs
+# the top's check of a credit input reads the repack partition's hold requirement at its pin,
+# which already counts the partition's own hold cells for the same zero minimum delay, so the two
+# levels pad the one path twice: in flat timing of the record run of run 013 the credit paths kept
+# 20.6 to 26.7 ps of hold slack at FF, while the top's own check read 9.4 to 15.0 ps and flat
+# setup at SS was +13.5 ps on req0_credit, against B0's 20 ps. The top's credit hold cells are
+# trimmed down to 3 ps of the top's own check, which leaves flat timing's hold on these paths
+# above the flow's 6 ps margin
+set port_hold_trim {dfi_* 12 req?_credit 3}
+
+# spine pair buffers
+# repair keeps off the spine's buffers, so a pair buffer whose bank pin has a slower edge than its
+# limit on the extracted wires is made stronger here, and a pin that is still slow gets a buffer
+# of its own beside it; two of the 1,180 pair buffers were short by up to 24 ps, one of them
+# still by 6 ps at the strongest size
+set spine_sizes {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set spine_pin_buffer BUFx6f_ASAP7_75t_R
+proc slow_spine_pins {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach {- pin} [regexp -all -inline -line {^\s*(u_bank\d/\S+)\s} $text] {
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]]
+    if {[string match spine_* $driver]} {
+      lappend pins [list $pin $driver]
+    }
+  }
+  return $pins
+}
+foreach size $spine_sizes {
+  set drivers [lsort -unique [lmap slow [slow_spine_pins] {lindex $slow 1}]]
+  foreach driver $drivers {
+    unset_dont_touch [get_cells $driver]
+    replace_cell $driver $size
+    set_dont_touch [get_cells $driver]
+  }
+  puts "route: [llength $drivers] spine pair buffers made $size"
+}
+set slow_pins [slow_spine_pins]
+foreach slow $slow_pins {
+  lassign $slow pin driver
+  set net [get_nets -of_objects [get_pins $pin]]
+  unset_dont_touch $net
+  set box [[[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]] getBBox]
+  set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $spine_pin_buffer \
+    -location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 2.0}]] \
+    -buffer_name spine_pin -net_name spine_pin]
+  set_dont_touch $net
+  set_dont_touch [get_cells [get_full_name $buffer]]
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+}
+puts "route: [llength $slow_pins] slow bank pins given a buffer of their own"
