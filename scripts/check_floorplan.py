@@ -10,6 +10,9 @@ import tomllib
 import bars
 from layout_reader import Report, box_of, load_level, tcl_dict, tcl_list
 
+# half the manufacturing grid, in um, for comparisons of coordinates read back as floats
+GRID_TOLERANCE = 0.0005
+
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
@@ -66,8 +69,9 @@ def check_macros(layout, report):
             continue
         cell = box_of(layout, name)
         for block, box in boxes.items():
-            if (cell[0] < box[2] + halo and box[0] - halo < cell[2]
-                    and cell[1] < box[3] + halo and box[1] - halo < cell[3]):
+            # a cell that abuts the halo is outside it; the tolerance is below the 1 nm grid
+            if (cell[0] < box[2] + halo - GRID_TOLERANCE and box[0] - halo < cell[2] - GRID_TOLERANCE
+                    and cell[1] < box[3] + halo - GRID_TOLERANCE and box[1] - halo < cell[3] - GRID_TOLERANCE):
                 intruders.append((name, block))
                 break
     if layout.blocks:

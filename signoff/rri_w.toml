@@ -36,45 +36,47 @@ lib = { slow = "$w/rri_repack/rri_repack_SS.lib", typical = "$w/rri_repack/rri_r
 report = "build/signoff/rri_repack_w/report.json"
 
 # the chip grid meets each of the top's M9 straps at vias 40 um apart, on rows of its own for
-# VDD and VSS, so the drop is taken from those points and not from the whole strap
+# VDD and VSS 20 um apart, so the drop is taken from those points and not from the whole strap;
+# the VSS rows start at the south edge, under the south strip, whose VSS drop read 1.5001% with
+# rows from 32.45 um
 [power]
 # written by scripts/ir_sources.py from build/w/rri/final.def: every vertical M9 strap,
-# a point every 40 um, VDD from y = 12.45 and VSS from y = 32.45
+# a point every 40 um, VDD from y = 22.45 and VSS from y = 2.45
 sources.VDD = [
-  ["M9", 10.76, 12.45], ["M9", 10.76, 52.45], ["M9", 10.76, 92.45], ["M9", 10.76, 132.45], ["M9", 10.76, 172.45], ["M9", 10.76, 212.45], ["M9", 10.76, 252.45],
-  ["M9", 21.56, 12.45], ["M9", 21.56, 52.45], ["M9", 21.56, 92.45], ["M9", 21.56, 132.45], ["M9", 21.56, 172.45], ["M9", 21.56, 212.45], ["M9", 21.56, 252.45],
-  ["M9", 32.36, 12.45], ["M9", 32.36, 52.45], ["M9", 32.36, 92.45], ["M9", 32.36, 132.45], ["M9", 32.36, 172.45], ["M9", 32.36, 212.45], ["M9", 32.36, 252.45],
-  ["M9", 43.16, 12.45], ["M9", 43.16, 52.45], ["M9", 43.16, 92.45], ["M9", 43.16, 132.45], ["M9", 43.16, 172.45], ["M9", 43.16, 212.45], ["M9", 43.16, 252.45],
-  ["M9", 53.96, 12.45], ["M9", 53.96, 52.45], ["M9", 53.96, 92.45], ["M9", 53.96, 132.45], ["M9", 53.96, 172.45], ["M9", 53.96, 212.45], ["M9", 53.96, 252.45],
-  ["M9", 64.76, 12.45], ["M9", 64.76, 52.45], ["M9", 64.76, 92.45], ["M9", 64.76, 132.45], ["M9", 64.76, 172.45], ["M9", 64.76, 212.45], ["M9", 64.76, 252.45],
-  ["M9", 75.56, 12.45], ["M9", 75.56, 52.45], ["M9", 75.56, 92.45], ["M9", 75.56, 132.45], ["M9", 75.56, 172.45], ["M9", 75.56, 212.45], ["M9", 75.56, 252.45],
-  ["M9", 86.36, 12.45], ["M9", 86.36, 52.45], ["M9", 86.36, 92.45], ["M9", 86.36, 132.45], ["M9", 86.36, 172.45], ["M9", 86.36, 212.45], ["M9", 86.36, 252.45],
-  ["M9", 97.16, 12.45], ["M9", 97.16, 52.45], ["M9", 97.16, 92.45], ["M9", 97.16, 132.45], ["M9", 97.16, 172.45], ["M9", 97.16, 212.45], ["M9", 97.16, 252.45],
-  ["M9", 107.96, 12.45], ["M9", 107.96, 52.45], ["M9", 107.96, 92.45], ["M9", 107.96, 132.45], ["M9", 107.96, 172.45], ["M9", 107.96, 212.45], ["M9", 107.96, 252.45],
-  ["M9", 118.76, 12.45], ["M9", 118.76, 52.45], ["M9", 118.76, 92.45], ["M9", 118.76, 132.45], ["M9", 118.76, 172.45], ["M9", 118.76, 212.45], ["M9", 118.76, 252.45],
-  ["M9", 129.56, 12.45], ["M9", 129.56, 52.45], ["M9", 129.56, 92.45], ["M9", 129.56, 132.45], ["M9", 129.56, 172.45], ["M9", 129.56, 212.45], ["M9", 129.56, 252.45],
-  ["M9", 140.36, 12.45], ["M9", 140.36, 52.45], ["M9", 140.36, 92.45], ["M9", 140.36, 132.45], ["M9", 140.36, 172.45], ["M9", 140.36, 212.45], ["M9", 140.36, 252.45],
-  ["M9", 151.16, 12.45], ["M9", 151.16, 52.45], ["M9", 151.16, 92.45], ["M9", 151.16, 132.45], ["M9", 151.16, 172.45], ["M9", 151.16, 212.45], ["M9", 151.16, 252.45],
-  ["M9", 161.96, 12.45], ["M9", 161.96, 52.45], ["M9", 161.96, 92.45], ["M9", 161.96, 132.45], ["M9", 161.96, 172.45], ["M9", 161.96, 212.45], ["M9", 161.96, 252.45],
-  ["M9", 172.76, 12.45], ["M9", 172.76, 52.45], ["M9", 172.76, 92.45], ["M9", 172.76, 132.45], ["M9", 172.76, 172.45], ["M9", 172.76, 212.45], ["M9", 172.76, 252.45],
+  ["M9", 10.76, 22.45], ["M9", 10.76, 62.45], ["M9", 10.76, 102.45], ["M9", 10.76, 142.45], ["M9", 10.76, 182.45], ["M9", 10.76, 222.45], ["M9", 10.76, 262.45],
+  ["M9", 21.56, 22.45], ["M9", 21.56, 62.45], ["M9", 21.56, 102.45], ["M9", 21.56, 142.45], ["M9", 21.56, 182.45], ["M9", 21.56, 222.45], ["M9", 21.56, 262.45],
+  ["M9", 32.36, 22.45], ["M9", 32.36, 62.45], ["M9", 32.36, 102.45], ["M9", 32.36, 142.45], ["M9", 32.36, 182.45], ["M9", 32.36, 222.45], ["M9", 32.36, 262.45],
+  ["M9", 43.16, 22.45], ["M9", 43.16, 62.45], ["M9", 43.16, 102.45], ["M9", 43.16, 142.45], ["M9", 43.16, 182.45], ["M9", 43.16, 222.45], ["M9", 43.16, 262.45],
+  ["M9", 53.96, 22.45], ["M9", 53.96, 62.45], ["M9", 53.96, 102.45], ["M9", 53.96, 142.45], ["M9", 53.96, 182.45], ["M9", 53.96, 222.45], ["M9", 53.96, 262.45],
+  ["M9", 64.76, 22.45], ["M9", 64.76, 62.45], ["M9", 64.76, 102.45], ["M9", 64.76, 142.45], ["M9", 64.76, 182.45], ["M9", 64.76, 222.45], ["M9", 64.76, 262.45],
+  ["M9", 75.56, 22.45], ["M9", 75.56, 62.45], ["M9", 75.56, 102.45], ["M9", 75.56, 142.45], ["M9", 75.56, 182.45], ["M9", 75.56, 222.45], ["M9", 75.56, 262.45],
+  ["M9", 86.36, 22.45], ["M9", 86.36, 62.45], ["M9", 86.36, 102.45], ["M9", 86.36, 142.45], ["M9", 86.36, 182.45], ["M9", 86.36, 222.45], ["M9", 86.36, 262.45],
+  ["M9", 97.16, 22.45], ["M9", 97.16, 62.45], ["M9", 97.16, 102.45], ["M9", 97.16, 142.45], ["M9", 97.16, 182.45], ["M9", 97.16, 222.45], ["M9", 97.16, 262.45],
+  ["M9", 107.96, 22.45], ["M9", 107.96, 62.45], ["M9", 107.96, 102.45], ["M9", 107.96, 142.45], ["M9", 107.96, 182.45], ["M9", 107.96, 222.45], ["M9", 107.96, 262.45],
+  ["M9", 118.76, 22.45], ["M9", 118.76, 62.45], ["M9", 118.76, 102.45], ["M9", 118.76, 142.45], ["M9", 118.76, 182.45], ["M9", 118.76, 222.45], ["M9", 118.76, 262.45],
+  ["M9", 129.56, 22.45], ["M9", 129.56, 62.45], ["M9", 129.56, 102.45], ["M9", 129.56, 142.45], ["M9", 129.56, 182.45], ["M9", 129.56, 222.45], ["M9", 129.56, 262.45],
+  ["M9", 140.36, 22.45], ["M9", 140.36, 62.45], ["M9", 140.36, 102.45], ["M9", 140.36, 142.45], ["M9", 140.36, 182.45], ["M9", 140.36, 222.45], ["M9", 140.36, 262.45],
+  ["M9", 151.16, 22.45], ["M9", 151.16, 62.45], ["M9", 151.16, 102.45], ["M9", 151.16, 142.45], ["M9", 151.16, 182.45], ["M9", 151.16, 222.45], ["M9", 151.16, 262.45],
+  ["M9", 161.96, 22.45], ["M9", 161.96, 62.45], ["M9", 161.96, 102.45], ["M9", 161.96, 142.45], ["M9", 161.96, 182.45], ["M9", 161.96, 222.45], ["M9", 161.96, 262.45],
+  ["M9", 172.76, 22.45], ["M9", 172.76, 62.45], ["M9", 172.76, 102.45], ["M9", 172.76, 142.45], ["M9", 172.76, 182.45], ["M9", 172.76, 222.45], ["M9", 172.76, 262.45],
 ]
 sources.VSS = [
-  ["M9", 7.56, 32.45], ["M9", 7.56, 72.45], ["M9", 7.56, 112.45], ["M9", 7.56, 152.45], ["M9", 7.56, 192.45], ["M9", 7.56, 232.45], ["M9", 7.56, 272.45],
-  ["M9", 18.36, 32.45], ["M9", 18.36, 72.45], ["M9", 18.36, 112.45], ["M9", 18.36, 152.45], ["M9", 18.36, 192.45], ["M9", 18.36, 232.45], ["M9", 18.36, 272.45],
-  ["M9", 29.16, 32.45], ["M9", 29.16, 72.45], ["M9", 29.16, 112.45], ["M9", 29.16, 152.45], ["M9", 29.16, 192.45], ["M9", 29.16, 232.45], ["M9", 29.16, 272.45],
-  ["M9", 39.96, 32.45], ["M9", 39.96, 72.45], ["M9", 39.96, 112.45], ["M9", 39.96, 152.45], ["M9", 39.96, 192.45], ["M9", 39.96, 232.45], ["M9", 39.96, 272.45],
-  ["M9", 50.76, 32.45], ["M9", 50.76, 72.45], ["M9", 50.76, 112.45], ["M9", 50.76, 152.45], ["M9", 50.76, 192.45], ["M9", 50.76, 232.45], ["M9", 50.76, 272.45],
-  ["M9", 61.56, 32.45], ["M9", 61.56, 72.45], ["M9", 61.56, 112.45], ["M9", 61.56, 152.45], ["M9", 61.56, 192.45], ["M9", 61.56, 232.45], ["M9", 61.56, 272.45],
-  ["M9", 72.36, 32.45], ["M9", 72.36, 72.45], ["M9", 72.36, 112.45], ["M9", 72.36, 152.45], ["M9", 72.36, 192.45], ["M9", 72.36, 232.45], ["M9", 72.36, 272.45],
-  ["M9", 83.16, 32.45], ["M9", 83.16, 72.45], ["M9", 83.16, 112.45], ["M9", 83.16, 152.45], ["M9", 83.16, 192.45], ["M9", 83.16, 232.45], ["M9", 83.16, 272.45],
-  ["M9", 93.96, 32.45], ["M9", 93.96, 72.45], ["M9", 93.96, 112.45], ["M9", 93.96, 152.45], ["M9", 93.96, 192.45], ["M9", 93.96, 232.45], ["M9", 93.96, 272.45],
-  ["M9", 104.76, 32.45], ["M9", 104.76, 72.45], ["M9", 104.76, 112.45], ["M9", 104.76, 152.45], ["M9", 104.76, 192.45], ["M9", 104.76, 232.45], ["M9", 104.76, 272.45],
-  ["M9", 115.56, 32.45], ["M9", 115.56, 72.45], ["M9", 115.56, 112.45], ["M9", 115.56, 152.45], ["M9", 115.56, 192.45], ["M9", 115.56, 232.45], ["M9", 115.56, 272.45],
-  ["M9", 126.36, 32.45], ["M9", 126.36, 72.45], ["M9", 126.36, 112.45], ["M9", 126.36, 152.45], ["M9", 126.36, 192.45], ["M9", 126.36, 232.45], ["M9", 126.36, 272.45],
-  ["M9", 137.16, 32.45], ["M9", 137.16, 72.45], ["M9", 137.16, 112.45], ["M9", 137.16, 152.45], ["M9", 137.16, 192.45], ["M9", 137.16, 232.45], ["M9", 137.16, 272.45],
-  ["M9", 147.96, 32.45], ["M9", 147.96, 72.45], ["M9", 147.96, 112.45], ["M9", 147.96, 152.45], ["M9", 147.96, 192.45], ["M9", 147.96, 232.45], ["M9", 147.96, 272.45],
-  ["M9", 158.76, 32.45], ["M9", 158.76, 72.45], ["M9", 158.76, 112.45], ["M9", 158.76, 152.45], ["M9", 158.76, 192.45], ["M9", 158.76, 232.45], ["M9", 158.76, 272.45],
-  ["M9", 169.56, 32.45], ["M9", 169.56, 72.45], ["M9", 169.56, 112.45], ["M9", 169.56, 152.45], ["M9", 169.56, 192.45], ["M9", 169.56, 232.45], ["M9", 169.56, 272.45],
+  ["M9", 7.56, 2.45], ["M9", 7.56, 42.45], ["M9", 7.56, 82.45], ["M9", 7.56, 122.45], ["M9", 7.56, 162.45], ["M9", 7.56, 202.45], ["M9", 7.56, 242.45], ["M9", 7.56, 282.45],
+  ["M9", 18.36, 2.45], ["M9", 18.36, 42.45], ["M9", 18.36, 82.45], ["M9", 18.36, 122.45], ["M9", 18.36, 162.45], ["M9", 18.36, 202.45], ["M9", 18.36, 242.45], ["M9", 18.36, 282.45],
+  ["M9", 29.16, 2.45], ["M9", 29.16, 42.45], ["M9", 29.16, 82.45], ["M9", 29.16, 122.45], ["M9", 29.16, 162.45], ["M9", 29.16, 202.45], ["M9", 29.16, 242.45], ["M9", 29.16, 282.45],
+  ["M9", 39.96, 2.45], ["M9", 39.96, 42.45], ["M9", 39.96, 82.45], ["M9", 39.96, 122.45], ["M9", 39.96, 162.45], ["M9", 39.96, 202.45], ["M9", 39.96, 242.45], ["M9", 39.96, 282.45],
+  ["M9", 50.76, 2.45], ["M9", 50.76, 42.45], ["M9", 50.76, 82.45], ["M9", 50.76, 122.45], ["M9", 50.76, 162.45], ["M9", 50.76, 202.45], ["M9", 50.76, 242.45], ["M9", 50.76, 282.45],
+  ["M9", 61.56, 2.45], ["M9", 61.56, 42.45], ["M9", 61.56, 82.45], ["M9", 61.56, 122.45], ["M9", 61.56, 162.45], ["M9", 61.56, 202.45], ["M9", 61.56, 242.45], ["M9", 61.56, 282.45],
+  ["M9", 72.36, 2.45], ["M9", 72.36, 42.45], ["M9", 72.36, 82.45], ["M9", 72.36, 122.45], ["M9", 72.36, 162.45], ["M9", 72.36, 202.45], ["M9", 72.36, 242.45], ["M9", 72.36, 282.45],
+  ["M9", 83.16, 2.45], ["M9", 83.16, 42.45], ["M9", 83.16, 82.45], ["M9", 83.16, 122.45], ["M9", 83.16, 162.45], ["M9", 83.16, 202.45], ["M9", 83.16, 242.45], ["M9", 83.16, 282.45],
+  ["M9", 93.96, 2.45], ["M9", 93.96, 42.45], ["M9", 93.96, 82.45], ["M9", 93.96, 122.45], ["M9", 93.96, 162.45], ["M9", 93.96, 202.45], ["M9", 93.96, 242.45], ["M9", 93.96, 282.45],
+  ["M9", 104.76, 2.45], ["M9", 104.76, 42.45], ["M9", 104.76, 82.45], ["M9", 104.76, 122.45], ["M9", 104.76, 162.45], ["M9", 104.76, 202.45], ["M9", 104.76, 242.45], ["M9", 104.76, 282.45],
+  ["M9", 115.56, 2.45], ["M9", 115.56, 42.45], ["M9", 115.56, 82.45], ["M9", 115.56, 122.45], ["M9", 115.56, 162.45], ["M9", 115.56, 202.45], ["M9", 115.56, 242.45], ["M9", 115.56, 282.45],
+  ["M9", 126.36, 2.45], ["M9", 126.36, 42.45], ["M9", 126.36, 82.45], ["M9", 126.36, 122.45], ["M9", 126.36, 162.45], ["M9", 126.36, 202.45], ["M9", 126.36, 242.45], ["M9", 126.36, 282.45],
+  ["M9", 137.16, 2.45], ["M9", 137.16, 42.45], ["M9", 137.16, 82.45], ["M9", 137.16, 122.45], ["M9", 137.16, 162.45], ["M9", 137.16, 202.45], ["M9", 137.16, 242.45], ["M9", 137.16, 282.45],
+  ["M9", 147.96, 2.45], ["M9", 147.96, 42.45], ["M9", 147.96, 82.45], ["M9", 147.96, 122.45], ["M9", 147.96, 162.45], ["M9", 147.96, 202.45], ["M9", 147.96, 242.45], ["M9", 147.96, 282.45],
+  ["M9", 158.76, 2.45], ["M9", 158.76, 42.45], ["M9", 158.76, 82.45], ["M9", 158.76, 122.45], ["M9", 158.76, 162.45], ["M9", 158.76, 202.45], ["M9", 158.76, 242.45], ["M9", 158.76, 282.45],
+  ["M9", 169.56, 2.45], ["M9", 169.56, 42.45], ["M9", 169.56, 82.45], ["M9", 169.56, 122.45], ["M9", 169.56, 162.45], ["M9", 169.56, 202.45], ["M9", 169.56, 242.45], ["M9", 169.56, 282.45],
 ]
 
 [[inserted]]

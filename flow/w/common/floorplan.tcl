@@ -57,6 +57,28 @@ if {$die_area > $goal} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# rows that a level leaves to wires, with the taps on them
+if {[info exists wire_columns]} {
+  set removed 0
+  foreach column $wire_columns {
+    lassign $column x0 y0 x1 y1
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbRow_destroy $row
+        incr removed
+      }
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  puts "floorplan: $removed rows left to wires"
+}
+
 # scan flops
 swap_scan_flops
 

@@ -38,6 +38,17 @@ foreach bank {0 1 2 3} {
 }
 place_macro -macro_name u_repack -location [list $row_repack_x $repack_y] -orientation R0
 
+# the core beside the bank row, 4.3 um on the west and 3.8 um on the east, is left to wires: a
+# spare cluster does not fit its short rows, and repair's buffers that stood there were up to
+# 42.8 um from one against the 20 um allowed, so its rows and their taps are removed once the
+# taps stand
+set west_bank [[$block findInst u_bank0] getBBox]
+set east_bank [[$block findInst u_bank3] getBBox]
+set core [$block getCoreArea]
+set wire_columns [list \
+  [list [$core xMin] [$west_bank yMin] [$west_bank xMin] [$west_bank yMax]] \
+  [list [$east_bank xMax] [$east_bank yMin] [$core xMax] [$east_bank yMax]]]
+
 # pins
 # pseudo-channel 0 takes the west half of the south edge and pseudo-channel 1 the east half, the
 # requester ports run west to east in port order, and on the west edge the slot release stands

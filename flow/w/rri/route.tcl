@@ -15,21 +15,29 @@
 set port_hold_trim {dfi_* 12 req?_credit 3}
 
 # spine pair buffers
-# repair keeps off the spine's buffers, so a pair buffer whose bank pin has a slower edge than its
-# limit on the extracted wires is made stronger here, and a pin that is still slow gets a buffer
-# of its own beside it; two of the 1,180 pair buffers were short by up to 24 ps, one of them
-# still by 6 ps at the strongest size
+# repair keeps off the spine's buffers, so a pair buffer with a bank pin whose edge is slower than
+# the bound on the extracted wires is made stronger here, and a pin that is still slow gets a
+# buffer of its own beside it. The bound lies under the banks' lowest pin limit of 167 ps, since
+# the final extraction reads a little slower than the router's: in W's first layouts a few of the
+# 1,180 pair buffers were short by up to 24 ps, one of them still by 6 ps at the strongest size,
+# and one pin by 0.5 ps after the step with the limits themselves as its bound
+set spine_slew_bound 150.0
 set spine_sizes {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set spine_pin_buffer BUFx6f_ASAP7_75t_R
 proc slow_spine_pins {} {
-  with_output_to_variable text {
-    report_check_types -max_slew -violators
-  }
+  global block spine_slew_bound
   set pins {}
-  foreach {- pin} [regexp -all -inline -line {^\s*(u_bank\d/\S+)\s} $text] {
-    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]]
-    if {[string match spine_* $driver]} {
-      lappend pins [list $pin $driver]
+  foreach inst [$block getInsts] {
+    if {![string match spine_pair* [$inst getName]]} continue
+    set driver [$inst getName]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $spine_slew_bound} {
+        lappend pins [list $name $driver]
+      }
     }
   }
   return $pins
@@ -46,10 +54,11 @@ foreach size $spine_sizes {
 set slow_pins [slow_spine_pins]
 foreach slow $slow_pins {
   lassign $slow pin driver
-  set net [get_nets -of_objects [get_pins $pin]]
+  set pin_name [string map {[ \\[ ] \\]} $pin]
+  set net [get_nets -of_objects [get_pins $pin_name]]
   unset_dont_touch $net
   set box [[[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]] getBBox]
-  set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $spine_pin_buffer \
+  set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $spine_pin_buffer \
     -location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 2.0}]] \
     -buffer_name spine_pin -net_name spine_pin]
   set_dont_touch $net
