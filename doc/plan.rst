@@ -645,7 +645,7 @@ Level balance
 
 The balance runs in the top's route stage, after detailed routing, on the router's own extraction at SS. It takes each level's mean as the clock arrival at the partition's pin plus the mean insertion of its view, and for the top as the mean over its own flops. A level whose mean lies more than the window W = 20 ps before the latest level's is moved to the middle of the window, 10 ps before the latest, by the size of the buffer that drives its clock: the buffer at the partition's pin, or for the top each leaf buffer of its flops. The sizes BUFx4 to BUFx24 (RVT) give arrivals no more than s = 7 ps apart at SS, so the level lands within s/2 of the middle of the window. Only where sizing cannot reach it does a BUFx12f stage come in ahead of the pin, after which every driver on the way is sized again. Resizing one driver changes the load on the tree ahead of its neighbours, so the levels are measured again and the balance repeats, at most three times, until none lies outside the window. Levels inside the window are not moved, because a later top register takes the same time off the budgets of its input ports.
 
-After the balance every level lies within W of the latest on the router's extraction. The two extractions disagree by a nearly equal amount at every level: sign-off's read each level 8.7 to 13.9 ps earlier than the router's, so they differ by e = 5.2 ps between levels. The widest spread that the rule can leave at sign-off is therefore W + e = 25.2 ps at SS, under the 30 ps bar. At TT and FF both the spread and the error scale down with the cell delays. The earlier rule added whole 40 ps buffers on the placement estimate, whose error between levels was 15 ps, and left 31.3 ps.
+After the balance every level lies within W of the latest on the router's extraction. The two extractions disagree by a nearly equal amount at every level: sign-off's read each level 8.7 to 13.9 ps earlier than the router's, so they differ by e = 5.2 ps between levels. The widest spread that the rule can leave at sign-off is therefore W + e = 25.2 ps at SS, under the 30 ps bar. The rule holds the spread at SS only. The spread does not scale down with the cell delays at TT and FF: in B0's release layout it was 11.9 ps at SS, 15.8 ps at TT and 20.5 ps at FF, because the repack partition's mean moves later against the top's from SS to FF (Falun-RRI run record 013). Derivative W therefore balances on the means at SS and FF together (section Derivative W, Clocks). The earlier rule added whole 40 ps buffers on the placement estimate, whose error between levels was 15 ps, and left 31.3 ps.
 
 .. list-table:: Levels' means in ps on sign-off's extraction, top layout of the balance on extraction
    :header-rows: 1
@@ -911,6 +911,176 @@ B0 is held to every target of A0 and A1, and to the four targets below, which ``
      - +6.1 ps
      - at least 20 ps
      - +27 ps
+
+
+Derivative W
+------------
+
+W is B0's function and RTL laid out again on an outline exactly 180.000 um wide, so that the block abuts a PHY whose channel pitch is 180 um, with the DFI pins across its south edge. The four banks stand side by side in one row, and the repack partition spans the full width above them. W has B0's RTL, limits, port budgets, clocks, modes, scan chains, clock gates and spare-cell rules, and its levels are ``rri_bank_w``, ``rri_repack_w`` and ``rri_w``. Its flow settings are B0's except where ``flow/w`` has a file of its own, and its stages run in a folder of their own (``build/w``), so no input of an A0, A1 or B0 stage changes. W's netlists are B0's synthesized netlists.
+
+Outline
+~~~~~~~
+
+The bank keeps A0's outline, 37.896 x 144.72 um (5,484.3 um2 against the goal of 5,485), because one more site column would exceed the goal. B0's synthesis gives the bank 938.3 um2 of counted area.
+
+The repack partition has no macros, so its outline follows from its counted area alone, 8,444.3 um2 in B0's synthesis. At a wide shape its margin ring is larger than at A0's, about 590 against 581 um2, and a shape that spans the full 175.68 um at 361 rows comes out over the goal of 17,490 um2 (175.68 x 99.63 = 17,503 um2). The width is therefore chosen together with the row count, in whole sites and rows, so that the die stays within the goal and the core holds the counted area at no more than 50%. Of the widths that fit between the top's margins, 3,210 sites with 361 rows give the shortest die. W's floorplan scripts stop when an outline exceeds its level's goal or when a partition's counted area exceeds its start utilization.
+
+.. list-table:: Outline derivation of derivative W
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Size
+     - Derivation
+     - Result (um)
+   * - bank outline
+     - A0's, unchanged
+     - 37.896 x 144.72
+   * - repack core width
+     - 3,210 sites of 0.054 um
+     - 173.34
+   * - repack core height
+     - 8,444.3 / (0.50 x 173.34) = 97.44, rounded up to 361 rows of 0.27 um
+     - 97.47
+   * - repack outline
+     - core and margins of 1.08 um; 17,485.1 um2 at 49.98%, which stays at or under 50% up to 8,447.7 um2
+     - 175.5 x 99.63
+   * - top width
+     - exactly 180.000; the core takes 3,253 sites (175.662 um) from 2.16 um, and the east margin is 2.178 um
+     - 180.000
+   * - top height
+     - 2.16 margin and 30.24 south strip to the bank row at y = 32.4, 144.72 bank row and 5.4 channel to the repack partition at y = 182.544 (rounded up to the M4 track), 99.63 repack and 5.4 north strip, the core rounded up to 1,058 rows, and 2.16 margin
+     - 289.98
+   * - top area
+     - 180.000 x 289.98, against A0's 55,620 um2
+     - 52,196.4 um2
+
+A top outline wider than 180.000 um would overlap the neighbouring channel at the 180 um pitch, so the rounding to sites is taken up in the top's east margin and never in its width. W's outline check reads the width from the final layout and holds it to 180.000 um exactly.
+
+Regions
+~~~~~~~
+
+.. list-table:: Regions of W, south to north
+   :header-rows: 1
+   :widths: 24 54 22
+
+   * - Region
+     - Place and contents
+     - Height (um)
+   * - top, south strip
+     - full width. DFI capture registers next to the DFI pins, the eight encoders and the checks, the spine launch registers and the distribution to the banks; the register slave, the reset synchronizers and the register block at its west end, next to the AHB-Lite and reset pins
+     - 30.24
+   * - ``u_bank0`` to ``u_bank3``
+     - one row, west to east, at x = 6.48 + 43.2 b, with channels of 5.304 um between them
+     - 144.72
+   * - channel
+     - between the bank row and the repack partition; the release holding registers and the bank event registers above their banks, the release merge and its output register at the west end, next to the ``rel_*`` pins
+     - 5.424
+   * - ``u_repack``
+     - full width, 175.5 um, from x = 2.304 um
+     - 99.63
+   * - top, north strip
+     - full width, requester port buffers
+     - 5.4
+
+Every partition stands in R0. The bank pitch of 43.2 um is a multiple of 0.144 um, the common pitch of the M3 and M5 tracks, and of 5.4 um, the pitch of the supply straps, so every bank meets the top's tracks and straps at the same offsets, and one pin order serves all four. From x = 6.48 um the top's M5 straps fall on the bank's own, which the bank's pins keep off. The repack partition at x = 2.304 um is also on the 0.144 um grid, and the y values are on the 0.048 um grid of the M4 tracks. The plain channels are under the 12 um limit. The 0.144 um and 0.018 um of core beside the repack partition lie inside its halo and hold no rows. The top's own cells are placed by the timing-driven placer in the strips, the channels and the margins.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+A W bank keeps A0's outline and macros, but its two columns stand on either side of the logic column, column 0 on the west in MY and column 1 on the east in R0, so that the macros' pins face the logic and neither column reaches it over the other. The halo of 3.132 um on either side sizes the logic column at 12.71 um, which holds the counted area at 51.8%, at the specification's start of 52%. The spine inputs enter from the south edge, which A0's arrangement would have covered with both stacks.
+
+Pins
+~~~~
+
+.. list-table:: Pins of W
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Level
+     - Edge
+     - Pins
+   * - top
+     - south
+     - DFI, 532 pins on M5, pseudo-channel 0 on the west half and pseudo-channel 1 on the east half
+   * - top
+     - north
+     - requester ports, 1,076 pins on M5, each port in its own quarter in port order
+   * - top
+     - west
+     - 135 pins on M4: clocks, resets, AHB-Lite and scan at the height of the south strip, and the slot release at the height of the channel above the banks
+   * - bank
+     - south
+     - the 592 spine inputs, ``ctrl_clk``, ``rst`` and scan, 599 pins on M3 and M5
+   * - bank
+     - north
+     - ``bk_*``, ``stg_free``, ``rel_*`` and ``ev_*`` in this order, 280 pins on M5
+   * - repack
+     - south
+     - the pins of bank b over that bank's own pins, 1,080 pins on M5, and ``ctrl_clk`` in the middle, over the channel between banks 1 and 2
+   * - repack
+     - north
+     - requester ports, each in its own quarter, 1,076 pins on M3 and M5
+   * - repack
+     - west
+     - reset, scan, ``credit_countR`` and ``credit_overflow``, 39 pins on M4
+
+A bank's south edge is 37.896 um wide and has 789 M5 tracks, so its 599 pins would take 76% of them on M5 alone. The A0 banks use M5 because a mirrored copy keeps its vertical pins on track on one layer only. M3 and M5 tracks cannot both align in MY. Every W bank stands in R0 on the 0.144 um grid, so both layers stay on track. Over the macro stacks M3 is blocked by the macros' obstructions, which reach to M4, and only M5 and M6 pass. The pins therefore use M3 only between the stacks, in front of the logic column and its halos, where 19.0 um of the edge give 527 M3 and 395 M5 tracks. There the control, slot, sector, valid and check pins and most data pins stand on every other track of each layer, 439 pins in all. The remaining 160 data pins stand in front of the stacks on M5, 80 in front of each column's own stack, spread evenly over the tracks that the bank's M5 straps leave free. The bank's pin script runs once the grid stands and finds the straps by query. The 280 north pins take the free M5 tracks in a fixed order, spread evenly over the edge. The repack partition reads the bank's abstract and puts each bank's beat and credit pins over that bank's own pins, on the nearest M5 track that its own straps leave free, so those 1,080 wires cross the channel straight. The top's and the repack partition's other pins are placed by the pin placer within their regions. W's pin orders are written from its final layouts into ``doc/pin_order`` beside A0's, and the pin-order check holds W's layouts to them.
+
+Because all 599 bank inputs enter one short edge, the bank's port buffers are placed with the logic by the placer. Moved next to their pins, as in A0, they filled the lowest rows of the logic column, and global routing overflowed there.
+
+Distribution
+~~~~~~~~~~~~
+
+The spine of A0 and B0 ran about 300 um up the centre of the block. In W the launch registers stand in the south strip, and each of the 598 spine wires runs east and west along the strip to the same pin of all four banks. Because the banks are equal copies in R0, a wire's four pins are 43.2 um apart, and the wire's trunk spans 129.6 um. A launch register in the strip is up to about 135 um of wire from its farthest bank pin, against up to 300 um on the A0 spine.
+
+.. list-table:: Distribution tracks in the south strip
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layer
+     - Tracks in 30.24 um
+     - Taken by the grid
+     - Free
+   * - M4 (horizontal, 0.048 um)
+     - 630
+     - 113 to 226, by the vias from the rails to the straps
+     - 404 to 517
+   * - M6 (horizontal, 0.064 um)
+     - 472
+     - 12%
+     - 413
+   * - M5 and M7 (vertical)
+     - the stubs into the bank pins, 599 per bank over 37.9 um
+     - M7 30%
+     - about 2,500 over the strip
+
+The 598 trunks take 65 to 73% of the free horizontal tracks of M4 and M6, which leaves the rest to the capture registers, the encoders and the stubs, and global routing of the top judges whether the strip is tall enough. M2 is left to the cells. Each trunk drops into its bank pins on M5 or on M3, and the DFI wires come up from the south edge on M5 into the capture registers. The distribution adds about 598 x (129.6 + 4 x 15) = 113 mm of wire, against about 180 mm for A0's spine. Inside each bank the inputs then run from the south edge to the input registers, about 592 x 71 um per bank, which A0's pins at the height of their macros did not need.
+
+Clocks
+~~~~~~
+
+``ctrl_clk`` enters on the west edge at the height of the south strip. The top's tree runs east along the strip to the four banks' clock pins on their south edges, in front of the logic columns, and through the channel between banks 1 and 2 to the repack partition's clock pin in the middle of its south edge. From there the partition's own tree is at most about 88 um wide to either side, where a pin on its west edge would leave 175 um. ``fab_clk`` reaches only the register slave at the west end of the strip. The partition trees are built as in B0, and their insertion delays are measured on their routed layouts and written with their timing views.
+
+The levels' mean arrivals do not keep their spread from one corner to the next. In B0's release layout the spread was 11.9 ps at SS, 15.8 ps at TT and 20.5 ps at FF, because the repack partition's mean moves 25.9 ps later against the top's between SS and FF (Falun-RRI run record 013). A level left 15 ps before the repack partition at SS, inside the balance's window, would therefore read about 41 ps apart at FF. W's level balance reads every level's mean at SS and at FF on the router's extraction. A level that lies more than the 20 ps window before the latest at either corner is moved, and its clock driver is sized for the least of the larger distance from the middle of the window at the two corners. Sign-off's extraction read the levels up to 5.2 ps further apart than the router's, so a route stage that leaves a spread over 24 ps at SS or FF stops, and the final stage, which also reads TT, stops at the same bound. The target check holds the spread on sign-off's extraction to 30 ps at SS, TT and FF.
+
+Every port register stays within 20 ps of its level's mean at SS. The repack partition's port-leaf step (section Stepping B0, Pins and flow) acts in W at 10 ps, because the flow's estimate shows about half the routed offset.
+
+A path between two levels shares little of its clock path in W, because the top's tree branches early, so the 5% derates take about 19 ps at FF off the hold of a beat that crosses the 5.4 um channel with no wire delay. Flat timing at FF checks these paths, and the top's hold repair puts delay cells in the channel where they need them.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions keep B0's grids. The top keeps B0's layers and pitches: M7 straps every 5.4 um, and M8 and M9 every 10.8 um, which gives 16 VDD and 16 VSS straps on M9 across the 180 um. The chip grid meets each M9 strap at vias 40 um apart. A chip layer above M9 takes VDD and VSS on different rows, so the top's IR run is fed on the VDD straps from y = 12.45 um and on the VSS straps from y = 32.45 um, every 40 um, seven points a strap. ``scripts/ir_sources.py`` writes these points from the top's layout. Each level keeps its 1.5% share of the 3% limit. The banks draw their current through the top's M7 straps, which reach every bank from the south strip to the channel.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition keeps B0's port budgets (section Port budgets). They were set for the longest wire of each interface in A0, and every such wire is shorter in W: the distribution's 90 um against the spine's 300 um, the bank beats' 5.4 um channel against up to 160 um over the upper banks on M7, and the release and event wires, which end in the channel above their bank. The top's own budgets are those of the locked limits.
+
+Targets
+~~~~~~~
+
+W is held to every target of A0 and B0 on its own layouts, among them the die-area goals, the flat timing in both modes at SS, TT and FF, the levels' spread of 30 ps, the port registers within 20 ps of their mean at SS, the credit-loop reserve of 150 ps, the spare share and reach, the SLVT share, the channel widths, the utilization and the pin sides, and to B0's four targets (section Stepping B0, Budgets), which ``make targets STEPPING=w`` checks. The figures of W's layouts are given in the Falun-RRI run record of derivative W.
 
 
 Sizes and margins
