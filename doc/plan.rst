@@ -383,7 +383,7 @@ Each bank has a holding register at the top, loaded by its ``rel_valid``. In eac
 Counters and status
 ~~~~~~~~~~~~~~~~~~~
 
-The bank events, the top's protocol drops and ``credit_overflow`` are registered at the top, summed in a second register and counted at the third edge after the edge that raised them. The three 16-bit saturating counters, the status register, the credit counts and the event timing seen from the ports are specified in the Falun-RRI interface, sections Registers and Event timing. They all live in the ctrl domain. The credit counts are registered once before the read multiplexer, so a read returns a value one cycle old. The status bit for stepping A1 is bit 2, and its write data bit, write strobe and read multiplexer bit are present in A0. In A1 bit 2 is a sticky flag in one flop. It is set by the OR of the four bank events in their first register at the top (``uncorrectable_event``), one edge before ``UNCORR_COUNT`` counts them from the sum register. Writing one clears it, and a set at the edge of the clear wins, as for bits 0 and 1. It is reset like bits 0 and 1, synchronously by ``rst_registers`` from ``ctrl_rst_n``, through the input logic of the spare scan flop, which has no reset of its own. A reset wins over a set at the same edge, and ``fab_rst_n`` does not change the flag. In A0 bit 2 is tied to zero. A counter loads the value written to it, so write data bits 0 to 15 reach the ctrl domain.
+The bank events, the top's protocol drops and ``credit_overflow`` are registered at the top, summed in a second register and counted at the third edge after the edge that raised them. The three 16-bit saturating counters, the status register, the credit counts and the event timing seen from the ports are specified in the Falun-RRI interface, sections Registers and Event timing. They all live in the ctrl domain. The credit counts are registered once before the read multiplexer, so a read returns a value one cycle old. The status bit for stepping A1 is bit 2, and its write data bit, write strobe and read multiplexer bit are present in A0. In A1 bit 2 is a sticky flag in one flop. It is set by the OR of the four bank events in their first register at the top (``uncorrectable_event``), one edge before ``UNCORR_COUNT`` counts them from the sum register. Writing one clears it, and a set at the edge of the clear wins, as for bits 0 and 1. It is reset like bits 0 and 1, synchronously by ``rst_registers`` from ``ctrl_rst_n``, through the input logic of the spare scan flop, which has no reset of its own. A reset wins over a set at the same edge, and ``fab_rst_n`` does not change the flag. No set event can reach the flag from the ports in the first cycle after a ctrl reset, so no test sets it in that cycle. In A0 bit 2 is tied to zero. A counter loads the value written to it, so write data bits 0 to 15 reach the ctrl domain.
 
 Register slave and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1334,7 +1334,9 @@ For stepping A1 the testbench comes as a patch that ``make a1-sources`` applies 
 
 On the A1 RTL the workload run gives 60.36 GB/s and the idle latency is 11 cycles. Each requester holds 16 credits in that run, so the four-credit rule does not bind there, and it binds on every port in the sustained part of ``test=credit`` (section Credits and throughput). Coverage is 100% of 493 lines and 162 branches, and 29 of 30 mutants and all 20 control mutants are caught (``make bench-a1``). A bit 3 or bit 4 missing from the start rule passes the workload, latency and random runs and is caught only by ``test=credit`` and ``test=directed``.
 
-The R and S numbers are those of the Falun-RRI design review. The results are those of the latest runs on the RTL with Verilator. The runs were repeated in the four-state simulator, where all twelve also pass and the workload run gives 60.46 GB/s. In that repeat every run also reported failures of concurrent assertions at the first three ``ctrl_clk`` edges after power-on, while the partitions' reset was still unknown. Of the runs with the protocol models' directed tests, only ``test=protocol``, ``test=credit`` and ``test=directed`` have been repeated there, and they pass without assertion failures. The sign-off command's coverage and mutant checks on the RTL pass with 100% of 491 lines and 162 branches covered, 29 of 30 mutants caught and all 20 control mutants caught. The surviving mutant holds the read enable of the first SRAM of one bank column at 1. The sign-off command's gate-level check runs all twelve runs on the synthesized and on the final netlist of the top, from three random start states and from all ones, and all pass.
+The R and S numbers are those of the Falun-RRI design review. The results are those of the latest runs on the RTL with Verilator. The runs were repeated in the four-state simulator, where all twelve also pass and the workload run gives 60.46 GB/s. In that repeat every run also reported failures of concurrent assertions at the first three ``ctrl_clk`` edges after power-on, while the partitions' reset was still unknown. Of the runs with the protocol models' directed tests, only ``test=protocol``, ``test=credit`` and ``test=directed`` have been repeated there, and they pass without assertion failures. The sign-off command's coverage and mutant checks on the RTL pass with 100% of 491 lines and 162 branches covered, 29 of 30 mutants caught and all 20 control mutants caught. The surviving mutant holds the read enable of the first SRAM of one bank column at 1. It changes the macro's pin only while that SRAM's read clock is stopped, so no port shows it. The sign-off command's gate-level check runs all twelve runs on the synthesized and on the final netlist of the top, from three random start states and from all ones, and all pass.
+
+The reset simulation of the netlists checks the control outputs while the block is idle after reset. Two RTL mutants with a reset removed, ``rel_valid`` in the release merge and ``ahb_hreadyout`` in the register slave, still pass it, because their idle logic settles to a known value by the first accepted edge.
 
 Credits and throughput
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -34,3 +34,18 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+
+# scan chain ends
+# the fab_clk chain of W's top ended on two synchronizer first stages in a row, which the common
+# rule, a swap of the last two flops, leaves at the end; here the last flop that is no first stage
+# takes the end instead, so that the scan output is no crossing of its own
+proc keep_synchronizer_off_end {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match {*sync.stage1*} [[lindex $chain $index] getName]]} break
+  }
+  if {$index < 0 || $index == [llength $chain] - 1} {
+    return $chain
+  }
+  set flop [lindex $chain $index]
+  return [list {*}[lreplace $chain $index $index] $flop]
+}
