@@ -15,14 +15,13 @@
 set port_hold_trim {dfi_* 12 req?_credit 3}
 
 # spine pair buffers
-# repair keeps off the spine's buffers, so a pair buffer with a bank pin whose edge is slower than
-# the bound on the extracted wires is made stronger here, and a pin that is still slow gets a
-# buffer of its own beside it. The bound lies under the banks' lowest pin limit of 167 ps, since
-# the final extraction reads a little slower than the router's: in W's first layouts a few of the
-# 1,180 pair buffers were short by up to 24 ps, one of them still by 6 ps at the strongest size,
-# and one pin by 0.5 ps after the step with the limits themselves as its bound
-set spine_slew_bound 150.0
-set spine_sizes {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# repair keeps off the spine's buffers, so a bank pin whose edge is slower than the bound on the
+# extracted wires gets a buffer of its own beside it. The bound lies well under the banks' lowest
+# pin limit of 167 ps, since the final wires read some of these edges far slower than the step
+# does: in W's record run at 930cfe2 a pin read 188.6 ps at sign-off, over its limit of 187.9 ps,
+# after the step had found it under its bound of 150 ps. Stronger pair buffers gain little on
+# these wires and cost power on every toggle of the spine, so the step no longer sizes them.
+set spine_slew_bound 140.0
 set spine_pin_buffer BUFx6f_ASAP7_75t_R
 proc slow_spine_pins {} {
   global block spine_slew_bound
@@ -41,15 +40,6 @@ proc slow_spine_pins {} {
     }
   }
   return $pins
-}
-foreach size $spine_sizes {
-  set drivers [lsort -unique [lmap slow [slow_spine_pins] {lindex $slow 1}]]
-  foreach driver $drivers {
-    unset_dont_touch [get_cells $driver]
-    replace_cell $driver $size
-    set_dont_touch [get_cells $driver]
-  }
-  puts "route: [llength $drivers] spine pair buffers made $size"
 }
 set slow_pins [slow_spine_pins]
 foreach slow $slow_pins {
