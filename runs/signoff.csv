@@ -98,6 +98,22 @@ rri_bank_b0,setup_slack_ns,0.053189
 rri_bank_b0,synth_cells,5546
 rri_bank_b0,timed_endpoints,7610
 rri_bank_b0,wire_length_um,77514.4
+rri_bank_w,bench_idle_latency_cycles,11
+rri_bank_w,bench_steady_end_ns,9067
+rri_bank_w,bench_steady_start_ns,1067
+rri_bank_w,bench_throughput_gbps,60.36
+rri_bank_w,cell_area_um2,1195.73
+rri_bank_w,core_area_um2,1809.09
+rri_bank_w,die_area_um2,5484.31
+rri_bank_w,excepted_endpoints,0
+rri_bank_w,exceptions,2
+rri_bank_w,hold_slack_ns,0.013286
+rri_bank_w,period_ns,1
+rri_bank_w,power_mw,17.0368
+rri_bank_w,setup_slack_ns,0.076134
+rri_bank_w,synth_cells,5546
+rri_bank_w,timed_endpoints,7610
+rri_bank_w,wire_length_um,109338
 rri_repack,bench_idle_latency_cycles,11
 rri_repack,bench_steady_end_ns,9067
 rri_repack,bench_steady_start_ns,1067
@@ -146,3 +162,36 @@ rri_repack_b0,setup_slack_ns,0.020198
 rri_repack_b0,synth_cells,30455
 rri_repack_b0,timed_endpoints,78780
 rri_repack_b0,wire_length_um,720646
+rri_repack_w,bench_idle_latency_cycles,11
+rri_repack_w,bench_steady_end_ns,9067
+rri_repack_w,bench_steady_start_ns,1067
+rri_repack_w,bench_throughput_gbps,60.36
+rri_repack_w,cell_area_um2,9747.08
+rri_repack_w,core_area_um2,16895.4
+rri_repack_w,die_area_um2,17485.1
+rri_repack_w,excepted_endpoints,0
+rri_repack_w,exceptions,2
+rri_repack_w,hold_slack_ns,0.007755
+rri_repack_w,period_ns,1
+rri_repack_w,power_mw,15.4667
+rri_repack_w,setup_slack_ns,0.00961
+rri_repack_w,synth_cells,30455
+rri_repack_w,timed_endpoints,78804
+rri_repack_w,wire_length_um,693248
+rri_w,bench_idle_latency_cycles,11
+rri_w,bench_steady_end_ns,9067
+rri_w,bench_steady_start_ns,1067
+rri_w,bench_throughput_gbps,60.36
+rri_w,cell_area_um2,1729.73
+rri_w,core_area_um2,50179.6
+rri_w,die_area_um2,52196.4
+rri_w,excepted_endpoints,253
+rri_w,exceptions,15
+rri_w,hold_slack_ns,0.006441
+rri_w,max_delays_ns,3.25
+rri_w,period_ns,1
+rri_w,power_mw,99.9168
+rri_w,setup_slack_ns,0.057578
+rri_w,synth_cells,4008
+rri_w,timed_endpoints,14964
+rri_w,wire_length_um,187789
