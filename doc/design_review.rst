@@ -1,9 +1,9 @@
 Falun-RRI design review
 =======================
 
-The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins). Release 1.1 added three more, C5 to C7, which changed the top's level balance, the interface manual's credit rule and the timing views' constraints files (sections Clock tree and Credits and throughput). Stepping B0 added B1 to B3, which changed clocks and scan order in B0 alone (section Stepping B0).
+The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins). Release 1.1 added three more, C5 to C7, which changed the top's level balance, the interface manual's credit rule and the timing views' constraints files (sections Clock tree and Credits and throughput). Stepping B0 added B1 to B3, which changed clocks and scan order in B0 alone (section Stepping B0). The derivative W added W1 to W24: W1 to W4 from a read of W's job plan, W5 to W20 from two reviews of the plan for W given only the requirements and the specification, and W21 to W24 from W's first layouts (section Derivative W).
 
-In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, runs 005 and 006 are the release run of release 1.0, run 008 that of release 1.1 and run 010 the first sign-off of stepping B0, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
+In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, runs 005 and 006 are the release run of release 1.0, run 008 that of release 1.1 run 010 the first sign-off of stepping B0 and run 017 the layouts and record run of the derivative W, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
 
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
 | Id    | Severity | Failing case                                 | Fix, or reason for none                      | Covered by                             |
@@ -187,4 +187,142 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | derates on the unshared clock path asked for |                                              | B0's netlists.                         |
 |       |          | a hold cell on almost every such hop: 2,277  |                                              |                                        |
 |       |          | of 3,573 hold cells in A1.                   |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| Derivative W                                                                                                                                            |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W1    | high     | A repack partition across the full 175.68 um | The bank keeps A0's outline. The repack      | W's floorplans, which stopped on a     |
+|       |          | at 50% of its counted area needs 361 rows,   | partition's width and rows are chosen        | repack die of 175.68 um (17,503.0 um2) |
+|       |          | 175.68 x 99.63 = 17,503 um2, over the goal   | together in whole sites and rows: 3,210      | and on a core holding the counted area |
+|       |          | of 17,490, because a wide shape's margin     | sites and 361 rows, 175.5 x 99.63 um,        | at 51.01% (run 017); the die-area      |
+|       |          | ring is about 590 um2 against 581. The bank  | 17,485.1 um2 at 49.98%. W's floorplan stops  | goals in W's sign-off runs (run 017):  |
+|       |          | is at 5,484.3 against 5,485, so one more     | when a die exceeds its goal or a partition's | pass.                                  |
+|       |          | site column fails it too.                    | counted area its start utilization (Falun-   |                                        |
+|       |          |                                              | RRI specification, section Derivative W,     |                                        |
+|       |          |                                              | Outline).                                    |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W2    | medium   | B0's levels' means spread 11.9 ps at SS and  | W's level balance reads the means at SS and  | W's route and final stages: 10.5, 14.0 |
+|       |          | 20.5 ps at FF. A W top left 15 ps before the | FF on the router's extraction and sizes a    | and 15.8 ps at SS, TT and FF on the    |
+|       |          | repack partition at SS, inside the balance's | level's driver for the least of the larger   | router's extraction; W's target check  |
+|       |          | window, reads about 41 ps at FF.             | distance at the two corners; a route or      | on sign-off's extraction (run 017):    |
+|       |          |                                              | final stage that leaves more than 24 ps at   | 15.3, 18.2 and 20.0 ps, pass.          |
+|       |          |                                              | SS, TT or FF stops. The specification's      |                                        |
+|       |          |                                              | claim that the spread scales down at TT and  |                                        |
+|       |          |                                              | FF is corrected.                             |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W3    | medium   | In a mirrored bank M3 and M5 pins cannot     | W's banks stand in R0 on the 0.144 um grid   | The bank's global routing: overflow 1  |
+|       |          | both sit on the top's tracks, so the 599     | with a stack on each side of the logic       | against B0's 68, and no route          |
+|       |          | spine pins go on M5 alone, 76% of the 790    | column. Between the stacks the pins use      | violation (run 017); the outline       |
+|       |          | tracks of the 37.9 um edge, most in front of | every other M3 and M5 track (439 pins), and  | check, M3 pins between the stacks; the |
+|       |          | the macro stacks.                            | in front of each stack 80 pins use M5 off    | pin-order check on W's layouts: pass.  |
+|       |          |                                              | its straps (section Derivative W, Bank       |                                        |
+|       |          |                                              | floorplan and Pins).                         |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W4    | medium   | An outline of 180 um within 0.5 um lets the  | The outline is exactly 180.000 um and never  | W's outline check reads 180.000 um     |
+|       |          | site rounding give 180.036 um, which         | wider. The core takes 3,253 sites from 2.16  | from the final layout and fails on a   |
+|       |          | overlaps the neighbouring channel at a 180   | um, and the rounding goes into the 2.178 um  | top of another width (110.160 um, run  |
+|       |          | um pitch.                                    | east margin.                                 | 017): pass.                            |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W5    | high     | The plan's bank pitch of 43.632 um is 8 x    | The banks stand 43.2 um apart, a multiple of | The top's detailed routing: no         |
+|       |          | 5.4 + 0.432, so the four banks meet the      | 0.144 and 5.4 um, from x = 6.48 um, where    | violation (run 017).                   |
+|       |          | top's 5.4 um straps at four offsets, and one | the top's M5 straps fall on the bank's own,  |                                        |
+|       |          | bank pin order cannot keep off them in every | which the bank's pins keep off.              |                                        |
+|       |          | bank; only about 174 of 789 M5 tracks stay   |                                              |                                        |
+|       |          | straight in all four.                        |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W6    | medium   | The plan counted no M4 tracks as taken in    | The track table counts the vias and states   | The top's global routing: overflow 71  |
+|       |          | the south strip, but the vias from the 113   | the share; global routing of the top judges  | before repair and 64 after it (run     |
+|       |          | rails to the straps block 113 to 226 of the  | the strip's height.                          | 017).                                  |
+|       |          | 630 M4 tracks, so the 598 trunks take 65 to  |                                              |                                        |
+|       |          | 73% of the free tracks, not 57%.             |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W7    | medium   | The plan's repack outline of 3,192 sites and | W takes 3,210 sites and 361 rows at x =      | W's floorplan log; the top's spare     |
+|       |          | 363 rows is neither the widest nor the       | 2.304 um. The 0.144 and 0.018 um of core     | reach in W's target check (run 017):   |
+|       |          | shortest: 3,210 sites and 361 rows give      | beside it lie inside its halo and hold no    | 14.3 um in the repack partition and    |
+|       |          | 175.5 x 99.63 um, 17,485.1 um2, within the   | rows.                                        | 17.3 um in the top, pass.              |
+|       |          | goal and 0.54 um shorter.                    |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W8    | low      | The region heights did not add up to the     | Each partition's y is given, the repack      | W's floorplan log (run 017).           |
+|       |          | stated top height, and the repack            | partition's rounded up to 182.544 um, and    |                                        |
+|       |          | partition's y of 182.52 um is off the 0.048  | the top is 289.98 um tall.                   |                                        |
+|       |          | um M4 grid.                                  |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W9    | medium   | The bank's logic column of 12.48 um holds    | The halo beside each stack is 3.132 um, so   | W's bank floorplan log (run 017).      |
+|       |          | the counted area at 52.7%, above the start   | the column is 12.71 um and holds the counted |                                        |
+|       |          | of 52%.                                      | area at 51.8%; the bank's floorplan stops    |                                        |
+|       |          |                                              | above the start.                             |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W10   | medium   | The core strips beside the repack partition, | The repack partition moves to x = 2.304 um,  | The top's spare reach in W's target    |
+|       |          | 0.576 and 0.558 um wide, hold no spare       | so the strips are 0.144 and 0.018 um wide,   | check (run 017): 14.3 um in the repack |
+|       |          | cluster and no balance driver, so a cell     | inside its halo, with no rows. Its clock pin | partition and 17.3 um in the top,      |
+|       |          | placed there can stand 55 um from a cluster. | is in the middle of its south edge.          | pass.                                  |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W11   | low      | The repack partition's counted area had no   | The figure is B0's synthesis (8,444.3 um2);  | W's repack floorplan log (run 017).    |
+|       |          | source, and 50% holds only up to 8,446.9     | the floorplan stops when the counted area    |                                        |
+|       |          | um2.                                         | exceeds the start utilization.               |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W12   | low      | The farthest bank pin is up to about 135 um  | The figure is corrected; the budget for up   | The top's sign-off run (run 017):      |
+|       |          | of wire from a launch register, not 90 um.   | to 300 um of wire still holds.               | setup +57.6 ps at SS, pass.            |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W13   | high     | A level 7 ps before the repack partition at  | The balance moves a level that is early at   | As W2.                                 |
+|       |          | SS and 32.9 ps at FF averages under the      | either corner, for the least of its larger   |                                        |
+|       |          | window and would not be moved, and a stop at | distance, and the stop is at 24 ps (W2).     |                                        |
+|       |          | 25 ps on the router's extraction allows 30.2 |                                              |                                        |
+|       |          | ps at sign-off.                              |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W14   | medium   | With the top's tree branching early, a beat  | Flat timing at FF checks these paths, and    | W's flat timing at SS, TT and FF in    |
+|       |          | that crosses the 5.4 um channel shares       | the top's hold repair puts delay cells in    | both modes (run 017): setup +51 ps and |
+|       |          | almost no clock path, and the 5% derates     | the channel where they need them.            | hold +9 ps at worst, pass.             |
+|       |          | take about 19 ps at FF off its hold.         |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W15   | medium   | The port-leaf step acts at 15 ps on the      | W's repack partition uses 10 ps. A trial of  | W's port-register check at SS (run     |
+|       |          | flow's estimate, which shows about half of   | the step on the router's extraction made the | 017): 9.2 ps in the bank and 15.4 ps   |
+|       |          | the routed offset.                           | late port registers later still and left     | in the repack partition, pass.         |
+|       |          |                                              | -2.4 ps of setup, so it is not used.         |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W16   | low      | The top's branches to the four bank pins     | The balance reads SS and FF (W2).            | As W2.                                 |
+|       |          | differ in length, so the banks drift apart   |                                              |                                        |
+|       |          | between SS and FF.                           |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W17   | low      | The plan carried B0's insertion delays over  | The repack partition's clock pin stands in   | W's partition views; the level balance |
+|       |          | to W's shapes without measuring them, and    | the middle of its south edge; the insertions | logs (run 017).                        |
+|       |          | did not place the repack partition's clock   | are measured on W's routed partitions and    |                                        |
+|       |          | pin.                                         | written with their views.                    |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W18   | low      | The bank inputs now run from the south edge  | They are counted in the block's power at the | W's block power at TT in the target    |
+|       |          | to the input registers inside each bank,     | workload.                                    | check (run 017): 99.92 mW against 100  |
+|       |          | about 169 mm of wire in all, which the       |                                              | mW, pass.                              |
+|       |          | plan's power estimate left out.              |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W19   | low      | VDD and VSS feed points at the same y cannot | The VSS points start at y = 32.45 um, 20 um  | The top's sign-off run, IR drop (run   |
+|       |          | both be reached by one horizontal chip layer | from the VDD points; scripts/ir_sources.py   | 017): 0.88% on VDD and 1.23% on VSS,   |
+|       |          | above M9.                                    | writes them from the top's layout.           | pass.                                  |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W20   | low      | A repack clock pin on its west edge leaves   | The pin stands in the middle of the south    | The top's level balance log (run 017). |
+|       |          | no room in the 0.576 um strip for the        | edge, over the channel between banks 1 and   |                                        |
+|       |          | balance's driver.                            | 2.                                           |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W21   | medium   | With the bank's port buffers moved next to   | The bank's port buffers are placed with the  | The bank's global routing, overflow 1  |
+|       |          | its 599 south pins, as in A0, they filled    | logic by the placer.                         | (run 017).                             |
+|       |          | the lowest rows of the logic column, and     |                                              |                                        |
+|       |          | global routing overflowed there by 549.      |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W22   | high     | With both edges placed by the pin placer,    | The bank's north pins take a fixed order,    | The top's global routing, overflow 71  |
+|       |          | the banks' north pins and the repack         | and the repack partition puts each bank's    | (run 017); W's outline check, each     |
+|       |          | partition's south pins stood in different    | pins over that bank's own, read from its     | bank's pins over that bank: pass.      |
+|       |          | orders, and 1,080 beats jogged sideways in   | abstract.                                    |                                        |
+|       |          | the 5.4 um channel: global overflow 1,067    |                                              |                                        |
+|       |          | there.                                       |                                              |                                        |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W23   | high     | On the global routes the top's registers     | The top's global routing stage runs the      | The top's global routing stage of run  |
+|       |          | stood 38 ps after the repack partition's at  | level balance before its repair.             | 017: the repack partition stood 34 ps  |
+|       |          | SS, and the hold repair that followed, on    |                                              | before the top at SS and was moved;    |
+|       |          | the requester outputs, overflowed the south  |                                              | 13.4 and 17.8 ps at SS and FF after    |
+|       |          | strip by 2,919.                              |                                              | the balance.                           |
++-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+| W24   | high     | Repair on the global routes buffered 3,801   | Each spine wire gets a buffer tree that      | The top's detailed routing: no         |
+|       |          | nets, mostly the spine wires into the bank   | repair keeps off: a root buffer that the     | violation; 155 bank pins took a        |
+|       |          | pins for sharper edges, with 4,180 buffers   | placer places and a buffer for each pair of  | buffer, and the slowest spine pin      |
+|       |          | at the foot of the banks, where the detailed | banks in a band of the strip under them; the | reads 142.9 ps; the top's sign-off     |
+|       |          | router left 3,238 violations.                | route stage puts a buffer beside a bank pin  | run, slew at every pin (run 017):      |
+|       |          |                                              | whose edge is over 140 ps.                   | pass.                                  |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+

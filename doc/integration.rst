@@ -417,6 +417,58 @@ Estimates
 The SRAM macro has a typical-only view, which serves every corner with a 10% derate on its own delays. Every figure that includes the SRAMs' timing or power is therefore an estimate. In this document that holds for the power and the IR drops, which are marked. The bank's timing models have no arc through an SRAM, because every bank port is registered, so the SRAMs' timing stays inside the bank and was signed off there with the derated typical view.
 
 
+Derivative W
+------------
+
+W is B0's function on an outline exactly 180.000 um wide, for a chip whose PHY places its channels at a 180 um pitch (Falun-RRI specification, section Derivative W). It has B0's ports, clocks, modes, resets, scan chains and budgets, and only its outline, pins and power pins differ from B0's. ``make handoff`` writes its views into ``build/handoff/w/LEVEL/`` from the layouts in ``build/w/LEVEL/``.
+
+.. list-table:: B0 and W at the chip
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - B0
+     - W
+   * - outline
+     - 110.16 x 504.90 um, 55,619.8 um2
+     - 180.000 x 289.98 um, 52,196.4 um2 (run S-top-W)
+   * - DFI pins
+     - 532 on M5 in the middle 35.9 um of the south edge
+     - 532 on M5 from 54.5 to 124.5 um along the south edge, pseudo-channel 0 west of the middle and pseudo-channel 1 east of it
+   * - requester ports
+     - 1,076 on M5 on the north edge, each port in its own quarter
+     - the same on the 180 um north edge
+   * - clocks, resets, slot release, AHB-Lite and scan
+     - 135 on M4 on the west edge
+     - 135 on M4 on the west edge: the slot release from 177.90 to 178.24 um from the south corner, beside the release merge in the channel above the banks, and the others from 0.73 to 32.36 um
+   * - pin order
+     - ``doc/pin_order/LEVEL.csv``
+     - ``doc/pin_order/LEVEL_w.csv``, written by ``make pin-order PIN_ORDER_SUFFIX=_w`` and checked by ``make pin-order-check PIN_ORDER_LAYOUTS=build/w PIN_ORDER_SUFFIX=_w``
+   * - supply straps on M9
+     - 10 for each net, 2.151 to 502.749 um
+     - 16 for each net, 1.6 um wide and 10.8 um apart, 2.151 to 287.829 um; VDD at x = 10.76 + 10.8 k um and VSS at x = 7.56 + 10.8 k um, for k = 0 to 15
+   * - points where the chip grid must meet the straps
+     - VDD and VSS at y = 12.45 + 40 j um, 13 rows
+     - VDD at y = 22.45 + 40 j um (j = 0 to 6) and VSS at y = 2.45 + 40 j um (j = 0 to 7), on rows 20 um apart, so that one chip layer above M9 can reach both nets
+   * - port budgets
+     - section Port budgets
+     - the same budgets
+   * - power at the workload, TT (estimate)
+     - 96.33 mW
+     - 99.92 mW (run S-top-W)
+   * - static drop from the points, VDD and VSS (estimate)
+     - 0.64% at worst
+     - 0.88% and 1.23% (run S-top-W)
+   * - levels' mean clock arrival, spread at SS, TT and FF
+     - 11.9, 15.8 and 20.5 ps
+     - 15.3, 18.2 and 20.0 ps (run T-W)
+   * - flat timing, smallest slack
+     - setup +27 ps at SS, hold +10 ps at FF
+     - setup +51 ps at SS, hold +9 ps at FF (run F-W)
+
+The per-interface slacks of the table in section Port budgets were not read for W. Its top's sign-off run passes setup at SS by 57.6 ps and hold at FF by 6.4 ps over every path, and flat timing passes at SS, TT and FF in both modes. W's DFI pins take 70.0 um of its south edge, where B0's take 35.9 um, so the PHY's read pins must meet them at the positions of W's pin order file.
+
+
 Runs behind the figures
 -----------------------
 
@@ -442,6 +494,8 @@ The B0 runs (labels ending in B0) are parts of B0's record run at commit 08396c6
      - scan shift simulation (``make scan-sim SIM_STAGE=final``, and with ``STEPPING=a1``) in the release run, 18 chains passed in each stepping
    * - F, F-A1
      - flat timing (``make flat-timing``, and with ``STEPPING=a1``) in the release run, on the netlists and parasitics of the stepping's sign-off runs
+   * - S-top-W, T-W, F-W
+     - the sign-off run of ``rri_w``, SIGNOFF PASS, the target checks (``make targets STEPPING=w``) and flat timing (``make flat-timing STEPPING=w``) of W's record run at commit e5eda68 (Falun-RRI run record 017), which ran ``make signoff-w RECORD=--record`` in a clean clone and exited 0
    * - S-bank-A1
      - A1 sign-off run of ``rri_bank`` in the release run, SIGNOFF PASS
    * - S-repack-A1

@@ -982,7 +982,7 @@ Regions
      - full width, requester port buffers
      - 5.4
 
-Every partition stands in R0. The bank pitch of 43.2 um is a multiple of 0.144 um, the common pitch of the M3 and M5 tracks, and of 5.4 um, the pitch of the supply straps, so every bank meets the top's tracks and straps at the same offsets, and one pin order serves all four. From x = 6.48 um the top's M5 straps fall on the bank's own, which the bank's pins keep off. The repack partition at x = 2.304 um is also on the 0.144 um grid, and the y values are on the 0.048 um grid of the M4 tracks. The plain channels are under the 12 um limit. The 0.144 um and 0.018 um of core beside the repack partition lie inside its halo and hold no rows. The top's own cells are placed by the timing-driven placer in the strips, the channels and the margins.
+Every partition stands in R0. The bank pitch of 43.2 um is a multiple of 0.144 um, the common pitch of the M3 and M5 tracks, and of 5.4 um, the pitch of the supply straps, so every bank meets the top's tracks and straps at the same offsets, and one pin order serves all four. From x = 6.48 um the top's M5 straps fall on the bank's own, which the bank's pins keep off. The repack partition at x = 2.304 um is also on the 0.144 um grid, and the y values are on the 0.048 um grid of the M4 tracks. The plain channels are under the 12 um limit. The 0.144 um and 0.018 um of core beside the repack partition lie inside its halo and hold no rows, and the rows of the 4.3 and 3.8 um of core west and east of the bank row are removed, because a spare cluster does not fit them and a cell there would stand too far from one. The top's own cells are placed by the timing-driven placer in the strips, the channels and the margins.
 
 Bank floorplan
 ~~~~~~~~~~~~~~
@@ -1054,14 +1054,14 @@ The spine of A0 and B0 ran about 300 um up the centre of the block. In W the lau
      - M7 30%
      - about 2,500 over the strip
 
-The 598 trunks take 65 to 73% of the free horizontal tracks of M4 and M6, which leaves the rest to the capture registers, the encoders and the stubs, and global routing of the top judges whether the strip is tall enough. M2 is left to the cells. Each trunk drops into its bank pins on M5 or on M3, and the DFI wires come up from the south edge on M5 into the capture registers. The distribution adds about 598 x (129.6 + 4 x 15) = 113 mm of wire, against about 180 mm for A0's spine. Inside each bank the inputs then run from the south edge to the input registers, about 592 x 71 um per bank, which A0's pins at the height of their macros did not need.
+The 598 trunks take 65 to 73% of the free horizontal tracks of M4 and M6, which leaves the rest to the capture registers, the encoders and the stubs, and global routing of the top judges whether the strip is tall enough. Each spine wire is driven through a buffer tree of its own, which repair keeps off: a root buffer that the placer places next to the launch register, and a buffer for each pair of neighbouring banks in a band of the strip 14 um tall under them, which drives the wire's two bank pins. Left to repair, the bare wires into the bank pins drew more than 4,000 buffers at the foot of the banks, where the strip overflowed and the router left violations. After routing, a bank pin whose edge on the router's extraction is over 140 ps, well under the banks' lowest pin limit of 167 ps, gets a buffer beside it, since the final wires read some of these edges far slower than the route stage does. M2 is left to the cells. Each trunk drops into its bank pins on M5 or on M3, and the DFI wires come up from the south edge on M5 into the capture registers. The distribution adds about 598 x (129.6 + 4 x 15) = 113 mm of wire, against about 180 mm for A0's spine. Inside each bank the inputs then run from the south edge to the input registers, about 592 x 71 um per bank, which A0's pins at the height of their macros did not need.
 
 Clocks
 ~~~~~~
 
 ``ctrl_clk`` enters on the west edge at the height of the south strip. The top's tree runs east along the strip to the four banks' clock pins on their south edges, in front of the logic columns, and through the channel between banks 1 and 2 to the repack partition's clock pin in the middle of its south edge. From there the partition's own tree is at most about 88 um wide to either side, where a pin on its west edge would leave 175 um. ``fab_clk`` reaches only the register slave at the west end of the strip. The partition trees are built as in B0, and their insertion delays are measured on their routed layouts and written with their timing views.
 
-The levels' mean arrivals do not keep their spread from one corner to the next. In B0's release layout the spread was 11.9 ps at SS, 15.8 ps at TT and 20.5 ps at FF, because the repack partition's mean moves 25.9 ps later against the top's between SS and FF (Falun-RRI run record 013). A level left 15 ps before the repack partition at SS, inside the balance's window, would therefore read about 41 ps apart at FF. W's level balance reads every level's mean at SS and at FF on the router's extraction. A level that lies more than the 20 ps window before the latest at either corner is moved, and its clock driver is sized for the least of the larger distance from the middle of the window at the two corners. Sign-off's extraction read the levels up to 5.2 ps further apart than the router's, so a route stage that leaves a spread over 24 ps at SS or FF stops, and the final stage, which also reads TT, stops at the same bound. The target check holds the spread on sign-off's extraction to 30 ps at SS, TT and FF.
+The levels' mean arrivals do not keep their spread from one corner to the next. In B0's release layout the spread was 11.9 ps at SS, 15.8 ps at TT and 20.5 ps at FF, because the repack partition's mean moves 25.9 ps later against the top's between SS and FF (Falun-RRI run record 013). A level left 15 ps before the repack partition at SS, inside the balance's window, would therefore read about 41 ps apart at FF. W's level balance reads every level's mean at SS and at FF on the router's extraction. A level that lies more than the 20 ps window before the latest at either corner is moved, and its clock driver is sized for the least of the larger distance from the middle of the window at the two corners. Sign-off's extraction read the levels up to 5.2 ps further apart than the router's, so a route stage that leaves a spread over 24 ps at SS or FF stops, and the final stage, which also reads TT, stops at the same bound. The top's global routing stage runs the same balance on the global routes before its repair, because the repair otherwise padded the hold of the requester outputs of a repack partition that stood 38 ps early there. The target check holds the spread on sign-off's extraction to 30 ps at SS, TT and FF.
 
 Every port register stays within 20 ps of its level's mean at SS. The repack partition's port-leaf step (section Stepping B0, Pins and flow) acts in W at 10 ps, because the flow's estimate shows about half the routed offset.
 
@@ -1070,7 +1070,7 @@ A path between two levels shares little of its clock path in W, because the top'
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions keep B0's grids. The top keeps B0's layers and pitches: M7 straps every 5.4 um, and M8 and M9 every 10.8 um, which gives 16 VDD and 16 VSS straps on M9 across the 180 um. The chip grid meets each M9 strap at vias 40 um apart. A chip layer above M9 takes VDD and VSS on different rows, so the top's IR run is fed on the VDD straps from y = 12.45 um and on the VSS straps from y = 32.45 um, every 40 um, seven points a strap. ``scripts/ir_sources.py`` writes these points from the top's layout. Each level keeps its 1.5% share of the 3% limit. The banks draw their current through the top's M7 straps, which reach every bank from the south strip to the channel.
+The partitions keep B0's grids. The top keeps B0's layers and pitches: M7 straps every 5.4 um, and M8 and M9 every 10.8 um, which gives 16 VDD and 16 VSS straps on M9 across the 180 um. The chip grid meets each M9 strap at vias 40 um apart. A chip layer above M9 takes VDD and VSS on different rows, so the top's IR run is fed on the VSS straps from y = 2.45 um and on the VDD straps from y = 22.45 um, every 40 um, eight and seven points a strap. ``scripts/ir_sources.py`` writes these points from the top's layout. With the VSS rows from 32.45 um the south strip read 1.5001% on VSS, because its cells then stood up to 30 um from a VSS point. Each level keeps its 1.5% share of the 3% limit. The banks draw their current through the top's M7 straps, which reach every bank from the south strip to the channel.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1080,7 +1080,50 @@ Every partition keeps B0's port budgets (section Port budgets). They were set fo
 Targets
 ~~~~~~~
 
-W is held to every target of A0 and B0 on its own layouts, among them the die-area goals, the flat timing in both modes at SS, TT and FF, the levels' spread of 30 ps, the port registers within 20 ps of their mean at SS, the credit-loop reserve of 150 ps, the spare share and reach, the SLVT share, the channel widths, the utilization and the pin sides, and to B0's four targets (section Stepping B0, Budgets), which ``make targets STEPPING=w`` checks. The figures of W's layouts are given in the Falun-RRI run record of derivative W.
+W is held to every target of A0 and B0 on its own layouts, among them the die-area goals, the flat timing in both modes at SS, TT and FF, the levels' spread of 30 ps, the port registers within 20 ps of their mean at SS, the credit-loop reserve of 150 ps, the spare share and reach, the SLVT share, the channel widths, the utilization and the pin sides, and to B0's four targets (section Stepping B0, Budgets), which ``make targets STEPPING=w`` checks. The figures below are those of W's record run (Falun-RRI run record 017), and the release run of release 1.3 has not yet held them to the release bars.
+
+.. list-table:: Targets of derivative W
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - B0 (run 013)
+     - Bar
+     - W (run 017)
+   * - block power at the workload at TT
+     - 96.33 mW
+     - at most 100 mW
+     - 99.92 mW
+   * - hold cells on scan inputs, repack partition
+     - 19
+     - at most 2,000
+     - 16
+   * - setup slack of the repack partition at SS, every path
+     - +20.2 ps
+     - at least 20 ps
+     - +9.6 ps, open
+   * - flat timing setup slack at SS
+     - +27 ps
+     - at least 20 ps
+     - +51 ps
+   * - levels' mean clock arrival, spread at SS, TT and FF
+     - 11.9, 15.8, 20.5 ps
+     - at most 30 ps
+     - 15.3, 18.2, 20.0 ps
+   * - port registers from their level's mean at SS (bank, repack)
+     - 10.2, 14.6 ps
+     - at most 20 ps
+     - 9.2, 15.4 ps
+   * - credit-loop setup slack, repack partition
+     - 286.8 ps
+     - at least 150 ps
+     - 186.1 ps
+   * - farthest cell from a spare cluster (repack, top)
+     - 18.0, 17.8 um
+     - at most 20 um
+     - 14.3, 17.3 um
+
+W's block power rises over B0's by 3.6 mW. The spine's buffer tree, which drives 2,360 bank pins, takes the top's own share from 12.86 to 16.29 mW, and each bank draws 17.04 mW against 16.89 mW for its inputs' wires from the south edge. The repack partition's credit inputs miss the setup margin, as A0's did before B0's sample gates: their window between setup at SS and hold at FF, with the 5% derates on about 320 ps of insertion, held +9.6 ps at best over three attempts (a clock pin in the middle of the south edge, the port-leaf step on the router's extraction, and a pin in the middle of the north edge).
 
 
 Sizes and margins

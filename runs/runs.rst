@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the nine sign-off runs of release 1.2's release run (run 014), and the output of its flat timing and target checks for the three steppings, copied from its log; files ending in ``_a1`` and ``_b0`` belong to those steppings.
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the nine sign-off runs of release 1.2's release run (run 014), and the output of its flat timing and target checks for the three steppings, copied from its log; files ending in ``_a1`` and ``_b0`` belong to those steppings, and those ending in ``_w`` to W's record run (run 017).
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +330,48 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 
      - 
      - 
+   * - 017
+     - ``rri_bank_w``
+     - W's first layout, both stacks on the west: global overflow 772 at the foot of the logic column; stopped at global routing
+     - 
+     - 
+     - 
+     - 772
+     - 
+     - 
+   * - 017
+     - ``rri_w``
+     - W's first top with pins placed freely at both edges of the channel: overflow 1,067 above the banks; repair on global routes put the top 38 ps after the repack partition and 4,180 buffers at the foot of the banks, 3,238 route violations left
+     - -36.3
+     - 
+     - -31.7 (SS)
+     - 5,409
+     - 3,238
+     - 
+   * - 017
+     - ``rri_bank_w``
+     - W record run at e5eda68, SIGNOFF PASS; stacks on both sides of the logic, 599 south pins
+     - 76.1
+     - 0
+     - 13.3 (FF)
+     - 1
+     - 0
+     - 1,196
+   * - 017
+     - ``rri_repack_w``
+     - W record run at e5eda68, SIGNOFF PASS; clock pin in the middle of the south edge; setup margin open (+9.6 ps against 20)
+     - 9.6
+     - 0
+     - 7.8 (FF)
+     - 419
+     - 0
+     - 9,747
+   * - 017
+     - ``rri_w``
+     - W record run at e5eda68, SIGNOFF PASS; 180.000 x 289.98 um; levels 15.3, 18.2, 20.0 ps; block 99.92 mW; flat setup +51 ps
+     - 57.6
+     - 0
+     - 6.4 (FF)
+     - 64
+     - 0
+     - 1,730

@@ -121,7 +121,10 @@ $(foreach p,$(PARTITIONS),$(eval $(call w_view_rules,$(p),SS,lef)))
 $(foreach p,$(PARTITIONS),$(eval $(call w_view_rules,$(p),TT,)))
 $(foreach p,$(PARTITIONS),$(eval $(call w_view_rules,$(p),FF,)))
 
-# record of W's spare cells, which a fresh base layout holds unused
+# record of W's spare cells, which a fresh base layout holds unused; make spares writes it with the
+# steppings' records
+spares: spares-w
+
 spares-w: $(foreach level,$(W_LEVELS),$(W_BUILD)/$(level)/final.def) scripts/spare_record.py
 	$(PYTHON) scripts/spare_record.py --stepping W --build $(W_BUILD) --record doc/spares_w.rst $(W_LEVELS)
 
