@@ -49,6 +49,9 @@ Plan against layout
    * - hold at FF, sign-off (bank, repack, top)
      - at least 0
      - +13.3, +7.8 and +6.4 ps
+   * - clock pin to mean register at SS (bank, repack), from the partitions' views
+     - measured on W's layouts; B0 198 and 334.7 ps
+     - 245.9 and 341.0 ps (238.7 to 254.0 and 322.6 to 363.9 ps from the earliest to the latest register)
    * - levels' spread on the router's extraction (SS, TT, FF)
      - at most 24 ps
      - 10.5, 14.0, 15.8 ps
@@ -64,6 +67,41 @@ Plan against layout
    * - cell area (bank, repack, top)
      - no growth over A1 (1,219.9, 9,793.1, 1,738.9 um2)
      - 1,195.7, 9,747.1 and 1,729.7 um2
+
+.. list-table:: Worst slack by path group in W's sign-off runs, functional mode (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level and group
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - bank, ``ctrl_clk``
+     - +76.1
+     - +199.0
+     - +20.2
+     - +13.3
+   * - repack, ``ctrl_clk``
+     - +9.6
+     - +112.3
+     - +28.7
+     - +7.8
+   * - top, ``ctrl_clk``
+     - +57.6
+     - +190.6
+     - +34.1
+     - +6.4
+   * - top, ``fab_clk``
+     - +934.6
+     - +1,082.2
+     - +30.2
+     - +9.0
+   * - top, crossings (maximum delay)
+     - +644.0
+     - +831.6
+     -
+     -
 
 The top's level balance on the router's extraction at the route stage read (leaf sizes left out):
 
