@@ -1075,7 +1075,7 @@ The partitions keep B0's grids. The top keeps B0's layers and pitches: M7 straps
 Port budgets
 ~~~~~~~~~~~~
 
-Every partition keeps B0's port budgets (section Port budgets). They were set for the longest wire of each interface in A0, and every such wire is shorter in W: the distribution's 90 um against the spine's 300 um, the bank beats' 5.4 um channel against up to 160 um over the upper banks on M7, and the release and event wires, which end in the channel above their bank. The top's own budgets are those of the locked limits.
+Every partition keeps B0's port budgets (section Port budgets). They were set for the longest wire of each interface in A0, and every such wire is shorter in W: the distribution's 135 um at most against the spine's 300 um, the bank beats' 5.4 um channel against up to 160 um over the upper banks on M7, and the release and event wires, which end in the channel above their bank. The top's own budgets are those of the locked limits.
 
 Targets
 ~~~~~~~
