@@ -180,9 +180,9 @@ Port budgets
 
 The budgets of the Falun-RRI interface, section Ports, are timed against the mean arrival of each clock at the block's registers. The chip must therefore clock the registers on the other side of each interface as late as the block's own, that is, by the insertion delay above after the edge at the block's clock pin. The minimum delay of every port is zero, so a register that drives an input must not be clocked earlier than that. Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by 10 fF.
 
-.. list-table:: Port budgets in the functional mode and sign-off slack (runs S-top, S-top-A1 and S-top-B0)
+.. list-table:: Port budgets in the functional mode and sign-off slack (runs S-top, S-top-A1, S-top-B0 and S-top-W)
    :header-rows: 1
-   :widths: 22 7 9 9 9 9 9 9 9 9
+   :widths: 18 6 7 7 7 7 7 7 7 7 7 7
 
    * - Interface
      - Clock
@@ -191,9 +191,11 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - Setup at SS, A0 (ps)
      - Setup at SS, A1 (ps)
      - Setup at SS, B0 (ps)
+     - Setup at SS, W (ps)
      - Hold at FF, A0 (ps)
      - Hold at FF, A1 (ps)
      - Hold at FF, B0 (ps)
+     - Hold at FF, W (ps)
    * - DFI inputs ``dfi_*``
      - ctrl
      - 400
@@ -201,9 +203,11 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - +248.0
      - +248.0
      - +249.6
+     - +281.5
      - +17.4
      - +16.6
      - +10.8
+     - +9.4
    * - requester outputs ``reqR_*``
      - ctrl
      - 650
@@ -211,9 +215,11 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - +101.3
      - +101.3
      - +129.7
+     - +108.5
      - +76.2
      - +77.0
      - +79.6
+     - +64.6
    * - requester credit inputs ``reqR_credit``
      - ctrl
      - 650
@@ -221,9 +227,11 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - +27.2
      - +27.2
      - +29.3
+     - +57.6
      - +21.2
      - +20.3
      - +5.6
+     - +6.4
    * - slot release outputs ``rel_*``
      - ctrl
      - 450
@@ -231,9 +239,11 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - +165.9
      - +165.9
      - +161.7
+     - +238.9
      - +108.7
      - +109.5
      - +102.9
+     - +84.7
    * - AHB-Lite inputs ``ahb_*``
      - fab
      - 1,250
@@ -241,9 +251,11 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - +877.8
      - +877.8
      - +921.5
+     - +934.6
      - +8.5
      - +8.7
      - +9.9
+     - +9.0
    * - AHB-Lite outputs ``ahb_*``
      - fab
      - 1,250
@@ -251,11 +263,13 @@ The budgets of the Falun-RRI interface, section Ports, are timed against the mea
      - +1,013.6
      - +1,013.6
      - +1,004.1
+     - +1,019.5
      - +61.9
      - +61.7
      - +59.7
+     - +61.1
 
-"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack was read from the top's timing tables of the functional mode in the stepping's sign-off run (SS for setup, FF for hold) as the least slack of the endpoints whose worst path starts at an input of the interface or ends at an output of it. In every stepping the credit inputs have the smallest setup slack of the top's run. The AHB-Lite inputs have its smallest hold slack in A0 and A1, and the credit inputs in B0, whose top trims their hold cells down to 3 ps of its own check, since the repack partition's view already counts the partition's own hold cells on the same paths (Falun-RRI specification, section Stepping B0).
+"Inside" is the rest of the cycle after the 30 ps setup uncertainty. Each slack was read from the top's timing tables of the functional mode in the stepping's sign-off run (SS for setup, FF for hold) as the least slack of the endpoints whose worst path starts at an input of the interface or ends at an output of it. In every stepping the credit inputs have the smallest setup slack of the top's run. The AHB-Lite inputs have its smallest hold slack in A0 and A1, and the credit inputs in B0 and W. B0's top trims their hold cells down to 3 ps of its own check, since the repack partition's view already counts the partition's own hold cells on the same paths (Falun-RRI specification, section Stepping B0).
 
 Flat timing of the final layouts (runs F, F-A1 and F-B0) passes at SS, TT and FF in both modes on every stepping. Its smallest setup slack is +6.0 ps at SS on ``req1_credit`` (+6.1 ps in A1), and its smallest hold slack is +8.3 ps at FF on ``ahb_haddr[7]`` (+8.5 ps in A1). In B0 they are +27 ps at SS on ``req1_credit`` and +9.8 ps at FF on ``ahb_haddr[8]``. The top's own run ends a credit path at the pin of the repack partition's timing model, while flat timing follows it to the credit register inside the partition, and flat timing counts the input budget from the mean of every register in the block rather than the top's. The credit inputs are the thinnest paths of both: a chip that clocks its requesters' credit registers later than the block's mean takes the difference off this slack.
 
@@ -466,7 +480,7 @@ W is B0's function on an outline exactly 180.000 um wide, for a chip whose PHY p
      - setup +27 ps at SS, hold +10 ps at FF
      - setup +51 ps at SS, hold +9 ps at FF (run F-W)
 
-The per-interface slacks of the table in section Port budgets were not read for W. Its top's sign-off run passes setup at SS by 57.6 ps and hold at FF by 6.4 ps over every path, and flat timing passes at SS, TT and FF in both modes. W's DFI pins take 70.0 um of its south edge, where B0's take 35.9 um, so the PHY's read pins must meet them at the positions of W's pin order file.
+W's per-interface slacks stand in the table of section Port budgets. Its top's sign-off run passes setup at SS by 57.6 ps and hold at FF by 6.4 ps over every path, both on the credit inputs, and flat timing passes at SS, TT and FF in both modes. W's DFI pins take 70.0 um of its south edge, where B0's take 35.9 um, so the PHY's read pins must meet them at the positions of W's pin order file.
 
 
 Runs behind the figures
