@@ -509,7 +509,7 @@ The B0 runs (labels ending in B0) are parts of B0's record run at commit 08396c6
    * - F, F-A1
      - flat timing (``make flat-timing``, and with ``STEPPING=a1``) in the release run, on the netlists and parasitics of the stepping's sign-off runs
    * - S-top-W, T-W, F-W
-     - the sign-off run of ``rri_w``, SIGNOFF PASS, the target checks (``make targets STEPPING=w``) and flat timing (``make flat-timing STEPPING=w``) of W's record run at commit e5eda68 (Falun-RRI run record 017), which ran ``make signoff-w RECORD=--record`` in a clean clone and exited 0
+     - the sign-off run of ``rri_w``, SIGNOFF PASS, the target checks (``make targets STEPPING=w``) and flat timing (``make flat-timing STEPPING=w``) of W's record run at commit e5eda68 (Falun-RRI run record 017), which ran ``make signoff-w RECORD=--record`` in a clean clone and exited 0; release 1.3's release run at f9e0025 (run record 018) ran on the same W layouts and gave the same figures, the per-interface slacks included
    * - S-bank-A1
      - A1 sign-off run of ``rri_bank`` in the release run, SIGNOFF PASS
    * - S-repack-A1

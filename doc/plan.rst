@@ -1080,7 +1080,7 @@ Every partition keeps B0's port budgets (section Port budgets). They were set fo
 Targets
 ~~~~~~~
 
-W is held to every target of A0 and B0 on its own layouts, among them the die-area goals, the flat timing in both modes at SS, TT and FF, the levels' spread of 30 ps, the port registers within 20 ps of their mean at SS, the credit-loop reserve of 150 ps, the spare share and reach, the SLVT share, the channel widths, the utilization and the pin sides, and to B0's four targets (section Stepping B0, Budgets), which ``make targets STEPPING=w`` checks. The figures below are those of W's record run (Falun-RRI run record 017), and the release run of release 1.3 has not yet held them to the release bars.
+W is held to every target of A0 and B0 on its own layouts, among them the die-area goals, the flat timing in both modes at SS, TT and FF, the levels' spread of 30 ps, the port registers within 20 ps of their mean at SS, the credit-loop reserve of 150 ps, the spare share and reach, the SLVT share, the channel widths, the utilization and the pin sides, and to B0's four targets (section Stepping B0, Budgets), which ``make targets STEPPING=w`` checks. The figures below are those of W's record run (Falun-RRI run record 017). Release 1.3's release run held W's levels to the release bars on the same layouts and gave the same figures (run record 018).
 
 .. list-table:: Targets of derivative W
    :header-rows: 1

@@ -1,7 +1,7 @@
 016 Release history
 ===================
 
-A release is one run of ``make signoff RELEASE=--release`` in a clean clone with ``build/`` a link to an empty folder, after a record run in the same build folder has written the figures that the release run's sign-off runs are compared with. The design counts as signed off only when one such run gives SIGNOFF PASS at every level of every stepping and every project script passes. Three releases were made. This record keeps what each one held and signed off, with the figures that stood for it and the run that made each. No run was made for this record.
+A release is one run of ``make signoff RELEASE=--release`` in a clean clone with ``build/`` a link to an empty folder, after a record run in the same build folder has written the figures that the release run's sign-off runs are compared with. The design counts as signed off only when one such run gives SIGNOFF PASS at every level of every stepping and every project script passes. Four releases were made. This record keeps what each one held and signed off, with the figures that stood for it and the run that made each. No run was made for this record.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,10 @@ A release is one run of ``make signoff RELEASE=--release`` in a clean clone with
      - b981a19
      - 010 to 014
      - A0, A1 and B0 with their hand-off views, signed off by its second release run (run 014) after the first (run 012) failed on B0's spare reach
+   * - 1.3
+     - f9e0025
+     - 017, 018
+     - A0, A1, B0 and the derivative W with their hand-off views, signed off by its release run (run 018) after W's record run (run 017)
 
 Release 1.0
 -----------
@@ -147,3 +151,12 @@ In B0, run 011 added the step that weakens a leaf buffer whose port registers st
      - written (Spare cells of stepping B0)
 
 Nothing was left open in B0. The two targets that release 1.0 left open in A0 and A1 stay open there.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit f9e0025, and it is signed off. Against release 1.2 it adds the derivative W: B0's RTL and netlists laid out again at every level on an outline exactly 180.000 um wide, with the four banks in one row under the repack partition, flow settings of its own in ``flow/w`` and levels ``rri_bank_w``, ``rri_repack_w`` and ``rri_w`` (Falun-RRI specification, section Derivative W). A0, A1 and B0 are unchanged, and ``make targets`` now also checks the credit sample gates in B0's final netlists (run 015).
+
+W's record run, ``make signoff-w RECORD=--record`` at e5eda68 in a clean clone, wrote W's figures into ``runs/signoff.csv`` (commit 75a2334, run 017). The release run, ``make signoff RELEASE=--release`` at f9e0025 in the same clone, gave SIGNOFF PASS with the release bars at all twelve levels, passed every project script of each stepping and of W, built the hand-off views of all four and exited 0 after 2 h 59 min (run 018). Its A0, A1 and B0 figures equal release 1.2's.
+
+W closes every target of B0 but one: its repack partition's setup margin at SS is +9.6 ps against 20 ps after three attempts, and stays in ``signoff/pending`` as ``w_setup_margin`` (run 017). Its block power at the workload at TT is 99.92 mW against the 100 mW bar.

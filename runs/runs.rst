@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the nine sign-off runs of release 1.2's release run (run 014), and the output of its flat timing and target checks for the three steppings, copied from its log; files ending in ``_a1`` and ``_b0`` belong to those steppings, and those ending in ``_w`` to W's record run (run 017).
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the twelve sign-off runs of release 1.3's release run (run 018), and the output of its flat timing and target checks for A0, A1, B0 and W, copied from its log; files ending in ``_a1``, ``_b0`` and ``_w`` belong to those steppings and to W.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +375,12 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 64
      - 0
      - 1,730
+   * - 018
+     - every level of A0, A1, B0 and W
+     - release run of release 1.3 at f9e0025, SIGNOFF PASS at all twelve with the release bars; every project script passed (W's repack setup margin pending), the hand-off views of all four built, make exited 0; figures equal to runs 014 and 017
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
