@@ -21,6 +21,8 @@ PORT_NAME = re.compile(r"^((input|output|partition_buffer)\d+|scan_out_(buffer|g
 CLOCK_ACTIVITY = re.compile(r'^set "::so::activity\((.+)\.CLK\)" \{(\S+) (\S+)\}$')
 CLOCK_PARTS = ("clock gates", "buffers behind clock gates", "leaf buffers of the clock ports", "other buffers of the clock ports")
 GROUPS_SHOWN = 15
+# instance groups of the block table: the distribution's buffers by the names that the top's flow gives them
+SPINE_NAME = re.compile(r"^(spine_root|spine_pair|spine_pin)\d+$")
 
 
 def classify(name, master):
@@ -64,6 +66,18 @@ def register_group(name):
     return re.sub(r"\[\d+\]", "[*]", name)
 
 
+def instance_group_of(name, kind):
+    """Registers by RTL group, the distribution's buffers by their kind, every other cell by its class."""
+    if kind == "registers":
+        return f"registers {register_group(name)}"
+    spine = SPINE_NAME.match(name)
+    if spine:
+        return f"distribution {spine.group(1)} buffers"
+    if kind == "clock network and gates":
+        return "clock tree and gates"
+    return kind
+
+
 class Level:
     def __init__(self, level, folder, suffix, config):
         self.level = level
@@ -74,6 +88,7 @@ class Level:
         self.clock = {part: [0, 0.0, 0.0, 0.0, 0.0] for part in CLOCK_PARTS}
         self.copies = {}
         self.spare_flops = [0, 0.0]
+        self.instance_groups = {}
 
         # the sign-off command adds power.macro_mw to each copy of a macro after it writes the table
         settings_path = f"{config}/{level}{suffix}.toml"
@@ -113,6 +128,10 @@ class Level:
                 row = self.classes[kind]
                 for index, value in enumerate((1, internal, switching, leakage, total)):
                     row[index] += value
+                instance_group = instance_group_of(name, kind)
+                entry = self.instance_groups.setdefault(instance_group, [0, 0.0, 0.0, 0.0, 0.0])
+                for index, value in enumerate((1, internal, switching, leakage, total)):
+                    entry[index] += value
 
                 if kind == "clock network and gates":
                     part = self.clock[clock_part(name, master)]
@@ -200,6 +219,8 @@ def main():
     parser.add_argument("--suffix", default="", help="_a1 for the runs of stepping A1, empty for A0")
     parser.add_argument("--config", default="signoff", help="folder of the sign-off configurations")
     parser.add_argument("--groups", type=int, default=GROUPS_SHOWN, help="register groups shown per level")
+    parser.add_argument("--block-groups", type=int, default=0,
+                        help="also list this many instance groups of most power over the block, each copy counted")
     style = parser.add_mutually_exclusive_group()
     style.add_argument("--rst", action="store_true", help="reStructuredText list tables")
     style.add_argument("--markdown", action="store_true", help="Markdown tables")
@@ -271,6 +292,18 @@ def main():
                        for level, copies in [("rri", 1)] + sorted(top.copies.items())]
         levels_rows.append(power_row("block", total))
         print(table(f"rri{arguments.suffix}: block power by level", ["Level"] + header[1:], levels_rows))
+        if arguments.block_groups:
+            merged = []
+            for level, copies in [("rri", 1)] + sorted(top.copies.items()):
+                for group, values in levels[level].instance_groups.items():
+                    merged.append((f"{level}: {group}", copies, [copies * value for value in values]))
+            merged.sort(key=lambda item: -item[2][4])
+            rows = []
+            for label, copies, values in merged[:arguments.block_groups]:
+                label = f"{label} (x {copies})" if copies > 1 else label
+                rows.append(power_row(label, values))
+            print(table(f"rri{arguments.suffix}: the {len(rows)} instance groups of most power over the block",
+                        ["Group"] + header[1:], rows))
         if abs(total[4] - top.signoff_mw) > 0.005:
             print(f"error: the block sums to {total[4]:.3f} mW, the top's sign-off report gives {top.signoff_mw:.3f} mW",
                   file=sys.stderr)
