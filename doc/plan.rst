@@ -1126,6 +1126,92 @@ W is held to every target of A0 and B0 on its own layouts, among them the die-ar
 W's block power rises over B0's by 3.6 mW. The spine's buffer tree, which drives 2,360 bank pins, takes the top's own share from 12.86 to 16.29 mW, and each bank draws 17.04 mW against 16.89 mW for its inputs' wires from the south edge. The repack partition's credit inputs miss the setup margin, as A0's did before B0's sample gates: their window between setup at SS and hold at FF, with the 5% derates on about 320 ps of insertion, held +9.6 ps at best over three attempts (a clock pin in the middle of the south edge, the port-leaf step on the router's extraction, and a pin in the middle of the north edge).
 
 
+Power revision W1
+-----------------
+
+W1 is a full-layer revision of derivative W for power. It has W's function, pins, pin orders, outlines, clock, port and mode names, spare-cell rules and scan ports, and the chip can put it in W's place. W's block power at the workload at TT is 99.917 mW against the bar of 100 mW, less than a change of workload, extraction or one late ECO can move (Falun-RRI run record 017). W1's bar is 97 mW. W stays as released.
+
+Breakdown of W
+~~~~~~~~~~~~~~
+
+The figures come from the power tables of W's sign-off runs in release 1.3's release run (Falun-RRI run record 018), read with the project's power breakdown script as in run record 009. The top's own share is 16.303 mW. Of that, the distribution's buffers take 8.59 mW: the 1,180 pair buffers 5.95 mW, of which 4.36 mW is switching on the wires and bank pins that they drive, the 590 root buffers 2.04 mW and the 155 buffers beside bank pins 0.60 mW. Every spine wire toggles at a density of 0.50 in the bank's activity, while a bank is addressed in 23% of the cycles and a pair of banks in 46%. The top's DFI capture and launch registers take 2.25 mW, and they load on every cycle. The rest of the top is 5.46 mW of clock tree, repair, port and hold buffers and logic. Each bank draws 17.04 mW, 13.75 mW of it in its SRAMs. Its spine inputs' port cells, hold cells and gated input registers take about 0.45 mW, and their wires toggle with the spine. The repack partition draws 15.47 mW. Its largest groups are the staging registers (2.79 mW), its clock tree (2.67 mW), its logic (2.66 mW), its repair buffers (2.02 mW) and the requester output registers ``req_data`` (1.73 mW), which load on every cycle.
+
+Changes
+~~~~~~~
+
+**Distribution held per pair of banks.** The encoders' launch registers for a spine wire are split by pair of banks. Each pseudo-channel's encoder keeps two copies of its slot, sector, data and check registers (2 x 295 flops), one for banks 0 and 1 and one for banks 2 and 3. A copy loads only in a cycle whose captured beat is valid and addressed to a bank of its pair, through a clock gate. A copy therefore changes in 46% of the cycles instead of every cycle, and its pair buffers, their wires, the buffers beside the bank pins and the bank's input cells toggle at a density of 0.23 instead of 0.50. The per-bank valids stay as in W: they are registered on every cycle and cleared by reset. A bank loads its input registers only on its own valid, so it reads a copy only in a cycle in which that copy loaded. In the layout each copy stands in the band of the strip under its pair, where W's pair buffers stand, and drives its pair buffer. The root buffer, placed by the placer, now drives the two copies' D inputs, one trunk per spine wire as in W.
+
+**DFI capture gated by the DFI valid.** The capture data, tag and sector registers of each pseudo-channel (265 flops) load only with ``dfi_valid``, through a clock gate. The capture valid and every register after it are unchanged. The beat that they hold when the valid is low is read by no one, since every launch register loads only on the captured valid.
+
+Each new clock gate is an ``rri_clock_gate`` like B0's, open while ``scan_en`` is high, and its flops stay on the top's chains, which gain 590 flops. The port behaviour is unchanged.
+
+.. list-table:: Changes of W1 and their estimates at TT with the workload
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - Change
+     - Report lines that call for it (W, mW)
+     - Estimated gain
+     - Cost
+   * - distribution held per pair of banks
+     - ``spine_pair`` buffers 5.954, ``spine_pin`` buffers 0.595, ``u_dfi_encode*.spine_*`` registers 1.147, bank input cells about 0.45 a bank
+     - 3.2 on the pair buffers, 0.3 on the pin buffers, 0.6 in the banks; the copies and their gated tree cost about as much as the launch registers they replace: 4.1 in all
+     - 590 flops, four clock gates and about 190 um2 in the top; the capture to copy path crosses up to about 90 um inside the top, where the copy to bank pin wire gets shorter
+   * - DFI capture gated by the DFI valid
+     - ``u_dfi_capture*.capture_data`` 1.035 and the root buffers 2.037, which follow the capture registers
+     - 0.1 on the capture registers, 0.2 on the root buffers: 0.3
+     - two clock gates; the gate's enable comes from the DFI valid input, which has +281.5 ps of setup at SS in W
+
+With both changes the estimate is 99.92 - 4.4 = 95.5 mW: the top's own share about 12.4 mW and each bank about 16.9 mW, with the repack partition unchanged at 15.47 mW.
+
+Candidates judged and not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The repack partition's requester output registers. ``req_data`` loads zero when no beat is read, so a gate must open on a beat and in the cycle after the last one, about 55% of the cycles, which would save about 0.7 mW. It changes the repack partition's netlist, and its credit inputs close at +9.6 ps of setup at SS, which moved by 15 ps between two layouts one clock buffer apart (Falun-RRI run records 010 and 011). The two changes above reach the bar without a new repack layout, so W1's repack partition keeps W's netlist and layout.
+- Fewer or smaller distribution buffers and other layers for the trunks. With the copies in the pair bands the pair buffer's branch is the same wire as in W; a smaller pair buffer takes more buffers beside bank pins. Not costed further, since the hold per pair takes more than half of the pair buffers' power.
+- A scripted ECO stage on the routed top that buffers only the bank pins over their limit on sign-off's extraction. After the hold per pair the 155 pin buffers take about 0.27 mW, the most that the stage could save. W1 keeps W's route-stage rule.
+- A clock tree of lower insertion in the repack partition. It would need a new repack layout, as the output registers would.
+- Sizing down cells on paths with slack. Not taken; no slack above the bars of W's targets is spent.
+
+Layout
+~~~~~~
+
+Only the top is laid out again. The bank and the repack partition keep W's netlists, since W1 changes only the top's RTL, and take W's layouts by the content sums of their inputs. Each still has a sign-off configuration and run of its own, whose workload runs W1's RTL around it, so the bank's power is read with the held spine. The top's flow settings are W's, in files of W1's own (``flow/w1``), read only by W1's stages in a folder of W1's own, with one difference: each copy of a launch register is placed into its pair's band, beside its pair buffer, and the root buffer goes on the wire into the two copies.
+
+Targets
+~~~~~~~
+
+W1 is held to every target of W on its own layouts and to the bars below, which ``make targets STEPPING=w1`` checks. The levels' bars are W's unrounded figures from its record run.
+
+.. list-table:: Power and setup bars of W1
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - W (run 017)
+     - Bar
+   * - block power at the workload at TT
+     - 99.917 mW
+     - at most 97 mW
+   * - bank, each copy
+     - 17.037 mW
+     - at most 17.037 mW
+   * - repack partition
+     - 15.467 mW
+     - at most 15.467 mW
+   * - the top's own share: the block less four banks and the repack partition
+     - 16.302 mW
+     - at most 16.302 mW
+   * - setup slack of the repack partition at SS
+     - +9.6 ps
+     - at least 20 ps, and at least W's +9.6 ps even while the 20 ps stands listed as open
+
+Verification
+~~~~~~~~~~~~
+
+Besides the locked testbench, a lock-step simulation runs B0's RTL and W1's RTL side by side on the workload and on random traffic with resets and credit stalls. It compares every output in every cycle and stops at the first difference, and it asserts that every bank's input registers, while their valid is high, take from W1's held copy what B0's launch register holds. W1's final netlists are proved equal to W1's RTL at every level.
+
+
 Sizes and margins
 -----------------
 
