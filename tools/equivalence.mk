@@ -122,3 +122,18 @@ equivalence-w: $(addprefix equivalence-w-,$(EQUIVALENCE_W_LEVELS))
 
 $(foreach level,$(EQUIVALENCE_W_LEVELS),$(eval $(EQUIVALENCE_W_DIR)/$(level)/job.yaml: build/b0/$(level)/synth.v))
 $(foreach level,$(EQUIVALENCE_W_LEVELS),$(eval $(call equivalence_rules,$(EQUIVALENCE_W_DIR)/$(level),$(level),build/w/$(level)/final.v,$(EQUIVALENCE_B0_RTL),$(EQUIVALENCE_B0_RTL),build/b0/synth/$(level)/stages,$(EQUIVALENCE_W_BUDGET_S),equivalence-w-$(level),)))
+
+# power revision W1: the final netlist of every level against W1's RTL; the partitions take B0's
+# synthesis stages as hints, since their netlists are B0's, and the top its own
+EQUIVALENCE_W1_DIR ?= build/equivalence_w1
+EQUIVALENCE_W1_RTL ?= build/w1/src/rtl
+EQUIVALENCE_W1_BUDGET_S ?= 600
+EQUIVALENCE_W1_LEVELS := rri_bank rri_repack rri
+equivalence_w1_hints = $(if $(filter rri,$(1)),build/w1/synth/rri/stages,build/b0/synth/$(1)/stages)
+equivalence_w1_synth = $(if $(filter rri,$(1)),build/w1/rri/synth.v,build/b0/$(1)/synth.v)
+
+.PHONY: equivalence-w1
+equivalence-w1: $(addprefix equivalence-w1-,$(EQUIVALENCE_W1_LEVELS))
+
+$(foreach level,$(EQUIVALENCE_W1_LEVELS),$(eval $(EQUIVALENCE_W1_DIR)/$(level)/job.yaml: $(call equivalence_w1_synth,$(level))))
+$(foreach level,$(EQUIVALENCE_W1_LEVELS),$(eval $(call equivalence_rules,$(EQUIVALENCE_W1_DIR)/$(level),$(level),build/w1/$(level)/final.v,$(EQUIVALENCE_W1_RTL),$(EQUIVALENCE_W1_RTL),$(call equivalence_w1_hints,$(level)),$(EQUIVALENCE_W1_BUDGET_S),equivalence-w1-$(level),)))

@@ -96,3 +96,64 @@ BENCH_SIM = timeout $(SIM_TIMEOUT_S) poppy sim -nospecify --timescale 1ns/1ps --
 define bench_run
 $(BENCH_SIM) -f $(1) --top rri_tb $(2) > $(3) 2>&1; echo "exit $$?" >> $(3)
 endef
+
+# The flow's estimate of the top's own power on a stage's placement of W or W1: the top's netlist
+# from that stage runs the workload with the partitions' RTL, and a window of its nets' toggles
+# feeds the power report at TT.
+POWER_STAGE ?= place
+POWER_DIR = build/power_estimate$(stepping_suffix)/$(POWER_STAGE)
+POWER_START_NS ?= 3000
+POWER_LENGTH_NS ?= 4000
+power_run = $(if $(filter w1,$(STEPPING)),$(W1_RUN),$(if $(filter w,$(STEPPING)),$(W_RUN)))
+power_sources = $(SIM_DIR)/cells.v $(sim_memory) $(filter-out %/rri.sv,$(SIM_RTL)) $(POWER_DIR)/rri.v \
+  $(addprefix $(sim_sources),tb/rri_tb_pkg.sv tb/rri_tb.sv) tests/power/power_dump.sv
+
+.PHONY: power-estimate
+power-estimate: $(SIM_DIR)/cells.v $(stepping_sources_target)
+	@test -n "$(power_run)" || (echo "power-estimate: STEPPING is $(STEPPING), not w or w1"; exit 1)
+	@test -f $(stepping_build)/rri/$(POWER_STAGE).odb || (echo "$(stepping_build)/rri/$(POWER_STAGE).odb is missing"; exit 1)
+	@mkdir -p $(POWER_DIR)
+	THREADS=$(SIM_THREADS) DATABASE=$(stepping_build)/rri/$(POWER_STAGE).odb NETLIST=$(POWER_DIR)/rri.v $(PNR) flow/common/write_netlist.tcl \
+	  > $(POWER_DIR)/netlist.log 2>&1 || (tail -20 $(POWER_DIR)/netlist.log; exit 1)
+	printf '%s\n' $(power_sources) > $(POWER_DIR)/files.f
+	rm -f $(POWER_DIR)/top.vcd
+	$(BENCH_SIM) -f $(POWER_DIR)/files.f --top rri_tb --top power_dump +test=workload +power_vcd=$(POWER_DIR)/top.vcd \
+	  +power_start_ns=$(POWER_START_NS) +power_length_ns=$(POWER_LENGTH_NS) > $(POWER_DIR)/workload.log 2>&1; \
+	  status=$$?; grep -E "BENCH|passed|failed" $(POWER_DIR)/workload.log | tail -3; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(POWER_DIR)/workload.log || [ ! -s $(POWER_DIR)/top.vcd ]; then \
+	    echo "$(POWER_DIR)/workload.log: FAIL (exit $$status)"; exit 1; fi
+	$(PYTHON) scripts/vcd_activity.py $(POWER_DIR)/top.vcd --scope rri_tb.dut --out $(POWER_DIR)/activity.tcl
+	cd $(power_run) && LEVEL=rri STAGE=estimate DATABASE=build/rri/$(POWER_STAGE).odb ACTIVITY=$(CURDIR)/$(POWER_DIR)/activity.tcl \
+	  POWER_OUT=$(CURDIR)/$(POWER_DIR)/power.txt $(PNR) $(CURDIR)/scripts/power_estimate.tcl > $(CURDIR)/$(POWER_DIR)/power.log 2>&1 \
+	  || (tail -20 $(CURDIR)/$(POWER_DIR)/power.log; exit 1)
+	@grep -q "^power estimate:" $(POWER_DIR)/power.log || (echo "$(POWER_DIR)/power.log has no estimate"; exit 1)
+	cat $(POWER_DIR)/power.txt
+
+# Lock-step run of B0's RTL against W1's. Only B0's copy is renamed, so LOCKSTEP_W1_RTL can point
+# at any other W1 folder, such as a mutant, in place of the one that w1-sources builds.
+LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_CYCLES ?= 2000000
+LOCKSTEP_SHORT_CYCLES ?= 100000
+LOCKSTEP_SEED ?= $(SIM_SEED)
+LOCKSTEP_TIMEOUT_S ?= 900
+LOCKSTEP_W1_RTL ?=
+lockstep_w1_rtl = $(or $(LOCKSTEP_W1_RTL),$(W1_RTL))
+lockstep_cells = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: lockstep-sim lockstep-sim-short
+
+lockstep-sim: SIM_TIMEOUT_S = $(LOCKSTEP_TIMEOUT_S)
+lockstep-sim: b0-sources $(if $(LOCKSTEP_W1_RTL),,w1-sources)
+	@test -f $(lockstep_w1_rtl)/rri_pkg.sv || (echo "$(lockstep_w1_rtl) holds no RTL"; exit 1)
+	@mkdir -p $(LOCKSTEP_DIR)
+	$(PYTHON) scripts/prefix_modules.py $(B0_RTL) $(LOCKSTEP_DIR)/b0_rtl --prefix b0_ --list $(LOCKSTEP_DIR)/b0_rtl.f
+	{ printf '%s\n' $(lockstep_cells) $(B0_SOURCE_DIR)/tb/rri_sram_fault_pkg.sv $(B0_SOURCE_DIR)/tb/fakeregfile_64x64.sv $(lockstep_w1_rtl)/rri_pkg.sv; \
+	  ls $(lockstep_w1_rtl)/*.sv | grep -v '/rri_pkg\.sv$$'; cat $(LOCKSTEP_DIR)/b0_rtl.f; echo tests/lockstep/lockstep_tb.sv; } > $(LOCKSTEP_DIR)/lockstep.f
+	start=$$(date +%s); \
+	$(POPPY) -f $(LOCKSTEP_DIR)/lockstep.f --top lockstep_tb +seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_CYCLES) > $(LOCKSTEP_DIR)/lockstep.log 2>&1; \
+	status=$$?; echo "W1 from $(lockstep_w1_rtl), exit $$status after $$(( $$(date +%s) - start )) s"; (exit $$status); \
+	  $(call sim_verdict,$(LOCKSTEP_DIR)/lockstep.log,^(lockstep|traffic|checked)|differs|passed|[Ff]atal)
+
+# the run that CI makes
+lockstep-sim-short:
+	$(MAKE) --no-print-directory lockstep-sim LOCKSTEP_CYCLES=$(LOCKSTEP_SHORT_CYCLES) LOCKSTEP_DIR=$(LOCKSTEP_DIR)_short
