@@ -2,21 +2,22 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := check
 
 # stepping whose final layouts flat timing, the target checks and the netlist simulations read:
-# a0 from build/, a1 from the ECO databases in build/a1, b0 from its own layouts in build/b0 and
-# the derivative w, which has B0's RTL, from build/w, each into folders of its own
+# a0 from build/, a1 from the ECO databases in build/a1, b0 from its own layouts in build/b0, the
+# derivative w, which has B0's RTL, from build/w, and its power revision w1 from build/w1, each
+# into folders of its own
 STEPPING ?= a0
-ifeq ($(filter a0 a1 b0 w,$(STEPPING)),)
-$(error STEPPING is '$(STEPPING)', not a0, a1, b0 or w)
+ifeq ($(filter a0 a1 b0 w w1,$(STEPPING)),)
+$(error STEPPING is '$(STEPPING)', not a0, a1, b0, w or w1)
 endif
 stepping_suffix := $(if $(filter-out a0,$(STEPPING)),_$(STEPPING))
-stepping_build = $(if $(filter a1,$(STEPPING)),$(A1_BUILD),$(if $(filter b0,$(STEPPING)),$(B0_BUILD),$(if $(filter w,$(STEPPING)),$(W_BUILD),build)))
-stepping_sources = $(if $(filter a1,$(STEPPING)),$(A1_SOURCE_DIR),$(if $(filter b0 w,$(STEPPING)),$(B0_SOURCE_DIR)))
-stepping_sources_target = $(if $(filter a1,$(STEPPING)),a1-sources,$(if $(filter b0 w,$(STEPPING)),b0-sources))
+stepping_build = $(if $(filter a1,$(STEPPING)),$(A1_BUILD),$(if $(filter b0,$(STEPPING)),$(B0_BUILD),$(if $(filter w,$(STEPPING)),$(W_BUILD),$(if $(filter w1,$(STEPPING)),$(W1_BUILD),build))))
+stepping_sources = $(if $(filter a1,$(STEPPING)),$(A1_SOURCE_DIR),$(if $(filter b0 w,$(STEPPING)),$(B0_SOURCE_DIR),$(if $(filter w1,$(STEPPING)),$(W1_SOURCE_DIR))))
+stepping_sources_target = $(if $(filter a1,$(STEPPING)),a1-sources,$(if $(filter b0 w,$(STEPPING)),b0-sources,$(if $(filter w1,$(STEPPING)),w1-sources)))
 
 # settings of a stepping, $(1): A1 changes only metal on A0's layouts and keeps A0's settings, and
 # every later stepping reads its own folder, whose common files replace those of flow/common
 stepping_flow = $(if $(filter a0 a1,$(1)),flow,flow/$(1))
-stepping_common = $(firstword $(wildcard $(call stepping_flow,$(1))/common/$(2) $(if $(filter w,$(1)),flow/b0/common/$(2))) flow/common/$(2))
+stepping_common = $(firstword $(wildcard $(call stepping_flow,$(1))/common/$(2) $(if $(filter w1,$(1)),flow/w/common/$(2)) $(if $(filter w w1,$(1)),flow/b0/common/$(2))) flow/common/$(2))
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -31,6 +32,7 @@ include eco/bench.mk
 include eco/credit_sweep.mk
 include b0/b0.mk
 include w/w.mk
+include w1/w1.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -39,7 +41,7 @@ JOBS ?= 8
 .PHONY: check test-model bench early floorplan-check equivalence
 
 # everything that runs on a landing
-check: test-model bench place-rri_bank equivalence floorplan-check early
+check: test-model bench place-rri_bank equivalence floorplan-check early lockstep-sim-short
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
@@ -79,7 +81,7 @@ picture-w: $(W_BUILD)/rri/final.def $(W_PICTURE_LEFS) $(W_PICTURE_DEFS)
 	  PARTITION_LEFS="$(W_PICTURE_LEFS)" PARTITION_DEFS="$(W_PICTURE_DEFS)" \
 	  openroad -gui -exit scripts/layout_picture.tcl > $(W_BUILD)/picture.log 2>&1 || (tail -20 $(W_BUILD)/picture.log; exit 1)
 
-.PHONY: signoff signoff-a0 signoff-a1 signoff-b0 signoff-w
+.PHONY: signoff signoff-a0 signoff-a1 signoff-b0 signoff-w signoff-w1
 
 # RELEASE=--release holds every level of both steppings to the sign-off command's release bars,
 # and RECORD=--record writes their figures into runs/signoff.csv
@@ -87,14 +89,15 @@ RELEASE ?=
 RECORD ?=
 
 # every stepping from its sources, A0 first since A1 starts at its final databases, then the
-# derivative W and the hand-off views of all four; every step runs, and the target fails at the
-# end if any failed
+# derivative W, its power revision W1 and the hand-off views of all five; every step runs, and
+# the target fails at the end if any failed
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-a1 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-w || status=1; \
+	$(MAKE) --no-print-directory signoff-w1 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -163,3 +166,22 @@ signoff-w: w
 	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LAYOUTS=$(W_BUILD) PIN_ORDER_SUFFIX=_w || status=1; \
 	$(MAKE) --no-print-directory spares-w || status=1; \
 	exit $$status
+
+# W1: the top laid out again from W1's RTL and the partitions as in W, the sign-off command on each
+# level, the project's own checks on its layouts, the lock-step simulation against B0's RTL, the
+# equivalence of its final netlists with W1's RTL, pin orders against W's and its spare record
+signoff-w1: w1
+	@status=0; \
+	for level in rri_bank rri_repack rri; do \
+	  echo "sign-off $${level}_w1 from $$(date -u +%T)"; \
+	  $(SIGNOFF) run signoff/$${level}_w1.toml -j $(JOBS) $(RELEASE) $(RECORD) --out build/signoff/$${level}_w1 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing STEPPING=w1 || status=1; \
+	$(MAKE) --no-print-directory targets STAGE=final STEPPING=w1 || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=final STEPPING=w1 || status=1; \
+	$(MAKE) --no-print-directory lockstep-sim || status=1; \
+	$(MAKE) --no-print-directory equivalence-w1 || status=1; \
+	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LAYOUTS=$(W1_BUILD) PIN_ORDER_SUFFIX=_w || status=1; \
+	$(MAKE) --no-print-directory spares-w1 || status=1; \
+	exit $$status
+

@@ -1,8 +1,9 @@
-STEPPINGS ?= a0 a1 b0 w
+STEPPINGS ?= a0 a1 b0 w w1
 HANDOFF_LAYOUTS_a0 ?= build
 HANDOFF_LAYOUTS_a1 ?= build/a1
 HANDOFF_LAYOUTS_b0 ?= build/b0
 HANDOFF_LAYOUTS_w ?= build/w
+HANDOFF_LAYOUTS_w1 ?= build/w1
 HANDOFF_LEVELS := rri_bank rri_repack rri
 HANDOFF_PARTITIONS := rri_bank rri_repack
 HANDOFF_CORNERS := SS TT FF
