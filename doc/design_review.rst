@@ -1,7 +1,7 @@
 Falun-RRI design review
 =======================
 
-The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins). Release 1.1 added three more, C5 to C7, which changed the top's level balance, the interface manual's credit rule and the timing views' constraints files (sections Clock tree and Credits and throughput). Stepping B0 added B1 to B3, which changed clocks and scan order in B0 alone (section Stepping B0). The derivative W added W1 to W24: W1 to W4 from a read of W's job plan, W5 to W20 from two reviews of the plan for W given only the requirements and the specification, and W21 to W24 from W's first layouts (section Derivative W).
+The architecture plan was reviewed before design work, with only the requirements and the plan at hand. Each finding below is a fault shown by working a concrete case through the plan, and the plan was changed as listed. A second review, of the plan after those changes, found two more cases, which changed the staging and the slot release (Falun-RRI specification, section Differences from the architecture plan). The closure of the routed levels added four findings that changed the clock plan, the scan chains and the outlines (Falun-RRI specification, sections Clock tree, Modes and scan, Outline and regions and Timing margins). Release 1.1 added three more, C5 to C7, which changed the top's level balance, the interface manual's credit rule and the timing views' constraints files (sections Clock tree and Credits and throughput). Stepping B0 added B1 to B3, which changed clocks and scan order in B0 alone (section Stepping B0). The derivative W added W1 to W24: W1 to W4 from a read of W's job plan, W5 to W20 from two reviews of the plan for W given only the requirements and the specification, and W21 to W24 from W's first layouts (section Derivative W). The power revision W1 added P1 to P16, in a table of their own below.
 
 In the last column, "bench run test=NAME" is a run of the testbench with ``+test=NAME`` on the RTL, run 001 is the first synthesis count and run 002 the first placement of every level, runs 005 and 006 are the release run of release 1.0, run 008 that of release 1.1 run 010 the first sign-off of stepping B0 and run 017 the layouts and record run of the derivative W, and a model run is one of the protocol models' runs by ``make model``, listed in Falun-RRI specification, section Protocol models. A run that checks an architecture plan's rule passes when it finds the fault. Each entry states whether it passes or has not yet run. Figures from placed runs use ideal clocks and rest on the SRAM's typical-only view, so they are estimates.
 
@@ -326,3 +326,98 @@ In the last column, "bench run test=NAME" is a run of the testbench with ``+test
 |       |          | router left 3,238 violations.                | route stage puts a buffer beside a bank pin  | run, slew at every pin (run 017):      |
 |       |          |                                              | whose edge is over 140 ps.                   | pass.                                  |
 +-------+----------+----------------------------------------------+----------------------------------------------+----------------------------------------+
+
+Power revision W1
+-----------------
+
+The plan for W1 was read once against the project's files before it was written into the specification (P1 to P5), and then reviewed twice, given only the requirements and the specification's section Power revision W1 with W's breakdown (P6 to P16). The reviews worked gated reads in the cycle after an enable falls, scan shift and capture through the new gates, a reset in mid-traffic, the enable paths at SS and hold at FF, and the power figures against the breakdown. Run 019 is W1's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Change to the plan
+     - Covered by
+   * - P1
+     - high
+     - The first plan counted about 3,500 flops loading every cycle, but B0 already gates the bank's 2,368 input registers. Only the top's 1,120 capture and launch registers still load every cycle, worth about 0.12 mW, and a 95 mW bar needed 4.92 mW, more than W added over B0.
+     - The bar is 97 mW, the breakdown of W comes first, and the distribution and the requester output registers are named as levers.
+     - Run 019, breakdown of W and of W1.
+   * - P2
+     - high
+     - W's repack layouts read from -2.4 to +7.6 ps in the flow, so a W1 repack at +3 ps, listed as open, would pass the targets weaker than W.
+     - A bar of its own holds the repack partition's setup at SS at W's +9.6 ps, whether or not the 20 ps target is listed.
+     - ``make targets STEPPING=w1``.
+   * - P3
+     - medium
+     - A top's share taken from rounded figures (16.29 mW) fails an unchanged top, and the bank and repack bars would never be seen failing.
+     - The levels' bars come from W's figures to the microwatt, and each of the four power bars is shown failing alone.
+     - ``make targets STEPPING=w1``, each bar failing alone on a copy of W1's figures (run 019).
+   * - P4
+     - medium
+     - Sizing down on the bank's +76.1 ps and the top's +57.6 ps was allowed, while the plan said power is not bought with margin.
+     - Slack above the bars may be spent for power, and the run record says where. W1 spends none.
+     - Run 019.
+   * - P5
+     - medium
+     - A W1 column and release 1.4 take the README over its 15,000 characters.
+     - Room is made first, by merging columns and moving release details into the release history.
+     - The README at release 1.4.
+   * - P6
+     - high
+     - A copy gate that opens on every valid beat, or always, leaves the outputs, the read assertion and the equivalence unchanged, yet saves about 0.6 mW instead of 4.1 and lands the block near 100 mW.
+     - The lock-step simulation asserts that each copy holds in every cycle without a valid beat for its pair and that the capture registers hold while ``dfi_valid`` is low.
+     - Lock-step simulation, its assertions on a gate opened too often.
+   * - P7
+     - high
+     - The repack partition keeps W's layout at +9.6 ps, but the top's new tree moves its clock pin, and the credit window moved 15 ps for one clock buffer, so a top 10 ps earlier at that pin fails the credit inputs flat while the partition's own run still reads +9.6 ps.
+     - The top's level balance keeps the partitions' arrivals as in W, and flat timing holds the credit and beat paths at SS and FF.
+     - ``make flat-timing STEPPING=w1``, the targets' levels' spread.
+   * - P8
+     - medium
+     - The top had no clock gate. A gated branch arriving late by its gate breaks shift hold from an ungated flop to a copy, and the capture gates' enable slack is not the +281.5 ps of the data path, since a gate's clock pin stands earlier.
+     - The tree builder balances through the gates, and the enables are timed at the gates' clock pins at SS, shift hold at FF.
+     - W1's sign-off timing in both modes, flat timing in shift mode, scan shift simulation.
+   * - P9
+     - medium
+     - A capture gate that misses the first beat after a reset shows only if a beat comes in that very cycle, a gate driven by the other channel's tag shows only when the channels differ, and a two-valued compare passes an X.
+     - The lock-step stimulus puts a beat in the first cycle after resets, uses resets of one cycle, draws the channels' tags independently and compares four-state.
+     - Lock-step simulation.
+   * - P10
+     - medium
+     - A gate whose scan enable is tied off in the netlist passes the RTL lock-step and the equivalence, which holds ``scan_en`` low, and the copies would not shift.
+     - Scan shift and the reset simulation run on W1's final netlists.
+     - ``make scan-sim reset-sim STEPPING=w1``.
+   * - P11
+     - medium
+     - The copy to bank pin path loses the root buffer and the trunk, so the earliest arrival at the bank pins moves earlier, while the bank's hold cells are fixed in its kept layout.
+     - Hold at FF from the copies to the banks' input registers is checked flat, and the top's hold repair adds any delay in the bands.
+     - Flat timing at FF; W1's top sign-off hold.
+   * - P12
+     - medium
+     - The bands gain 1,180 flops and inverters beside the pair buffers, about 380 um2, which the plan counted as 190 um2 net, and the spare reach and SLVT share of a larger top were not recounted.
+     - The plan gives both areas; the targets recount the spare share and reach and the SLVT share on W1's layout.
+     - ``make targets STEPPING=w1``.
+   * - P13
+     - low
+     - The top's scan flops grow by 40% on W's scan ports, and no chain length was given.
+     - The top's ``ctrl_clk`` chain grows from 1,405 to 1,995 flops, under the repack partition's 2,400; the block keeps 18 chains.
+     - Scan shift simulation; the targets' chain lengths.
+   * - P14
+     - low
+     - The repack partition can only equal its bar, and 4 x 17.037 reads 68.148 where the breakdown adds to 68.147.
+     - The bars are W's report figures to the microwatt, and the repack partition keeps W's netlist, layout and activity.
+     - ``make targets STEPPING=w1``.
+   * - P15
+     - low
+     - The check bits' XOR trees now drive the root buffers and about 90 um of trunk on 64 wires, and their glitches, which zero-delay activity does not show, could cost up to about 0.2 mW.
+     - Stated in the specification as unmeasured.
+     - Not measured; listed among the README's weaknesses.
+   * - P16
+     - low
+     - The lock-step reference is B0's RTL while W1 claims W's function.
+     - The specification states that W's RTL is B0's.
+     - Specification, section Power revision W1.

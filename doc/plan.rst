@@ -1143,7 +1143,9 @@ Changes
 
 **DFI capture gated by the DFI valid.** The capture data, tag and sector registers of each pseudo-channel (265 flops) load only with ``dfi_valid``, through a clock gate. The capture valid and every register after it are unchanged. The beat that they hold when the valid is low is read by no one, since every launch register loads only on the captured valid.
 
-Each new clock gate is an ``rri_clock_gate`` like B0's, open while ``scan_en`` is high, and its flops stay on the top's chains, which gain 590 flops. The port behaviour is unchanged.
+Each new clock gate is an ``rri_clock_gate`` like B0's, open while ``scan_en`` is high, and its flops stay on the top's chains. The top's ``ctrl_clk`` chain grows from 1,405 to 1,995 flops, under the repack partition's 2,400, so the shift takes no longer, and the block keeps its 18 chains. The tree builder balances the gated branches against the rest, as it does in the partitions, and the enables are timed at the gates' own clock pins. The port behaviour is unchanged.
+
+The copy gates' enables come from the capture registers through an AND of the valid and one tag bit, so they have most of a cycle. The capture gates' enables come from the ``dfi_valid`` inputs, whose register path had +281.5 ps at SS in W. A gate's clock pin stands earlier than its flops' by the gated branch, so that slack shrinks by the branch's delay, and sign-off times it at SS. The check bits are no longer registered before their trunk: the XOR trees now drive the root buffers, so their glitches reach about 90 um of wire on 64 wires. The testbench's zero-delay activity does not show this, so up to about 0.2 mW stays unmeasured.
 
 .. list-table:: Changes of W1 and their estimates at TT with the workload
    :header-rows: 1
@@ -1156,13 +1158,13 @@ Each new clock gate is an ``rri_clock_gate`` like B0's, open while ``scan_en`` i
    * - distribution held per pair of banks
      - ``spine_pair`` buffers 5.954, ``spine_pin`` buffers 0.595, ``u_dfi_encode*.spine_*`` registers 1.147, bank input cells about 0.45 a bank
      - 3.2 on the pair buffers, 0.3 on the pin buffers, 0.6 in the banks; the copies and their gated tree cost about as much as the launch registers they replace: 4.1 in all
-     - 590 flops, four clock gates and about 190 um2 in the top; the capture to copy path crosses up to about 90 um inside the top, where the copy to bank pin wire gets shorter
+     - 590 flops and four clock gates, about 190 um2 more in the top and about 380 um2 in the two bands with their inverters; the capture to copy path crosses up to about 90 um inside the top, where the copy to bank pin wire gets shorter and its hold at FF, which lost the root buffer and trunk, is checked flat
    * - DFI capture gated by the DFI valid
      - ``u_dfi_capture*.capture_data`` 1.035 and the root buffers 2.037, which follow the capture registers
      - 0.1 on the capture registers, 0.2 on the root buffers: 0.3
      - two clock gates; the gate's enable comes from the DFI valid input, which has +281.5 ps of setup at SS in W
 
-With both changes the estimate is 99.92 - 4.4 = 95.5 mW: the top's own share about 12.4 mW and each bank about 16.9 mW, with the repack partition unchanged at 15.47 mW.
+With both changes the estimate is 99.92 - 4.4 = 95.5 mW: the top's own share about 12.5 mW and each bank about 16.9 mW, with the repack partition unchanged at 15.47 mW. Every change is judged first with the flow's estimate of the top's own power at TT, on a window of the workload simulated on the top's netlist of the stage (``make power-estimate``), against the same estimate on W's layout, and then on sign-off's power.
 
 Candidates judged and not taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1176,12 +1178,12 @@ Candidates judged and not taken
 Layout
 ~~~~~~
 
-Only the top is laid out again. The bank and the repack partition keep W's netlists, since W1 changes only the top's RTL, and take W's layouts by the content sums of their inputs. Each still has a sign-off configuration and run of its own, whose workload runs W1's RTL around it, so the bank's power is read with the held spine. The top's flow settings are W's, in files of W1's own (``flow/w1``), read only by W1's stages in a folder of W1's own, with one difference: each copy of a launch register is placed into its pair's band, beside its pair buffer, and the root buffer goes on the wire into the two copies.
+Only the top is laid out again. The bank and the repack partition keep W's netlists, since W1 changes only the top's RTL. Their stages run in W1's folder on settings that equal W's in content, so the router's cache returns W's layouts, and W1's final files of both partitions equal W's byte for byte. Each still has a sign-off configuration and run of its own, whose workload runs W1's RTL around it, so the bank's power is read with the held spine. The top's flow settings are W's, in files of W1's own (``flow/w1``), read only by W1's stages in a folder of W1's own, with one difference: each copy of a launch register is placed into its pair's band, beside its pair buffer, and the root buffer goes on the wire into the two copies.
 
 Targets
 ~~~~~~~
 
-W1 is held to every target of W on its own layouts and to the bars below, which ``make targets STEPPING=w1`` checks. The levels' bars are W's unrounded figures from its record run.
+W1 is held to every target of W on its own layouts and to the bars below, which ``make targets STEPPING=w1`` checks. The levels' bars are W's figures from its record run (bank 17.0368, repack 15.4667 and block 99.9168 mW in its reports) to the microwatt, and the top's own share is the block less four banks and the repack partition. The repack partition has W's netlist, layout and, since the ports behave as in W, its activity, so it reads W's figure again. The repack partition's setup depends on its own layout only, but its credit and beat paths to the top also depend on the top's new tree. Flat timing holds them to +20 ps at SS and to the flow's hold margin at FF, and the top's level balance keeps the partitions' clock arrivals as in W.
 
 .. list-table:: Power and setup bars of W1
    :header-rows: 1
@@ -1209,7 +1211,7 @@ W1 is held to every target of W on its own layouts and to the bars below, which 
 Verification
 ~~~~~~~~~~~~
 
-Besides the locked testbench, a lock-step simulation runs B0's RTL and W1's RTL side by side on the workload and on random traffic with resets and credit stalls. It compares every output in every cycle and stops at the first difference, and it asserts that every bank's input registers, while their valid is high, take from W1's held copy what B0's launch register holds. W1's final netlists are proved equal to W1's RTL at every level.
+Besides the locked testbench, a lock-step simulation runs B0's RTL, which is W's, and W1's RTL side by side on the workload and on random traffic with resets and credit stalls. The two pseudo-channels take their tags independently, a beat arrives in the first cycle after each reset, and some resets last a single cycle. It compares every output in every cycle, four-state, and stops at the first difference. It asserts that every bank's input registers, while their valid is high, take from W1's held copy what B0's launch register holds, that a copy holds its value in every cycle without a valid beat for its pair, and that the capture registers hold while ``dfi_valid`` is low, so that a gate that opens too often fails as well. W1's final netlists are proved equal to W1's RTL at every level, and the scan shift through all 18 chains and the reset simulation run on W1's final netlists.
 
 
 Sizes and margins
