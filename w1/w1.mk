@@ -155,8 +155,13 @@ $(foreach p,$(PARTITIONS),$(eval $(call w1_view_rules,$(p),TT,)))
 $(foreach p,$(PARTITIONS),$(eval $(call w1_view_rules,$(p),FF,)))
 
 # record of W1's spare cells, which a fresh base layout holds unused
+spares: spares-w1
+
 spares-w1: $(foreach level,$(W1_LEVELS),$(W1_BUILD)/$(level)/final.def) scripts/spare_record.py
 	$(PYTHON) scripts/spare_record.py --stepping W1 --build $(W1_BUILD) --record doc/spares_w1.rst $(W1_LEVELS)
 
 # the repack partition's pins for each bank stand over that bank's own pins, read from its abstract
 $(W1_BUILD)/rri_repack/pdn.sum: $(W1_BUILD)/rri_bank/rri_bank.lef $(call w1_flow_file,row.tcl)
+
+# the top's pins at W's places
+$(W1_BUILD)/rri/floorplan.sum: $(call w1_flow_file,pins.tcl) doc/pin_order/rri_w.csv

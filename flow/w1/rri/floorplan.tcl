@@ -50,20 +50,6 @@ set wire_columns [list \
   [list [$east_bank xMax] [$east_bank yMin] [$core xMax] [$east_bank yMax]]]
 
 # pins
-# pseudo-channel 0 takes the west half of the south edge and pseudo-channel 1 the east half, the
-# requester ports run west to east in port order, and on the west edge the slot release stands
-# at the height of the channel above the banks, next to the release merge, and the other pins at
-# the height of the south strip
-set half [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [ports_matching {^dfi_pc0_}] -region bottom:0-$half
-set_io_pin_constraint -pin_names [ports_matching {^dfi_pc1_}] -region bottom:$half-$die_width
-set quarter [expr {$die_width / 4}]
-foreach port {0 1 2 3} {
-  set low [expr {$port * $quarter}]
-  set_io_pin_constraint -pin_names [ports_matching "^req${port}_"] -region top:$low-[expr {$low + $quarter}]
-}
-set_io_pin_constraint -pin_names [ports_matching {^rel_}] -region left:[expr {$bank_y + $bank_height}]-$repack_y
-set_io_pin_constraint -pin_names [ports_matching {^(ctrl_clk|fab_clk|ctrl_rst_n|fab_rst_n|ahb_|scan_)}] -region left:0-$bank_y
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance 1 -min_distance_in_tracks
+# every pin at the place that W's layout gave it, which the pin placer would move with the netlist
+set pin_order doc/pin_order/rri_w.csv
+source flow/common/pins.tcl
