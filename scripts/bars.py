@@ -23,6 +23,8 @@ CHAIN_FLOPS = {
     "rri": {0: 1405, 1: (68, 68)},
 }
 CHAIN_IMBALANCE = 1
+# W1's top carries the 590 flops of the launch registers' second copies on its ctrl_clk chain
+CHAIN_FLOPS_W1 = {"rri": {0: 1994, 1: (68, 68)}}
 
 # clock tree
 LEVEL_ARRIVAL_SPREAD_PS = 30.0
@@ -42,15 +44,21 @@ IR_SHARE_PCT = 1.5
 SRAM_POWER_MW = 1.2
 # the top's power at the workload at TT, in stepping B0
 BLOCK_POWER_MW = 100.0
+# the power revision W1: the block, and no level above W's own figure in W's record run
+W1_BLOCK_POWER_MW = 97.0
+W1_LEVEL_POWER_MW = {"rri_bank": 17.037, "rri_repack": 15.467, "rri": 16.302}
+# W1's repack partition holds W's setup slack at SS even while the 20 ps stands open
+W1_SETUP_FLOOR_PS = 9.6
 
 # bench
 IDLE_LATENCY_CYCLES = 13
 THROUGHPUT_GBPS = 51.2
 
 
-def chain_range(level, port):
+def chain_range(level, port, stepping=None):
     """Shortest and longest length of one chain, or None where the level has no such chain."""
-    wanted = CHAIN_FLOPS.get(level, {}).get(port)
+    chains = CHAIN_FLOPS_W1 if stepping == "w1" and level in CHAIN_FLOPS_W1 else CHAIN_FLOPS
+    wanted = chains.get(level, {}).get(port)
     if isinstance(wanted, tuple) or wanted is None:
         return wanted
     return (round(wanted * (1 - CHAIN_TOLERANCE)), round(wanted * (1 + CHAIN_TOLERANCE)))

@@ -146,8 +146,8 @@ def check_spares(layout, report, stepping):
                 f"{len(clusters) - len(wrong_contents)} of {len(clusters)} clusters whole"
                 + (f", cluster {wrong_contents[0]} differs" if wrong_contents else ""),
                 "tie, 2 INV, NAND2, NOR2, AOI21, AO22x1, scan flop")
-    # B0 and W are built again from synthesis with spares of their own, so they stand tied as in A0
-    if stepping in ("a0", "b0", "w"):
+    # B0, W and W1 are laid out again with spares of their own, so they stand tied as in A0
+    if stepping in ("a0", "b0", "w", "w1"):
         report.item("spare inputs tied", not untied,
                     f"{len(untied)} spare cells off their tie" + (f", such as {untied[0]}" if untied else ""),
                     f"none in {stepping.upper()}")
@@ -222,7 +222,7 @@ def main():
     parser.add_argument("--record", default="build/targets/spares.rst")
     parser.add_argument("--build", default="build")
     parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
-    parser.add_argument("--stepping", choices=("a0", "a1", "b0", "w"), default="a0")
+    parser.add_argument("--stepping", choices=("a0", "a1", "b0", "w", "w1"), default="a0")
     arguments = parser.parse_args()
 
     failures = 0

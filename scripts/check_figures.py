@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Latency, throughput, IR drop, SRAM power, clock arrival across the levels and the credit loop reserve,
-and in stepping B0 its power, scan hold cells and setup margins."""
+and in stepping B0 its power, scan hold cells and setup margins, which W and W1 keep, with W1's power by level."""
 
 import argparse
 import hashlib
@@ -15,7 +15,7 @@ import bars
 from layout_reader import Report, load_level, stage_def
 from scan_hold import scan_hold_cells
 
-SUFFIXES = {"a0": "", "a1": "_a1", "b0": "_b0", "w": "_w"}
+SUFFIXES = {"a0": "", "a1": "_a1", "b0": "_b0", "w": "_w", "w1": "_w1"}
 LEVELS = ("rri_bank", "rri_repack", "rri")
 PARTITIONS = ("rri_bank", "rri_repack")
 SRAM_MASTER = "fakeregfile_64x64"
@@ -277,8 +277,48 @@ def check_block_power(runs, out, pending, stepping):
     if corner != "TT" or "test=workload" not in run.split():
         out.unmeasured(name, f"the {runs.name('rri')} report gives power on {run} at {corner}, not on the workload at TT")
         return
-    target(out, pending, f"{stepping}_power", name, power <= bars.BLOCK_POWER_MW,
-           f"{power:.2f} mW on the workload at TT in mode {mode}", f"at most {bars.BLOCK_POWER_MW:g} mW")
+    bar = bars.W1_BLOCK_POWER_MW if stepping == "w1" else bars.BLOCK_POWER_MW
+    target(out, pending, f"{stepping}_power", name, power <= bar,
+           f"{power:.3f} mW on the workload at TT in mode {mode}", f"at most {bar:g} mW")
+
+
+def workload_power(runs, level):
+    """A level's power on the workload at TT from its sign-off run, and the reason when there is none."""
+    report, reason = runs.get(level)
+    if not reason:
+        reason = full_run(report, "power")
+    if reason:
+        return None, reason
+    power = figure(report, "power_mw")
+    total = [each for each in report["checks"]["power"].get("items", []) if each.get("name") == "total"]
+    match = re.search(r"on the run (.+), mode (\S+), corner (\S+)$", total[0].get("text", "")) if total else None
+    if power is None or not match:
+        return None, f"the {runs.name(level)} report has no power_mw or no readable item total"
+    run, mode, corner = match.groups()
+    if corner != "TT" or "test=workload" not in run.split():
+        return None, f"the {runs.name(level)} report gives power on {run} at {corner}, not on the workload at TT"
+    return power, None
+
+
+def check_level_power(runs, reports, pending, stepping):
+    """Each level of W1 at or under W's own figure; the top's own share is the block less its partitions."""
+    powers = {}
+    for level in LEVELS:
+        powers[level], reason = workload_power(runs, level)
+        if reason:
+            reports[level].unmeasured("power against W", reason)
+    for level in PARTITIONS:
+        if powers[level] is not None:
+            bar = bars.W1_LEVEL_POWER_MW[level]
+            target(reports[level], pending, f"{stepping}_{level}_power", "power against W", powers[level] <= bar,
+                   f"{powers[level]:.3f} mW on the workload at TT", f"at most {bar:g} mW, W's figure")
+    if None in powers.values():
+        return
+    own = powers["rri"] - 4 * powers["rri_bank"] - powers["rri_repack"]
+    bar = bars.W1_LEVEL_POWER_MW["rri"]
+    target(reports["rri"], pending, f"{stepping}_rri_power", "own power against W", own <= bar,
+           f"{own:.3f} mW: block {powers['rri']:.3f} less 4 x {powers['rri_bank']:.3f} and {powers['rri_repack']:.3f}",
+           f"at most {bar:g} mW, W's figure")
 
 
 def check_scan_hold(build, flow, stage, out, pending, stepping):
@@ -322,6 +362,11 @@ def check_setup_margin(runs, out, pending, stepping):
     others = "".join(f"; {mode} {1000 * slacks[mode]:+.1f} ps" for mode in sorted(slacks) if mode != worst)
     target(out, pending, f"{stepping}_setup_margin", name, 1000 * slacks[worst] >= bars.SETUP_MARGIN_PS,
            f"{1000 * slacks[worst]:+.1f} ps in {worst}{path}{others}", f"at least {bars.SETUP_MARGIN_PS:g} ps")
+
+    # W1's floor is no pending item, so a listed miss cannot hide a partition weaker than W's
+    if stepping == "w1":
+        out.item("setup against W SS", 1000 * slacks[worst] >= bars.W1_SETUP_FLOOR_PS,
+                 f"{1000 * slacks[worst]:+.1f} ps in {worst}", f"at least W's {bars.W1_SETUP_FLOOR_PS:+g} ps, whether or not listed")
 
 
 def check_flat_setup(folder, modes, out, pending, stepping):
@@ -377,13 +422,18 @@ def main():
     reports.append(Report("rri_repack"))
     check_credit_loop(f"{arguments.measured}/credit_loop.txt", runs, reports[-1], arguments.stepping)
 
-    # B0's four targets, which the derivative W, on B0's RTL, keeps under keys of its own
-    if arguments.stepping in ("b0", "w"):
+    # B0's four targets, which the derivative W and its power revision W1 keep under keys of their
+    # own, and W1's power by level
+    if arguments.stepping in ("b0", "w", "w1"):
         stepping = arguments.stepping
         reports.append(Report("all"))
         pending = read_pending(arguments.pending, reports[-1])
         reports.append(Report("rri"))
         check_block_power(runs, reports[-1], pending, stepping)
+        if stepping == "w1":
+            levels = {level: Report(level) for level in LEVELS}
+            reports.extend(levels.values())
+            check_level_power(runs, levels, pending, stepping)
         reports.append(Report("rri_repack"))
         check_scan_hold(arguments.build, arguments.flow, arguments.stage, reports[-1], pending, stepping)
         check_setup_margin(runs, reports[-1], pending, stepping)

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 import tomllib
@@ -198,7 +199,7 @@ class Chains:
                                      f"scan_out[{port}] through an AND with scan_en")
 
 
-def check_scan(layout, report):
+def check_scan(layout, report, stepping=None):
     chains = Chains(layout)
     flops = {name for name, value in layout.cells.items() if re.match(r"(SDF|DFF|DHL|DLL)", value[0])}
     plain = sorted(flops - chains.flops)
@@ -220,7 +221,7 @@ def check_scan(layout, report):
                 fault = fault or f"shares {twice[0]} with chain {on_chain[twice[0]]}"
             if not fault and re.search(r"sync\.stage1", members[-1]):
                 fault = f"ends on the synchronizer stage {members[-1]}"
-            wanted = bars.chain_range(layout.level, port)
+            wanted = bars.chain_range(layout.level, port, stepping)
             figure = f"{len(members)} flops, {inversions} inversions"
             if wanted is None:
                 report.unmeasured(f"scan chain {port}", f"{figure}, but no length is set for chain {port} of {layout.level}")
@@ -265,7 +266,8 @@ def main():
     check_utilization(layout, report, "final" if arguments.routed else "place")
     check_macros(layout, report)
     check_pins(layout, report, limits)
-    check_scan(layout, report)
+    # the settings folder names the stepping, flow/w1 for W1, whose top has chains of its own length
+    check_scan(layout, report, os.path.basename(os.path.normpath(arguments.flow)))
     return 1 if report.failures else 0
 
 

@@ -6,7 +6,7 @@ import re
 import sys
 
 import bars
-from layout_reader import Report, box_of, load_level, read_tcl_settings, stage_def
+from layout_reader import Report, box_of, common_file, load_level, read_tcl_settings, stage_def
 
 # repack south edge quarters, west to east
 BANK_QUARTERS = [0, 2, 3, 1]
@@ -108,7 +108,7 @@ def check_pins(layout, report):
 
 def row_places(flow):
     """Places of the banks and the repack partition in W's top, from its row settings."""
-    settings = read_tcl_settings(f"{flow}/common/row.tcl")
+    settings = read_tcl_settings(common_file(flow, "row.tcl"))
     return float(settings["row_bank_x"]), float(settings["row_bank_pitch"]), float(settings["row_repack_x"])
 
 
@@ -152,7 +152,7 @@ def main():
     parser.add_argument("--stage", default="final")
     parser.add_argument("--build", default="build")
     parser.add_argument("--flow", default="flow", help="settings folder of the stepping, such as flow/b0")
-    parser.add_argument("--stepping", default="a0", help="w holds the derivative W to its own outline and pins")
+    parser.add_argument("--stepping", default="a0", help="w and w1 hold the derivative W and its revision W1 to W's outline and pins")
     arguments = parser.parse_args()
     report = Report(arguments.level)
     try:
@@ -163,8 +163,8 @@ def main():
         return 1
     try:
         if layout.level == "rri":
-            check_channels(layout, report, spine=arguments.stepping != "w")
-        if arguments.stepping == "w":
+            check_channels(layout, report, spine=arguments.stepping not in ("w", "w1"))
+        if arguments.stepping in ("w", "w1"):
             check_w(layout, report, arguments.flow, arguments.build)
         else:
             check_pins(layout, report)

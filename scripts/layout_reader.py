@@ -159,10 +159,17 @@ def platform_dir():
     return os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 
 
+# the settings folders whose common files a stepping's flow takes where it has none of its own
+COMMON_FALLBACKS = {"w": ("flow/b0",), "w1": ("flow/w", "flow/b0")}
+
+
 def common_file(flow, name):
-    """A stepping's own copy of a common flow file where it has one, as its flow takes it."""
-    own = f"{flow}/common/{name}"
-    return own if os.path.exists(own) else f"flow/common/{name}"
+    """A stepping's own copy of a common flow file where it has one, else the one its flow takes."""
+    stepping = os.path.basename(os.path.normpath(flow))
+    for folder in (flow, *COMMON_FALLBACKS.get(stepping, ())):
+        if os.path.exists(f"{folder}/common/{name}"):
+            return f"{folder}/common/{name}"
+    return f"flow/common/{name}"
 
 
 def load_level(level, def_path, build="build", liberty=False, flow="flow"):

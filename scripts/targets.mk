@@ -10,7 +10,7 @@ TARGET_LEVELS := rri_bank rri_repack rri
 ARRIVAL_CORNERS := SS TT FF
 
 # steppings whose credit sample registers take their clock through a gate
-GATED_STEPPINGS := b0 w
+GATED_STEPPINGS := b0 w w1
 
 .PHONY: targets
 
