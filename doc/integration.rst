@@ -436,51 +436,94 @@ Derivative W
 
 W is B0's function on an outline exactly 180.000 um wide, for a chip whose PHY places its channels at a 180 um pitch (Falun-RRI specification, section Derivative W). It has B0's ports, clocks, modes, resets, scan chains and budgets, and only its outline, pins and power pins differ from B0's. ``make handoff`` writes its views into ``build/handoff/w/LEVEL/`` from the layouts in ``build/w/LEVEL/``.
 
-.. list-table:: B0 and W at the chip
+.. list-table:: B0, W and W1 at the chip
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 22 28 28 22
 
    * - Item
      - B0
      - W
+     - W1
    * - outline
      - 110.16 x 504.90 um, 55,619.8 um2
      - 180.000 x 289.98 um, 52,196.4 um2 (run S-top-W)
+     - W's
    * - DFI pins
      - 532 on M5 in the middle 35.9 um of the south edge
      - 532 on M5 from 54.5 to 124.5 um along the south edge, pseudo-channel 0 west of the middle and pseudo-channel 1 east of it
+     - W's
    * - requester ports
      - 1,076 on M5 on the north edge, each port in its own quarter
      - the same on the 180 um north edge
+     - W's
    * - clocks, resets, slot release, AHB-Lite and scan
      - 135 on M4 on the west edge
      - 135 on M4 on the west edge: the slot release from 177.90 to 178.24 um from the south corner, beside the release merge in the channel above the banks, and the others from 0.73 to 32.36 um
+     - W's
    * - pin order
      - ``doc/pin_order/LEVEL.csv``
      - ``doc/pin_order/LEVEL_w.csv``, written by ``make pin-order PIN_ORDER_SUFFIX=_w`` and checked by ``make pin-order-check PIN_ORDER_LAYOUTS=build/w PIN_ORDER_SUFFIX=_w``
+     - W's files, checked by ``make pin-order-check PIN_ORDER_LAYOUTS=build/w1 PIN_ORDER_SUFFIX=_w``
    * - supply straps on M9
      - 10 for each net, 2.151 to 502.749 um
      - 16 for each net, 1.6 um wide and 10.8 um apart, 2.151 to 287.829 um; VDD at x = 10.76 + 10.8 k um and VSS at x = 7.56 + 10.8 k um, for k = 0 to 15
+     - W's
    * - points where the chip grid must meet the straps
      - VDD and VSS at y = 12.45 + 40 j um, 13 rows
      - VDD at y = 22.45 + 40 j um (j = 0 to 6) and VSS at y = 2.45 + 40 j um (j = 0 to 7), on rows 20 um apart, so that one chip layer above M9 can reach both nets
+     - W's
    * - port budgets
      - section Port budgets
+     - the same budgets
      - the same budgets
    * - power at the workload, TT (estimate)
      - 96.33 mW
      - 99.92 mW (run S-top-W)
+     - 95.00 mW (run S-top-W1)
    * - static drop from the points, VDD and VSS (estimate)
      - 0.64% at worst
      - 0.88% and 1.23% (run S-top-W)
+     - 0.85% at worst (run S-top-W1)
    * - levels' mean clock arrival, spread at SS, TT and FF
      - 11.9, 15.8 and 20.5 ps
      - 15.3, 18.2 and 20.0 ps (run T-W)
+     - 19.5, 21.3 and 21.5 ps (run T-W1)
    * - flat timing, smallest slack
      - setup +27 ps at SS, hold +10 ps at FF
      - setup +51 ps at SS, hold +9 ps at FF (run F-W)
+     - setup +24 ps at SS, hold +10 ps at FF (run F-W1)
 
 W's per-interface slacks stand in the table of section Port budgets. Its top's sign-off run passes setup at SS by 57.6 ps and hold at FF by 6.4 ps over every path, both on the credit inputs, and flat timing passes at SS, TT and FF in both modes. W's DFI pins take 70.0 um of its south edge, where B0's take 35.9 um, so the PHY's read pins must meet them at the positions of W's pin order file.
+
+W1 is W's power revision, with W's function, outline, pins, pin orders, budgets, scan ports and spare rules (Falun-RRI specification, section Power revision W1), so a chip can put it in W's place unchanged. Its launch registers have a copy for each pair of banks and its DFI capture registers load only with ``dfi_valid``, which no port shows. Its top's sign-off run passes setup at SS by 45.6 ps and hold at FF by 2.7 ps, both on the credit inputs, and its per-interface slacks, read from that run in the same way as the table of section Port budgets, are below. ``make handoff`` writes its views into ``build/handoff/w1/LEVEL/``.
+
+.. list-table:: W1's slack by interface in the functional mode (run S-top-W1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Interface
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - DFI inputs ``dfi_*``
+     - +223.4
+     - +9.6
+   * - requester outputs ``reqR_*``
+     - +105.1
+     - +74.2
+   * - requester credit inputs ``reqR_credit``
+     - +45.6
+     - +2.7
+   * - slot release outputs ``rel_*``
+     - +225.1
+     - +89.4
+   * - AHB-Lite inputs ``ahb_*``
+     - +950.0
+     - +10.1
+   * - AHB-Lite outputs ``ahb_*``
+     - +1,010.4
+     - +57.8
+
+The DFI inputs now also reach the two capture gates' enables, whose clock pins stand earlier than the capture registers, so they read 58 ps less setup than in W.
 
 
 Runs behind the figures
@@ -510,6 +553,8 @@ The B0 runs (labels ending in B0) are parts of B0's record run at commit 08396c6
      - flat timing (``make flat-timing``, and with ``STEPPING=a1``) in the release run, on the netlists and parasitics of the stepping's sign-off runs
    * - S-top-W, T-W, F-W
      - the sign-off run of ``rri_w``, SIGNOFF PASS, the target checks (``make targets STEPPING=w``) and flat timing (``make flat-timing STEPPING=w``) of W's record run at commit e5eda68 (Falun-RRI run record 017), which ran ``make signoff-w RECORD=--record`` in a clean clone and exited 0; release 1.3's release run at f9e0025 (run record 018) ran on the same W layouts and gave the same figures, the per-interface slacks included
+   * - S-top-W1, T-W1, F-W1
+     - the sign-off run of ``rri_w1``, the target checks (``make targets STEPPING=w1``) and flat timing (``make flat-timing STEPPING=w1``) of W1's record run (Falun-RRI run record 019), which ran ``make signoff-w1 RECORD=--record`` in a clean clone
    * - S-bank-A1
      - A1 sign-off run of ``rri_bank`` in the release run, SIGNOFF PASS
    * - S-repack-A1

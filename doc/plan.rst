@@ -1187,26 +1187,34 @@ W1 is held to every target of W on its own layouts and to the bars below, which 
 
 .. list-table:: Power and setup bars of W1
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Figure
      - W (run 017)
      - Bar
+     - W1 (run 019)
    * - block power at the workload at TT
      - 99.917 mW
      - at most 97 mW
+     - 94.998 mW
    * - bank, each copy
      - 17.037 mW
      - at most 17.037 mW
+     - 16.708 mW
    * - repack partition
      - 15.467 mW
      - at most 15.467 mW
+     - 15.467 mW
    * - the top's own share: the block less four banks and the repack partition
      - 16.302 mW
      - at most 16.302 mW
+     - 12.700 mW
    * - setup slack of the repack partition at SS
      - +9.6 ps
      - at least 20 ps, and at least W's +9.6 ps even while the 20 ps stands listed as open
+     - +9.6 ps, 20 ps open
+
+W1 draws 4.92 mW less than W, against the 4.4 mW estimated: 3.13 mW in the pair buffers, 0.37 mW in the buffers beside the bank pins and 0.33 mW in each bank, while the root buffers, which now drive the copies in the bands, take 0.21 mW more. The top's tree reaches the gated copies later, and every level's mean arrival is about 87 ps later than in W at SS, inside the same spread. Flat setup at SS falls from +51 to +24 ps and the top's hold on the credit inputs from +6.4 to +2.7 ps at FF, both above their bars (Falun-RRI run record 019).
 
 Verification
 ~~~~~~~~~~~~

@@ -156,3 +156,191 @@ What the breakdown shows
 - In the bank the spine's cost beyond the top is small: its input port cells (``input`` buffers 0.125 mW), the hold cells on the spine inputs (``HB1`` cells, 0.127 mW) and the gated input registers (592 flops, 0.394 mW, clocked at 230 MHz).
 - The repack partition's ``req_data`` registers (1,024 flops) take 1.73 mW at 1,000 MHz, the largest register group that still loads on every cycle; its staging registers (2.79 mW) are gated at 28 MHz.
 - The SRAMs (54.99 mW) and the partitions' clock trees (2.67 mW and 4 x 0.53 mW) are the rest of the large groups.
+
+Plan and review
+---------------
+
+The specification's section Power revision W1 took two changes from this breakdown: the launch registers copied for each pair of banks and gated by a beat for their pair, so that each pair's buffers, wires and bank inputs switch in 46% of the cycles, and the DFI capture registers gated by ``dfi_valid``. Their estimate was 4.4 mW. The requester output registers (about 0.7 mW), a scripted ECO for the bank pins' buffers (at most about 0.3 mW after the first change), a repack tree of lower insertion and sizing down were judged and not taken, since the first three need a new repack layout or touch less than the two changes save, and the two changes reached the bar by estimate. No slack above the bars was spent. A read of the plan against the project's files and two reviews given only the requirements and that section added rows P1 to P16 of the design review, which changed the lock-step assertions, the bars and the checks before any layout.
+
+Layout
+------
+
+W1's top was laid out from its own synthesis in ``build/w1`` with W's settings in ``flow/w1``, in three runs of ``make w1`` from the first stage that changed. The partitions' stages ran in W1's folder on settings equal to W's in content, and their final DEF, parasitics, abstract and timing views equal those of release 1.3's release run byte for byte; only the GDS time stamps differ.
+
+- The first placement put all 590 root buffers into the band of banks 0 and 1, since a buffer inserted on a net joins the group of its first load, and global routing overflowed by 1,155 tracks in the strip between the bands. The roots are now taken out of the group, and the overflow fell to 23.
+- The pin placer moved 647 of the top's pins away from W's order, which the pin-order check found on the routed top. W1's floorplan now places every pin at W's place from ``doc/pin_order/rri_w.csv``, and global routing left 46 tracks of overflow, detailed routing no violation, and 120 bank pins took a buffer of their own (155 in W).
+- With the pins at W's places the top's tree reached its own registers later, and the level balance put every level about 87 ps after W's at SS (final SS: top 638.9, u_bank0 643.3, u_bank1 650.9, u_bank2 636.7, u_bank3 646.5, u_repack 648.2 ps, spread 14.2 ps; W 551.7 to 554.8). The spread stays within the bound at every corner.
+
+The flow's estimate of the top's own power at TT (``make power-estimate``, a 4,000 ns window of the workload simulated on the stage's netlist of the top) judged the change before detailed routing:
+
+.. list-table:: The flow's estimate of the top's own power, mW
+   :header-rows: 1
+
+   * - Layout
+     - Pair buffers
+     - Root buffers
+     - Clock tree and gates
+     - Top's own cells
+   * - W, placement
+     - 5.870
+     - 1.773
+     - not built
+     - 12.234
+   * - W1, first placement
+     - 2.809
+     - 1.997
+     - not built
+     - 10.146
+   * - W, global routing
+     - 5.872
+     - 1.781
+     - 1.869
+     - 14.305
+   * - W1 with W's pins, global routing
+     - 2.815
+     - 1.928
+     - 1.345
+     - 11.087
+
+Sign-off of W1
+--------------
+
+The three sign-off runs in the working build passed every check except ``record``, for which ``runs/signoff.csv`` had no W1 rows before the record run, and the top's ``levels``, which reads the partitions' verdicts. W1's targets (``make targets STAGE=final STEPPING=w1``), flat timing, the scan shift through all 18 chains, the reset simulation on the netlists and the RTL (33 of 33), the lock-step run of 2,000,000 cycles (26 of 26 checks, every count above zero), ``make equivalence-w1`` (all three levels equivalent), the pin-order check against W's orders and the spare record passed. The figures below come from those runs; the record run below repeats them.
+
+.. list-table:: W against W1 at TT with the workload, sign-off (mW)
+   :header-rows: 1
+
+   * - Level
+     - W (run 017)
+     - W1
+     - Bar
+   * - bank, each
+     - 17.037
+     - 16.708
+     - 17.037
+   * - repack partition
+     - 15.467
+     - 15.467
+     - 15.467
+   * - top's own cells
+     - 16.303
+     - 12.700
+     - 16.302
+   * - block
+     - 99.917
+     - 94.998
+     - 97
+
+.. code-block:: text
+
+   rri_w1: block power by level
+
+   Level             Cells  Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
+   rri x 1         243,279          5.921           6.776         0.004      12.700
+   rri_bank x 4    124,696         56.124           5.539         5.168      66.831
+   rri_repack x 1  295,238          8.334           7.114         0.019      15.467
+   block           663,213         70.379          19.429         5.191      94.998
+
+.. code-block:: text
+
+   rri_w1: the 20 instance groups of most power over the block
+
+   Group                                                                            Cells  Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
+   rri_bank: SRAMs (x 4)                                                               40         49.689           0.145         5.156      54.990
+   rri: distribution spine_pair buffers                                             1,180          0.725           2.101         0.000       2.826
+   rri_repack: registers u_staging.g_requester[*].g_bank[*].g_beat[*].stored_data  16,384          2.602           0.179         0.006       2.787
+   rri_repack: clock tree and gates                                                 2,088          1.029           1.641         0.001       2.672
+   rri_repack: logic                                                               11,293          0.607           2.051         0.003       2.661
+   rri: distribution spine_root buffers                                               590          0.721           1.523         0.000       2.244
+   rri_bank: clock tree and gates (x 4)                                               432          0.702           1.406         0.000       2.108
+   rri_repack: repair buffers                                                       4,409          0.327           1.689         0.003       2.019
+   rri: logic                                                                       3,377          0.798           1.075         0.000       1.874
+   rri_bank: spine and port buffers (x 4)                                           3,264          0.355           1.389         0.001       1.745
+   rri_repack: registers g_port[*].u_port.req_data                                  1,024          1.613           0.116         0.003       1.732
+   rri_bank: logic (x 4)                                                           16,664          0.715           1.006         0.007       1.728
+   rri_repack: spine and port buffers                                               2,183          0.399           1.164         0.002       1.565
+   rri_bank: registers u_readout.out_data (x 4)                                     1,024          0.905           0.316         0.002       1.222
+   rri: spine and port buffers                                                      1,708          0.320           0.797         0.001       1.118
+   rri_bank: registers u_input.in_data (x 4)                                        2,048          0.986           0.121         0.001       1.108
+   rri_repack: registers g_input[*].u_input.beat_data                               1,024          0.863           0.165         0.000       1.028
+   rri_bank: registers u_readout.bk_data (x 4)                                      1,024          0.883           0.097         0.001       0.981
+   rri: clock tree and gates                                                          208          0.544           0.375         0.000       0.919
+   rri: repair buffers                                                              2,338          0.287           0.449         0.001       0.737
+
+.. code-block:: text
+
+   rri_w1: power at TT with the workload
+
+   Class                      Cells  Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
+   SRAMs                          0          0.000           0.000         0.000       0.000
+   clock network and gates      208          0.544           0.375         0.000       0.919
+   registers                  2,005          2.286           0.185         0.001       2.472
+   spare cells                  448          0.069           0.000         0.000       0.069
+   logic                      5,274          2.284           4.884         0.001       7.170
+   tie cells                      0          0.000           0.000         0.000       0.000
+   hold cells                 1,140          0.130           0.085         0.000       0.214
+   repair buffers             2,338          0.287           0.449         0.001       0.737
+   spine and port buffers     1,708          0.320           0.797         0.001       1.118
+   fill and taps            230,158          0.000           0.000         0.000       0.000
+   level                    243,279          5.921           6.776         0.004      12.700
+
+.. list-table:: Plan against measurement (mW)
+   :header-rows: 1
+
+   * - Change and where
+     - Estimate
+     - Measured, sign-off
+   * - pair buffers
+     - -3.2
+     - -3.13 (5.954 to 2.826)
+   * - buffers beside bank pins
+     - -0.3
+     - -0.37 (155 cells, 0.595, to 127 cells, 0.226)
+   * - banks' inputs, four banks
+     - -0.6
+     - -1.32 (17.037 to 16.708 each)
+   * - launch registers and copies, with their clock tree
+     - about 0
+     - +0.03 on the registers (1.179 to 1.206); the top's clock tree and gates fell from 1.281 to 0.919, while the balance buffers of the later tree rose from 0.759 to 0.986
+   * - capture registers and root buffers
+     - -0.3
+     - -0.11 on the capture registers (1.070 to 0.959), +0.21 on the root buffers (2.037 to 2.244), which now drive the copies in the bands
+   * - block
+     - -4.4
+     - -4.92 (99.917 to 94.998)
+
+.. list-table:: W and W1 in sign-off, setup at SS and hold at FF (ps)
+   :header-rows: 1
+
+   * - Figure
+     - W
+     - W1
+   * - setup (bank, repack, top)
+     - +76.1, +9.6, +57.6
+     - +76.1, +9.6, +45.6
+   * - hold (bank, repack, top)
+     - +13.3, +7.8, +6.4
+     - +13.3, +7.8, +2.7
+   * - flat timing, least setup at SS and hold
+     - +51 and +9
+     - +24 and +10
+   * - levels' spread on sign-off's extraction (SS, TT, FF)
+     - 15.3, 18.2, 20.0
+     - 19.5, 21.3, 21.5
+   * - static IR drop (bank, repack, top)
+     - 0.25, 0.55, 1.23%
+     - 0.19, 0.55, 0.85%
+   * - cell area of the top
+     - 1,729.7 um2
+     - 2,036.4 um2
+
+The top's least setup and hold are both on the credit inputs (``req2_credit`` at FF for hold), which the flow trims to 3 ps of the top's own check. Each power bar of ``make targets STEPPING=w1`` and its floor on the repack partition's setup were seen failing alone on a copy of W1's sign-off reports with one value changed: the block at 97.1 mW, the bank at 17.05 mW, the repack partition at 15.47 mW, the top's own share at 16.33 mW (the bank's figure taken down to 15.8 mW, since raising the block instead fails the block's bar as well), and the repack partition's setup at +9.0 ps, which fails although ``w1_setup_margin`` is listed. The lock-step run was seen failing on W1's RTL with a pair gate's enable inverted, with a pair gate opened by every valid beat, with the capture gate's enable inverted and with the capture gate always open.
+
+Not run or not met
+------------------
+
+- The repack partition's setup at SS stays at W's +9.6 ps against the 20 ps target, since W1 keeps W's repack layout, and stands in ``signoff/pending`` as ``w1_setup_margin``; W's three attempts (run record 017) stand for it.
+- The check bits' glitches on the trunks, which zero-delay activity does not count, are not measured (design review, row P15).
+- The spine pins' slews were not read side by side at the route stage, the final stage and sign-off, since the ECO stage they would have judged was not taken.
+- The lock-step run holds ``scan_en`` low and injects no SRAM faults, since the fault table is shared by both copies.
+- W1's top hold on the credit inputs is +2.7 ps at FF in sign-off, under the flow's 6 ps hold margin.

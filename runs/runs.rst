@@ -384,3 +384,30 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 
      - 
      - 
+   * - 019
+     - ``rri_w1``
+     - placement, first W1 top: every root buffer held in one pair band
+     - 92.9
+     - 0
+     - -7.9 (SS)
+     - 1,155 at global routing
+     - not run
+     - 1,839
+   * - 019
+     - ``rri_w1``
+     - W1's top with the roots free and W's pins; sign-off in the working build, all checks but the record; block 95.00 mW
+     - 45.6
+     - 0
+     - 2.7 (FF)
+     - 46
+     - 0
+     - 2,036
+   * - 019
+     - ``rri_bank_w1``, ``rri_repack_w1``
+     - W's layouts again from W1's own stages; sign-off in the working build, all checks but the record; bank 16.71 mW, repack 15.47 mW
+     - 76.1, 9.6
+     - 0
+     - 13.3, 7.8 (FF)
+     - 1, 419
+     - 0
+     - 1,196, 9,747
