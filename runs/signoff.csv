@@ -114,6 +114,22 @@ rri_bank_w,setup_slack_ns,0.076134
 rri_bank_w,synth_cells,5546
 rri_bank_w,timed_endpoints,7610
 rri_bank_w,wire_length_um,109338
+rri_bank_w1,bench_idle_latency_cycles,11
+rri_bank_w1,bench_steady_end_ns,9067
+rri_bank_w1,bench_steady_start_ns,1067
+rri_bank_w1,bench_throughput_gbps,60.36
+rri_bank_w1,cell_area_um2,1195.73
+rri_bank_w1,core_area_um2,1809.09
+rri_bank_w1,die_area_um2,5484.31
+rri_bank_w1,excepted_endpoints,0
+rri_bank_w1,exceptions,2
+rri_bank_w1,hold_slack_ns,0.013286
+rri_bank_w1,period_ns,1
+rri_bank_w1,power_mw,16.7079
+rri_bank_w1,setup_slack_ns,0.076134
+rri_bank_w1,synth_cells,5546
+rri_bank_w1,timed_endpoints,7610
+rri_bank_w1,wire_length_um,109338
 rri_repack,bench_idle_latency_cycles,11
 rri_repack,bench_steady_end_ns,9067
 rri_repack,bench_steady_start_ns,1067
@@ -178,6 +194,22 @@ rri_repack_w,setup_slack_ns,0.00961
 rri_repack_w,synth_cells,30455
 rri_repack_w,timed_endpoints,78804
 rri_repack_w,wire_length_um,693248
+rri_repack_w1,bench_idle_latency_cycles,11
+rri_repack_w1,bench_steady_end_ns,9067
+rri_repack_w1,bench_steady_start_ns,1067
+rri_repack_w1,bench_throughput_gbps,60.36
+rri_repack_w1,cell_area_um2,9747.08
+rri_repack_w1,core_area_um2,16895.4
+rri_repack_w1,die_area_um2,17485.1
+rri_repack_w1,excepted_endpoints,0
+rri_repack_w1,exceptions,2
+rri_repack_w1,hold_slack_ns,0.007755
+rri_repack_w1,period_ns,1
+rri_repack_w1,power_mw,15.4667
+rri_repack_w1,setup_slack_ns,0.00961
+rri_repack_w1,synth_cells,30455
+rri_repack_w1,timed_endpoints,78804
+rri_repack_w1,wire_length_um,693248
 rri_w,bench_idle_latency_cycles,11
 rri_w,bench_steady_end_ns,9067
 rri_w,bench_steady_start_ns,1067
@@ -195,3 +227,20 @@ rri_w,setup_slack_ns,0.057578
 rri_w,synth_cells,4008
 rri_w,timed_endpoints,14964
 rri_w,wire_length_um,187789
+rri_w1,bench_idle_latency_cycles,11
+rri_w1,bench_steady_end_ns,9067
+rri_w1,bench_steady_start_ns,1067
+rri_w1,bench_throughput_gbps,60.36
+rri_w1,cell_area_um2,2036.39
+rri_w1,core_area_um2,50179.6
+rri_w1,die_area_um2,52196.4
+rri_w1,excepted_endpoints,253
+rri_w1,exceptions,15
+rri_w1,hold_slack_ns,0.002712
+rri_w1,max_delays_ns,3.25
+rri_w1,period_ns,1
+rri_w1,power_mw,94.9985
+rri_w1,setup_slack_ns,0.045612
+rri_w1,synth_cells,5186
+rri_w1,timed_endpoints,17350
+rri_w1,wire_length_um,238360
