@@ -336,6 +336,13 @@ The three sign-off runs in the working build passed every check except ``record`
 
 The top's least setup and hold are both on the credit inputs (``req2_credit`` at FF for hold), which the flow trims to 3 ps of the top's own check. Each power bar of ``make targets STEPPING=w1`` and its floor on the repack partition's setup were seen failing alone on a copy of W1's sign-off reports with one value changed: the block at 97.1 mW, the bank at 17.05 mW, the repack partition at 15.47 mW, the top's own share at 16.33 mW (the bank's figure taken down to 15.8 mW, since raising the block instead fails the block's bar as well), and the repack partition's setup at +9.0 ps, which fails although ``w1_setup_margin`` is listed. The lock-step run was seen failing on W1's RTL with a pair gate's enable inverted, with a pair gate opened by every valid beat, with the capture gate's enable inverted and with the capture gate always open.
 
+Record run and release
+----------------------
+
+Runs 017 and 018 set the estimate. W's record run took 42 minutes with its partitions' layouts reused, and release 1.3's release run 2 h 59 min for twelve levels, about 13 minutes a sign-off run and 45 minutes a stepping with its scripts. W1's record run in a clean clone was estimated at about an hour, since it lays out every level through the router's cache and runs three sign-off runs, and release 1.4's release run at about 3 h 45 min: release 1.3's twelve levels with W's layouts built again through the cache, W1's three levels on the record run's layouts and five steppings' hand-off views.
+
+W1's record run, ``make signoff-w1 RECORD=--record``, ran in a clean clone at commit 9843a3b with ``build/`` a link to an empty folder, from 20:20:34 to 21:04:59 UTC on 2026-12-25, and exited 0. It built every W1 level from W1's sources (the partitions' stages returned W's layouts through the cache), gave SIGNOFF PASS at ``rri_bank_w1`` (finished 20:31), ``rri_repack_w1`` (20:50) and ``rri_w1`` (21:04), and passed every W1 script: flat timing in both modes at SS, TT and FF (setup +24 ps and hold +10 ps at worst), the target checks with the repack partition's 20 ps target pending as ``w1_setup_margin`` and its floor at W's +9.6 ps passed, the scan shift through all 18 chains, the reset simulation (33 of 33 on the netlists and on the RTL), the lock-step run (26 of 26), ``make equivalence-w1`` (all three levels equivalent), the pin-order check against W's orders and the spare record. Its figures equal those of the working build above, and commit 627b748 holds its rows of ``runs/signoff.csv``. Release 1.4's release run, ``make signoff RELEASE=--release``, started in the same clone at 627b748 at 21:09:10 UTC.
+
 Not run or not met
 ------------------
 
@@ -344,3 +351,4 @@ Not run or not met
 - The spine pins' slews were not read side by side at the route stage, the final stage and sign-off, since the ECO stage they would have judged was not taken.
 - The lock-step run holds ``scan_en`` low and injects no SRAM faults, since the fault table is shared by both copies.
 - W1's top hold on the credit inputs is +2.7 ps at FF in sign-off, under the flow's 6 ps hold margin.
+- W1's routed top was drawn and compared with W's picture at the README's scale, where the two do not differ visibly, so no picture of W1 is kept.

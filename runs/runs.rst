@@ -411,3 +411,13 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 1, 419
      - 0
      - 1,196, 9,747
+   * - 019
+     - every level of W1
+     - W1 record run at 9843a3b in a clean clone, SIGNOFF PASS at all three; every W1 script passed (repack setup margin pending, its floor at W's +9.6 ps passed), make exited 0; figures equal to the working build's
+     - 76.1, 9.6, 45.6
+     - 0
+     - 13.3, 7.8, 2.7 (FF)
+     - 
+     - 0
+     - 1,196, 9,747, 2,036
+
