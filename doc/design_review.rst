@@ -421,3 +421,25 @@ The plan for W1 was read once against the project's files before it was written 
      - The lock-step reference is B0's RTL while W1 claims W's function.
      - The specification states that W's RTL is B0's.
      - Specification, section Power revision W1.
+
+Each of W1's two changes has a row of its own below, with the lines of W's power report that call for it, its estimate and the runs that test it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 24 16 32
+
+   * - Id
+     - Change
+     - Report lines of W (mW)
+     - Estimated and measured gain
+     - Covered by
+   * - P17
+     - launch registers copied for each pair of banks, each copy gated by a beat for its pair
+     - ``spine_pair`` buffers 5.954, ``spine_pin`` buffers 0.595, ``u_dfi_encode*.spine_*`` registers 1.147, the banks' input cells about 0.45 each
+     - 4.1 estimated; 4.81 measured (pair buffers 3.13, pin buffers 0.37, banks 1.32, root buffers -0.21)
+     - Lock-step run and its assertions; W1's sign-off power and ``make targets STEPPING=w1`` (run 019)
+   * - P18
+     - DFI capture data, tag and sector registers gated by ``dfi_valid``
+     - ``u_dfi_capture*.capture_data`` 1.035, root buffers 2.037
+     - 0.3 estimated; 0.11 measured on the capture registers
+     - Lock-step run and its capture assertions; W1's sign-off power (run 019)
