@@ -436,7 +436,7 @@ Each of W1's two changes has a row of its own below, with the lines of W's power
    * - P17
      - launch registers copied for each pair of banks, each copy gated by a beat for its pair
      - ``spine_pair`` buffers 5.954, ``spine_pin`` buffers 0.595, ``u_dfi_encode*.spine_*`` registers 1.147, the banks' input cells about 0.45 each
-     - 4.1 estimated; 4.81 measured (pair buffers 3.13, pin buffers 0.37, banks 1.32, root buffers -0.21)
+     - 4.1 estimated; 4.81 measured, the block's 4.92 less the capture registers' 0.11: pair buffers 3.13, pin buffers 0.37, banks 1.32 and the top's clock tree and gates 0.36, against 0.21 more in the root buffers and the rest in the top's balance buffers, inverters and repair
      - Lock-step run and its assertions; W1's sign-off power and ``make targets STEPPING=w1`` (run 019)
    * - P18
      - DFI capture data, tag and sector registers gated by ``dfi_valid``
