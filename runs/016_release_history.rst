@@ -1,7 +1,7 @@
 016 Release history
 ===================
 
-A release is one run of ``make signoff RELEASE=--release`` in a clean clone with ``build/`` a link to an empty folder, after a record run in the same build folder has written the figures that the release run's sign-off runs are compared with. The design counts as signed off only when one such run gives SIGNOFF PASS at every level of every stepping and every project script passes. Four releases were made. This record keeps what each one held and signed off, with the figures that stood for it and the run that made each. No run was made for this record.
+A release is one run of ``make signoff RELEASE=--release`` in a clean clone with ``build/`` a link to an empty folder, after a record run in the same build folder has written the figures that the release run's sign-off runs are compared with. The design counts as signed off only when one such run gives SIGNOFF PASS at every level of every stepping and every project script passes. Five releases were made. This record keeps what each one held and signed off, with the figures that stood for it and the run that made each. No run was made for this record.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,10 @@ A release is one run of ``make signoff RELEASE=--release`` in a clean clone with
      - f9e0025
      - 017, 018
      - A0, A1, B0 and the derivative W with their hand-off views, signed off by its release run (run 018) after W's record run (run 017)
+   * - 1.4
+     - 627b748
+     - 019, 020
+     - A0, A1, B0, W and W's power revision W1 with their hand-off views, signed off by its release run (run 020) after W1's record run (run 019)
 
 Release 1.0
 -----------
@@ -160,3 +164,9 @@ Release 1.3 is commit f9e0025, and it is signed off. Against release 1.2 it adds
 W's record run, ``make signoff-w RECORD=--record`` at e5eda68 in a clean clone, wrote W's figures into ``runs/signoff.csv`` (commit 75a2334, run 017). The release run, ``make signoff RELEASE=--release`` at f9e0025 in the same clone, gave SIGNOFF PASS with the release bars at all twelve levels, passed every project script of each stepping and of W, built the hand-off views of all four and exited 0 after 2 h 59 min (run 018). Its A0, A1 and B0 figures equal release 1.2's.
 
 W closes every target of B0 but one: its repack partition's setup margin at SS is +9.6 ps against 20 ps after three attempts, and stays in ``signoff/pending`` as ``w_setup_margin`` (run 017). Its block power at the workload at TT is 99.92 mW against the 100 mW bar.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 627b748, and it is signed off. Against release 1.3 it adds W1, W's power revision: W's pins, outlines and partitions' layouts, with the top's launch registers copied for each pair of banks and gated by a beat for their pair, and the DFI capture registers gated by ``dfi_valid`` (Falun-RRI specification, section Power revision W1). W1's block draws 95.00 mW at the workload at TT against W's 99.92 mW and its bar of 97 mW, with its top's own share at 12.70 mW and each bank at 16.71 mW. A0, A1, B0 and W are unchanged. ``make signoff`` now also signs off W1 and builds its hand-off views, CI runs a short lock-step run of W1's RTL against B0's, and the README merges A0's and A1's columns. The record run, ``make signoff-w1 RECORD=--record`` at 9843a3b (run 019), wrote W1's figures into ``runs/signoff.csv``, and 627b748 adds that record to the documents. The release run at 627b748 gave SIGNOFF PASS with the release bars at all fifteen levels, passed every project script of the five, built their hand-off views and exited 0 after 3 h 31 min (run 020). The repack partition's 20 ps setup margin stays open in W and W1 at +9.6 ps.
+

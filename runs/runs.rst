@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the twelve sign-off runs of release 1.3's release run (run 018), and the output of its flat timing and target checks for A0, A1, B0 and W, copied from its log; files ending in ``_a1``, ``_b0`` and ``_w`` belong to those steppings and to W.
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the fifteen sign-off runs of release 1.4's release run (run 020), and the output of its flat timing and target checks for A0, A1, B0, W and W1, copied from its log; files ending in ``_a1``, ``_b0``, ``_w`` and ``_w1`` belong to those steppings, W and W1.
 
 .. list-table::
    :header-rows: 1
@@ -420,4 +420,13 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 
      - 0
      - 1,196, 9,747, 2,036
+   * - 020
+     - every level of A0, A1, B0, W and W1
+     - release run of release 1.4 at 627b748, SIGNOFF PASS at all fifteen with the release bars; every project script passed (W's and W1's repack setup margin pending), the hand-off views of all five built, make exited 0; figures equal to runs 018 and 019
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
