@@ -38,10 +38,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: check test-model bench early floorplan-check equivalence
+.PHONY: check test-model bench bench-w1 early early-w1 floorplan-check floorplan-check-w1 equivalence
 
-# everything that runs on a landing
-check: test-model bench place-rri_bank equivalence floorplan-check early lockstep-sim-short
+# everything that runs on a landing: A0's RTL and layout settings, and W1's, whose RTL carries every
+# patch (A1's, B0's and W1's own) and whose bench carries A1's, so that a change to any patch is
+# judged too
+check: test-model bench bench-w1 place-rri_bank equivalence floorplan-check floorplan-check-w1 early early-w1 lockstep-sim-short
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
@@ -49,8 +51,14 @@ test-model:
 bench:
 	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
+bench-w1: w1-sources
+	$(SIGNOFF) run signoff/rri_w1.toml -j $(JOBS) --only design,bench,coverage,mutants --out build/ci/bench_w1
+
 floorplan-check: build/rri_bank/report.done
 	$(PYTHON) scripts/check_floorplan.py rri_bank
+
+floorplan-check-w1: $(W1_BUILD)/rri_bank/report.done
+	$(PYTHON) scripts/check_floorplan.py rri_bank --build $(W1_BUILD) --flow flow/w1
 
 # the bank is placed in CI; the repack partition and the top are judged on their netlists, since the
 # top's placement needs the partitions' routed views
@@ -58,6 +66,12 @@ early: synth place-rri_bank
 	$(SIGNOFF) run signoff/rri_bank.toml -j $(JOBS) --early build/rri_bank/place.def --out build/ci/early_rri_bank
 	$(SIGNOFF) run signoff/rri_repack.toml -j $(JOBS) --early build/rri_repack/synth.v --out build/ci/early_rri_repack
 	$(SIGNOFF) run signoff/rri.toml -j $(JOBS) --early build/rri/synth.v --out build/ci/early_rri
+
+# W1's placed bank and its netlists of the repack partition and the top, against W1's settings
+early-w1: w1-place-rri_bank $(W1_BUILD)/rri_repack/synth.v $(W1_BUILD)/rri/synth.v
+	$(SIGNOFF) run signoff/rri_bank_w1.toml -j $(JOBS) --early $(W1_BUILD)/rri_bank/place.def --out build/ci/early_rri_bank_w1
+	$(SIGNOFF) run signoff/rri_repack_w1.toml -j $(JOBS) --early $(W1_BUILD)/rri_repack/synth.v --out build/ci/early_rri_repack_w1
+	$(SIGNOFF) run signoff/rri_w1.toml -j $(JOBS) --early $(W1_BUILD)/rri/synth.v --out build/ci/early_rri_w1
 
 .PHONY: picture
 
