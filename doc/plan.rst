@@ -699,7 +699,7 @@ Layers, power grid and IR drop
 
 Partitions route signals up to M6 and the top up to M7. Partition grids use rails on M1 and M2 and straps on M5 and M6, and end on M6 straps, which are their supply pins. The top adds straps on M7 to M9 and connects its M7 straps to the partitions' M6 straps.
 
-The static drop limit of 3% per rail is split equally between the levels, because the drops add. Each partition may drop 1.5% below its M6 straps, and the top 1.5% from its M9 straps to the partition pins. The top's IR run is fed at point sources on its M9 straps, 40 um apart along each strap, which is the via pitch at which the chip grid must connect to them. It is not fed over the whole strap.
+The static drop limit of 3% per rail is split equally between the levels, because the drops add. Each partition may drop 1.5% below its M6 straps, and the top 1.5% from its M9 straps to the partition pins. The top's IR run is fed at point sources on its M9 straps, 40 um apart along each strap, which is the via pitch at which the chip grid must connect to them. It is not fed over the whole strap. The chip's layer above M9 runs horizontally along a row and can reach only one net there, so VDD and VSS are fed on rows of their own, 20 um apart: VSS at y = 2.45 + 40 j um from the south edge, under the south strip, and VDD at y = 22.45 + 40 j um, 13 rows of each (section Derivative W, Power grid and IR drop, has the same rows). ``scripts/ir_sources.py`` writes these points from the top's layout.
 
 SRAM power
 ~~~~~~~~~~

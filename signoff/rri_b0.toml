@@ -35,32 +35,36 @@ gds = "$b0/rri_repack/final.gds"
 lib = { slow = "$b0/rri_repack/rri_repack_SS.lib", typical = "$b0/rri_repack/rri_repack_TT.lib", fast = "$b0/rri_repack/rri_repack_FF.lib" }
 report = "build/signoff/rri_repack_b0/report.json"
 
-# the chip grid meets each of the top's M9 straps at vias 40 um apart, so the drop is taken from
-# those points and not from the whole strap
+# the chip grid meets each of the top's M9 straps at vias 40 um apart, on rows of its own for
+# VDD and VSS 20 um apart, since one chip layer above M9 runs along a row and reaches one net
+# there, so the drop is taken from those points and not from the whole strap; the VSS rows start
+# at the south edge, under the south strip, as in W
 [power]
+# written by scripts/ir_sources.py from build/b0/rri/final.def: every vertical M9 strap,
+# a point every 40 um, VDD from y = 22.45 and VSS from y = 2.45
 sources.VDD = [
-  ["M9", 10.76, 12.45], ["M9", 10.76, 52.45], ["M9", 10.76, 92.45], ["M9", 10.76, 132.45], ["M9", 10.76, 172.45], ["M9", 10.76, 212.45], ["M9", 10.76, 252.45], ["M9", 10.76, 292.45], ["M9", 10.76, 332.45], ["M9", 10.76, 372.45], ["M9", 10.76, 412.45], ["M9", 10.76, 452.45], ["M9", 10.76, 492.45],
-  ["M9", 21.56, 12.45], ["M9", 21.56, 52.45], ["M9", 21.56, 92.45], ["M9", 21.56, 132.45], ["M9", 21.56, 172.45], ["M9", 21.56, 212.45], ["M9", 21.56, 252.45], ["M9", 21.56, 292.45], ["M9", 21.56, 332.45], ["M9", 21.56, 372.45], ["M9", 21.56, 412.45], ["M9", 21.56, 452.45], ["M9", 21.56, 492.45],
-  ["M9", 32.36, 12.45], ["M9", 32.36, 52.45], ["M9", 32.36, 92.45], ["M9", 32.36, 132.45], ["M9", 32.36, 172.45], ["M9", 32.36, 212.45], ["M9", 32.36, 252.45], ["M9", 32.36, 292.45], ["M9", 32.36, 332.45], ["M9", 32.36, 372.45], ["M9", 32.36, 412.45], ["M9", 32.36, 452.45], ["M9", 32.36, 492.45],
-  ["M9", 43.16, 12.45], ["M9", 43.16, 52.45], ["M9", 43.16, 92.45], ["M9", 43.16, 132.45], ["M9", 43.16, 172.45], ["M9", 43.16, 212.45], ["M9", 43.16, 252.45], ["M9", 43.16, 292.45], ["M9", 43.16, 332.45], ["M9", 43.16, 372.45], ["M9", 43.16, 412.45], ["M9", 43.16, 452.45], ["M9", 43.16, 492.45],
-  ["M9", 53.96, 12.45], ["M9", 53.96, 52.45], ["M9", 53.96, 92.45], ["M9", 53.96, 132.45], ["M9", 53.96, 172.45], ["M9", 53.96, 212.45], ["M9", 53.96, 252.45], ["M9", 53.96, 292.45], ["M9", 53.96, 332.45], ["M9", 53.96, 372.45], ["M9", 53.96, 412.45], ["M9", 53.96, 452.45], ["M9", 53.96, 492.45],
-  ["M9", 64.76, 12.45], ["M9", 64.76, 52.45], ["M9", 64.76, 92.45], ["M9", 64.76, 132.45], ["M9", 64.76, 172.45], ["M9", 64.76, 212.45], ["M9", 64.76, 252.45], ["M9", 64.76, 292.45], ["M9", 64.76, 332.45], ["M9", 64.76, 372.45], ["M9", 64.76, 412.45], ["M9", 64.76, 452.45], ["M9", 64.76, 492.45],
-  ["M9", 75.56, 12.45], ["M9", 75.56, 52.45], ["M9", 75.56, 92.45], ["M9", 75.56, 132.45], ["M9", 75.56, 172.45], ["M9", 75.56, 212.45], ["M9", 75.56, 252.45], ["M9", 75.56, 292.45], ["M9", 75.56, 332.45], ["M9", 75.56, 372.45], ["M9", 75.56, 412.45], ["M9", 75.56, 452.45], ["M9", 75.56, 492.45],
-  ["M9", 86.36, 12.45], ["M9", 86.36, 52.45], ["M9", 86.36, 92.45], ["M9", 86.36, 132.45], ["M9", 86.36, 172.45], ["M9", 86.36, 212.45], ["M9", 86.36, 252.45], ["M9", 86.36, 292.45], ["M9", 86.36, 332.45], ["M9", 86.36, 372.45], ["M9", 86.36, 412.45], ["M9", 86.36, 452.45], ["M9", 86.36, 492.45],
-  ["M9", 97.16, 12.45], ["M9", 97.16, 52.45], ["M9", 97.16, 92.45], ["M9", 97.16, 132.45], ["M9", 97.16, 172.45], ["M9", 97.16, 212.45], ["M9", 97.16, 252.45], ["M9", 97.16, 292.45], ["M9", 97.16, 332.45], ["M9", 97.16, 372.45], ["M9", 97.16, 412.45], ["M9", 97.16, 452.45], ["M9", 97.16, 492.45],
-  ["M9", 107.96, 12.45], ["M9", 107.96, 52.45], ["M9", 107.96, 92.45], ["M9", 107.96, 132.45], ["M9", 107.96, 172.45], ["M9", 107.96, 212.45], ["M9", 107.96, 252.45], ["M9", 107.96, 292.45], ["M9", 107.96, 332.45], ["M9", 107.96, 372.45], ["M9", 107.96, 412.45], ["M9", 107.96, 452.45], ["M9", 107.96, 492.45],
+  ["M9", 10.76, 22.45], ["M9", 10.76, 62.45], ["M9", 10.76, 102.45], ["M9", 10.76, 142.45], ["M9", 10.76, 182.45], ["M9", 10.76, 222.45], ["M9", 10.76, 262.45], ["M9", 10.76, 302.45], ["M9", 10.76, 342.45], ["M9", 10.76, 382.45], ["M9", 10.76, 422.45], ["M9", 10.76, 462.45], ["M9", 10.76, 502.45],
+  ["M9", 21.56, 22.45], ["M9", 21.56, 62.45], ["M9", 21.56, 102.45], ["M9", 21.56, 142.45], ["M9", 21.56, 182.45], ["M9", 21.56, 222.45], ["M9", 21.56, 262.45], ["M9", 21.56, 302.45], ["M9", 21.56, 342.45], ["M9", 21.56, 382.45], ["M9", 21.56, 422.45], ["M9", 21.56, 462.45], ["M9", 21.56, 502.45],
+  ["M9", 32.36, 22.45], ["M9", 32.36, 62.45], ["M9", 32.36, 102.45], ["M9", 32.36, 142.45], ["M9", 32.36, 182.45], ["M9", 32.36, 222.45], ["M9", 32.36, 262.45], ["M9", 32.36, 302.45], ["M9", 32.36, 342.45], ["M9", 32.36, 382.45], ["M9", 32.36, 422.45], ["M9", 32.36, 462.45], ["M9", 32.36, 502.45],
+  ["M9", 43.16, 22.45], ["M9", 43.16, 62.45], ["M9", 43.16, 102.45], ["M9", 43.16, 142.45], ["M9", 43.16, 182.45], ["M9", 43.16, 222.45], ["M9", 43.16, 262.45], ["M9", 43.16, 302.45], ["M9", 43.16, 342.45], ["M9", 43.16, 382.45], ["M9", 43.16, 422.45], ["M9", 43.16, 462.45], ["M9", 43.16, 502.45],
+  ["M9", 53.96, 22.45], ["M9", 53.96, 62.45], ["M9", 53.96, 102.45], ["M9", 53.96, 142.45], ["M9", 53.96, 182.45], ["M9", 53.96, 222.45], ["M9", 53.96, 262.45], ["M9", 53.96, 302.45], ["M9", 53.96, 342.45], ["M9", 53.96, 382.45], ["M9", 53.96, 422.45], ["M9", 53.96, 462.45], ["M9", 53.96, 502.45],
+  ["M9", 64.76, 22.45], ["M9", 64.76, 62.45], ["M9", 64.76, 102.45], ["M9", 64.76, 142.45], ["M9", 64.76, 182.45], ["M9", 64.76, 222.45], ["M9", 64.76, 262.45], ["M9", 64.76, 302.45], ["M9", 64.76, 342.45], ["M9", 64.76, 382.45], ["M9", 64.76, 422.45], ["M9", 64.76, 462.45], ["M9", 64.76, 502.45],
+  ["M9", 75.56, 22.45], ["M9", 75.56, 62.45], ["M9", 75.56, 102.45], ["M9", 75.56, 142.45], ["M9", 75.56, 182.45], ["M9", 75.56, 222.45], ["M9", 75.56, 262.45], ["M9", 75.56, 302.45], ["M9", 75.56, 342.45], ["M9", 75.56, 382.45], ["M9", 75.56, 422.45], ["M9", 75.56, 462.45], ["M9", 75.56, 502.45],
+  ["M9", 86.36, 22.45], ["M9", 86.36, 62.45], ["M9", 86.36, 102.45], ["M9", 86.36, 142.45], ["M9", 86.36, 182.45], ["M9", 86.36, 222.45], ["M9", 86.36, 262.45], ["M9", 86.36, 302.45], ["M9", 86.36, 342.45], ["M9", 86.36, 382.45], ["M9", 86.36, 422.45], ["M9", 86.36, 462.45], ["M9", 86.36, 502.45],
+  ["M9", 97.16, 22.45], ["M9", 97.16, 62.45], ["M9", 97.16, 102.45], ["M9", 97.16, 142.45], ["M9", 97.16, 182.45], ["M9", 97.16, 222.45], ["M9", 97.16, 262.45], ["M9", 97.16, 302.45], ["M9", 97.16, 342.45], ["M9", 97.16, 382.45], ["M9", 97.16, 422.45], ["M9", 97.16, 462.45], ["M9", 97.16, 502.45],
+  ["M9", 107.96, 22.45], ["M9", 107.96, 62.45], ["M9", 107.96, 102.45], ["M9", 107.96, 142.45], ["M9", 107.96, 182.45], ["M9", 107.96, 222.45], ["M9", 107.96, 262.45], ["M9", 107.96, 302.45], ["M9", 107.96, 342.45], ["M9", 107.96, 382.45], ["M9", 107.96, 422.45], ["M9", 107.96, 462.45], ["M9", 107.96, 502.45],
 ]
 sources.VSS = [
-  ["M9", 7.56, 12.45], ["M9", 7.56, 52.45], ["M9", 7.56, 92.45], ["M9", 7.56, 132.45], ["M9", 7.56, 172.45], ["M9", 7.56, 212.45], ["M9", 7.56, 252.45], ["M9", 7.56, 292.45], ["M9", 7.56, 332.45], ["M9", 7.56, 372.45], ["M9", 7.56, 412.45], ["M9", 7.56, 452.45], ["M9", 7.56, 492.45],
-  ["M9", 18.36, 12.45], ["M9", 18.36, 52.45], ["M9", 18.36, 92.45], ["M9", 18.36, 132.45], ["M9", 18.36, 172.45], ["M9", 18.36, 212.45], ["M9", 18.36, 252.45], ["M9", 18.36, 292.45], ["M9", 18.36, 332.45], ["M9", 18.36, 372.45], ["M9", 18.36, 412.45], ["M9", 18.36, 452.45], ["M9", 18.36, 492.45],
-  ["M9", 29.16, 12.45], ["M9", 29.16, 52.45], ["M9", 29.16, 92.45], ["M9", 29.16, 132.45], ["M9", 29.16, 172.45], ["M9", 29.16, 212.45], ["M9", 29.16, 252.45], ["M9", 29.16, 292.45], ["M9", 29.16, 332.45], ["M9", 29.16, 372.45], ["M9", 29.16, 412.45], ["M9", 29.16, 452.45], ["M9", 29.16, 492.45],
-  ["M9", 39.96, 12.45], ["M9", 39.96, 52.45], ["M9", 39.96, 92.45], ["M9", 39.96, 132.45], ["M9", 39.96, 172.45], ["M9", 39.96, 212.45], ["M9", 39.96, 252.45], ["M9", 39.96, 292.45], ["M9", 39.96, 332.45], ["M9", 39.96, 372.45], ["M9", 39.96, 412.45], ["M9", 39.96, 452.45], ["M9", 39.96, 492.45],
-  ["M9", 50.76, 12.45], ["M9", 50.76, 52.45], ["M9", 50.76, 92.45], ["M9", 50.76, 132.45], ["M9", 50.76, 172.45], ["M9", 50.76, 212.45], ["M9", 50.76, 252.45], ["M9", 50.76, 292.45], ["M9", 50.76, 332.45], ["M9", 50.76, 372.45], ["M9", 50.76, 412.45], ["M9", 50.76, 452.45], ["M9", 50.76, 492.45],
-  ["M9", 61.56, 12.45], ["M9", 61.56, 52.45], ["M9", 61.56, 92.45], ["M9", 61.56, 132.45], ["M9", 61.56, 172.45], ["M9", 61.56, 212.45], ["M9", 61.56, 252.45], ["M9", 61.56, 292.45], ["M9", 61.56, 332.45], ["M9", 61.56, 372.45], ["M9", 61.56, 412.45], ["M9", 61.56, 452.45], ["M9", 61.56, 492.45],
-  ["M9", 72.36, 12.45], ["M9", 72.36, 52.45], ["M9", 72.36, 92.45], ["M9", 72.36, 132.45], ["M9", 72.36, 172.45], ["M9", 72.36, 212.45], ["M9", 72.36, 252.45], ["M9", 72.36, 292.45], ["M9", 72.36, 332.45], ["M9", 72.36, 372.45], ["M9", 72.36, 412.45], ["M9", 72.36, 452.45], ["M9", 72.36, 492.45],
-  ["M9", 83.16, 12.45], ["M9", 83.16, 52.45], ["M9", 83.16, 92.45], ["M9", 83.16, 132.45], ["M9", 83.16, 172.45], ["M9", 83.16, 212.45], ["M9", 83.16, 252.45], ["M9", 83.16, 292.45], ["M9", 83.16, 332.45], ["M9", 83.16, 372.45], ["M9", 83.16, 412.45], ["M9", 83.16, 452.45], ["M9", 83.16, 492.45],
-  ["M9", 93.96, 12.45], ["M9", 93.96, 52.45], ["M9", 93.96, 92.45], ["M9", 93.96, 132.45], ["M9", 93.96, 172.45], ["M9", 93.96, 212.45], ["M9", 93.96, 252.45], ["M9", 93.96, 292.45], ["M9", 93.96, 332.45], ["M9", 93.96, 372.45], ["M9", 93.96, 412.45], ["M9", 93.96, 452.45], ["M9", 93.96, 492.45],
-  ["M9", 104.76, 12.45], ["M9", 104.76, 52.45], ["M9", 104.76, 92.45], ["M9", 104.76, 132.45], ["M9", 104.76, 172.45], ["M9", 104.76, 212.45], ["M9", 104.76, 252.45], ["M9", 104.76, 292.45], ["M9", 104.76, 332.45], ["M9", 104.76, 372.45], ["M9", 104.76, 412.45], ["M9", 104.76, 452.45], ["M9", 104.76, 492.45],
+  ["M9", 7.56, 2.45], ["M9", 7.56, 42.45], ["M9", 7.56, 82.45], ["M9", 7.56, 122.45], ["M9", 7.56, 162.45], ["M9", 7.56, 202.45], ["M9", 7.56, 242.45], ["M9", 7.56, 282.45], ["M9", 7.56, 322.45], ["M9", 7.56, 362.45], ["M9", 7.56, 402.45], ["M9", 7.56, 442.45], ["M9", 7.56, 482.45],
+  ["M9", 18.36, 2.45], ["M9", 18.36, 42.45], ["M9", 18.36, 82.45], ["M9", 18.36, 122.45], ["M9", 18.36, 162.45], ["M9", 18.36, 202.45], ["M9", 18.36, 242.45], ["M9", 18.36, 282.45], ["M9", 18.36, 322.45], ["M9", 18.36, 362.45], ["M9", 18.36, 402.45], ["M9", 18.36, 442.45], ["M9", 18.36, 482.45],
+  ["M9", 29.16, 2.45], ["M9", 29.16, 42.45], ["M9", 29.16, 82.45], ["M9", 29.16, 122.45], ["M9", 29.16, 162.45], ["M9", 29.16, 202.45], ["M9", 29.16, 242.45], ["M9", 29.16, 282.45], ["M9", 29.16, 322.45], ["M9", 29.16, 362.45], ["M9", 29.16, 402.45], ["M9", 29.16, 442.45], ["M9", 29.16, 482.45],
+  ["M9", 39.96, 2.45], ["M9", 39.96, 42.45], ["M9", 39.96, 82.45], ["M9", 39.96, 122.45], ["M9", 39.96, 162.45], ["M9", 39.96, 202.45], ["M9", 39.96, 242.45], ["M9", 39.96, 282.45], ["M9", 39.96, 322.45], ["M9", 39.96, 362.45], ["M9", 39.96, 402.45], ["M9", 39.96, 442.45], ["M9", 39.96, 482.45],
+  ["M9", 50.76, 2.45], ["M9", 50.76, 42.45], ["M9", 50.76, 82.45], ["M9", 50.76, 122.45], ["M9", 50.76, 162.45], ["M9", 50.76, 202.45], ["M9", 50.76, 242.45], ["M9", 50.76, 282.45], ["M9", 50.76, 322.45], ["M9", 50.76, 362.45], ["M9", 50.76, 402.45], ["M9", 50.76, 442.45], ["M9", 50.76, 482.45],
+  ["M9", 61.56, 2.45], ["M9", 61.56, 42.45], ["M9", 61.56, 82.45], ["M9", 61.56, 122.45], ["M9", 61.56, 162.45], ["M9", 61.56, 202.45], ["M9", 61.56, 242.45], ["M9", 61.56, 282.45], ["M9", 61.56, 322.45], ["M9", 61.56, 362.45], ["M9", 61.56, 402.45], ["M9", 61.56, 442.45], ["M9", 61.56, 482.45],
+  ["M9", 72.36, 2.45], ["M9", 72.36, 42.45], ["M9", 72.36, 82.45], ["M9", 72.36, 122.45], ["M9", 72.36, 162.45], ["M9", 72.36, 202.45], ["M9", 72.36, 242.45], ["M9", 72.36, 282.45], ["M9", 72.36, 322.45], ["M9", 72.36, 362.45], ["M9", 72.36, 402.45], ["M9", 72.36, 442.45], ["M9", 72.36, 482.45],
+  ["M9", 83.16, 2.45], ["M9", 83.16, 42.45], ["M9", 83.16, 82.45], ["M9", 83.16, 122.45], ["M9", 83.16, 162.45], ["M9", 83.16, 202.45], ["M9", 83.16, 242.45], ["M9", 83.16, 282.45], ["M9", 83.16, 322.45], ["M9", 83.16, 362.45], ["M9", 83.16, 402.45], ["M9", 83.16, 442.45], ["M9", 83.16, 482.45],
+  ["M9", 93.96, 2.45], ["M9", 93.96, 42.45], ["M9", 93.96, 82.45], ["M9", 93.96, 122.45], ["M9", 93.96, 162.45], ["M9", 93.96, 202.45], ["M9", 93.96, 242.45], ["M9", 93.96, 282.45], ["M9", 93.96, 322.45], ["M9", 93.96, 362.45], ["M9", 93.96, 402.45], ["M9", 93.96, 442.45], ["M9", 93.96, 482.45],
+  ["M9", 104.76, 2.45], ["M9", 104.76, 42.45], ["M9", 104.76, 82.45], ["M9", 104.76, 122.45], ["M9", 104.76, 162.45], ["M9", 104.76, 202.45], ["M9", 104.76, 242.45], ["M9", 104.76, 282.45], ["M9", 104.76, 322.45], ["M9", 104.76, 362.45], ["M9", 104.76, 402.45], ["M9", 104.76, 442.45], ["M9", 104.76, 482.45],
 ]
 
 [[inserted]]
