@@ -99,11 +99,11 @@ Power
 
 The block has one supply pair, VDD and VSS. Its supply pins are ten M9 straps for each net, 1.6 um wide and 10.8 um apart, running north to south from 2.151 to 502.749 um in the layout of run S-top. The VDD straps are centred at x = 10.76 + 10.8 k um and the VSS straps at x = 7.56 + 10.8 k um, for k = 0 to 9.
 
-The chip grid must connect to every strap at the 13 points y = 12.45 + 40 j um, for j = 0 to 12, or more densely. These 130 points for each net are the sources of the block's static IR analysis, which takes no current from the rest of a strap.
+The chip grid must connect to every VSS strap at the 13 points y = 2.45 + 40 j um and to every VDD strap at the 13 points y = 22.45 + 40 j um, for j = 0 to 12, or more densely on the same rows. VDD and VSS take rows of their own, 20 um apart, because Pad, the chip's layer over the block, runs horizontally and reaches one net along a row; the VSS rows start at the south edge, under the south strip. These 130 points for each net are the sources of the block's static IR analysis, which takes no current from the rest of a strap. A1 and B0 have the same straps and the same points. Until release 1.4 the analysis was fed at y = 12.45 + 40 j um on the VDD and the VSS straps alike, which no single horizontal layer above M9 can supply, and the figures below replace the ones measured there.
 
 The specification's static drop limit of 3% per rail is counted from those points and is split equally between the levels, because their drops add. The drop of the chip grid above the points comes on top of it and is the chip's own budget.
 
-.. list-table:: Static IR drop and power at the workload (runs S-bank, S-repack, S-top)
+.. list-table:: Static IR drop and power at the workload (runs S-bank, S-repack, S-top, and I-top for the top's drop)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -118,13 +118,13 @@ The specification's static drop limit of 3% per rail is counted from those point
    * - worst static drop, VDD and VSS (estimate)
      - 0.75% and 0.70%
      - 0.58% and 0.45%
-     - 0.67% and 0.73%
+     - 0.77% and 0.74%
    * - power at the workload, TT (estimate)
      - 19.25 mW
      - 16.21 mW
      - 106.23 mW for the whole block
 
-The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1). B0 draws 16.89 mW in each bank, 15.93 mW in the repack partition and 96.33 mW for the whole block, with static drops of 0.57, 0.59 and 0.64% (runs S-bank-B0, S-repack-B0, S-top-B0). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
+The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1) and static drops of 0.77% and 0.74% at the top, as A0's (run I-top-A1). B0 draws 16.89 mW in each bank, 15.93 mW in the repack partition and 96.33 mW for the whole block, with static drops of 0.57, 0.59 and 0.68% (runs S-bank-B0, S-repack-B0, I-top-B0). Fed at y = 12.45 + 40 j um on both nets, the tops of A0, A1 and B0 read 0.67% and 0.73%, 0.67% and 0.73%, and 0.64% at worst (runs S-top, S-top-A1, S-top-B0). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
 
 
 Clocks
@@ -469,7 +469,7 @@ W is B0's function on an outline exactly 180.000 um wide, for a chip whose PHY p
      - 16 for each net, 1.6 um wide and 10.8 um apart, 2.151 to 287.829 um; VDD at x = 10.76 + 10.8 k um and VSS at x = 7.56 + 10.8 k um, for k = 0 to 15
      - W's
    * - points where the chip grid must meet the straps
-     - VDD and VSS at y = 12.45 + 40 j um, 13 rows
+     - VSS at y = 2.45 + 40 j um and VDD at y = 22.45 + 40 j um (j = 0 to 12), on rows 20 um apart, as A0's and A1's
      - VDD at y = 22.45 + 40 j um (j = 0 to 6) and VSS at y = 2.45 + 40 j um (j = 0 to 7), on rows 20 um apart, so that one chip layer above M9 can reach both nets
      - W's
    * - port budgets
@@ -481,7 +481,7 @@ W is B0's function on an outline exactly 180.000 um wide, for a chip whose PHY p
      - 99.92 mW (run S-top-W)
      - 95.00 mW (run S-top-W1)
    * - static drop from the points, VDD and VSS (estimate)
-     - 0.64% at worst
+     - 0.68% at worst (run I-top-B0)
      - 0.88% and 1.23% (run S-top-W)
      - 0.85% at worst (run S-top-W1)
    * - levels' mean clock arrival, spread at SS, TT and FF
@@ -555,6 +555,8 @@ The B0 runs (labels ending in B0) are parts of B0's record run at commit 08396c6
      - the sign-off run of ``rri_w``, SIGNOFF PASS, the target checks (``make targets STEPPING=w``) and flat timing (``make flat-timing STEPPING=w``) of W's record run at commit e5eda68 (Falun-RRI run record 017), which ran ``make signoff-w RECORD=--record`` in a clean clone and exited 0; release 1.3's release run at f9e0025 (run record 018) ran on the same W layouts and gave the same figures, the per-interface slacks included
    * - S-top-W1, T-W1, F-W1
      - the sign-off run of ``rri_w1``, the target checks (``make targets STEPPING=w1``) and flat timing (``make flat-timing STEPPING=w1``) of W1's record run (Falun-RRI run record 019), which ran ``make signoff-w1 RECORD=--record`` in a clean clone
+   * - I-top, I-top-A1, I-top-B0
+     - sign-off runs of ``rri``, ``rri_a1`` and ``rri_b0`` with the release bars in the release run at commit d6e681e (Falun-RRI run record 021), SIGNOFF PASS, fed at the rows of section Power; only their drop is quoted from them, and their other figures equal those of runs S-top, S-top-A1 and S-top-B0 within the record check's bounds
    * - S-bank-A1
      - A1 sign-off run of ``rri_bank`` in the release run, SIGNOFF PASS
    * - S-repack-A1
