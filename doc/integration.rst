@@ -556,7 +556,7 @@ The B0 runs (labels ending in B0) are parts of B0's record run at commit 08396c6
    * - S-top-W1, T-W1, F-W1
      - the sign-off run of ``rri_w1``, the target checks (``make targets STEPPING=w1``) and flat timing (``make flat-timing STEPPING=w1``) of W1's record run (Falun-RRI run record 019), which ran ``make signoff-w1 RECORD=--record`` in a clean clone
    * - I-top, I-top-A1, I-top-B0
-     - sign-off runs of ``rri``, ``rri_a1`` and ``rri_b0`` with the release bars in the release run at commit d6e681e (Falun-RRI run record 021), SIGNOFF PASS, fed at the rows of section Power; only their drop is quoted from them, and their other figures equal those of runs S-top, S-top-A1 and S-top-B0 within the record check's bounds
+     - sign-off runs of ``rri``, ``rri_a1`` and ``rri_b0`` with the release bars in release 1.5's release run at commit d6e681e (Falun-RRI run record 021), SIGNOFF PASS, fed at the rows of section Power; only their drop is quoted from them, and their other figures equal those of runs S-top, S-top-A1 and S-top-B0 within the record check's bounds
    * - S-bank-A1
      - A1 sign-off run of ``rri_bank`` in the release run, SIGNOFF PASS
    * - S-repack-A1

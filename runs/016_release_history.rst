@@ -1,7 +1,7 @@
 016 Release history
 ===================
 
-A release is one run of ``make signoff RELEASE=--release`` in a clean clone with ``build/`` a link to an empty folder, after a record run in the same build folder has written the figures that the release run's sign-off runs are compared with. The design counts as signed off only when one such run gives SIGNOFF PASS at every level of every stepping and every project script passes. Five releases were made. This record keeps what each one held and signed off, with the figures that stood for it and the run that made each. No run was made for this record.
+A release is one run of ``make signoff RELEASE=--release`` in a clean clone with ``build/`` a link to an empty folder, after a record run in the same build folder has written the figures that the release run's sign-off runs are compared with. The design counts as signed off only when one such run gives SIGNOFF PASS at every level of every stepping and every project script passes. Six releases were made. This record keeps what each one held and signed off, with the figures that stood for it and the run that made each. No run was made for this record.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,10 @@ A release is one run of ``make signoff RELEASE=--release`` in a clean clone with
      - 627b748
      - 019, 020
      - A0, A1, B0, W and W's power revision W1 with their hand-off views, signed off by its release run (run 020) after W1's record run (run 019)
+   * - 1.5
+     - d6e681e
+     - 021
+     - A0, A1, B0, W and W1 with their hand-off views, the tops of A0, A1 and B0 fed in their IR runs on rows that one chip layer above M9 can supply; signed off by its release run (run 021)
 
 Release 1.0
 -----------
@@ -170,3 +174,7 @@ Release 1.4
 
 Release 1.4 is commit 627b748, and it is signed off. Against release 1.3 it adds W1, W's power revision: W's pins, outlines and partitions' layouts, with the top's launch registers copied for each pair of banks and gated by a beat for their pair, and the DFI capture registers gated by ``dfi_valid`` (Falun-RRI specification, section Power revision W1). W1's block draws 95.00 mW at the workload at TT against W's 99.92 mW and its bar of 97 mW, with its top's own share at 12.70 mW and each bank at 16.71 mW. A0, A1, B0 and W are unchanged. ``make signoff`` now also signs off W1 and builds its hand-off views, CI runs a short lock-step run of W1's RTL against B0's, and the README merges A0's and A1's columns. The record run, ``make signoff-w1 RECORD=--record`` at 9843a3b (run 019), wrote W1's figures into ``runs/signoff.csv``, and 627b748 adds that record to the documents. The release run at 627b748 gave SIGNOFF PASS with the release bars at all fifteen levels, passed every project script of the five, built their hand-off views and exited 0 after 3 h 31 min (run 020). The repack partition's 20 ps setup margin stays open in W and W1 at +9.6 ps.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit d6e681e, and it is signed off. Against release 1.4 no RTL, layout or flow setting changed. The top's IR runs of A0, A1 and B0 are fed where the chip grid can meet the M9 straps, VSS rows at y = 2.45 + 40 j um and VDD rows at y = 22.45 + 40 j um as in W and W1, in place of y = 12.45 + 40 j um on both nets, which no single horizontal chip layer above M9 can supply; their worst drops are 0.77, 0.77 and 0.68% against the 1.5% share of the top. ``make check`` now also runs the sign-off command's design, bench, coverage and mutant checks on W1's RTL and testbench, which carry every patch, and the floorplan, scan and early checks on W1's settings. No figure of ``runs/signoff.csv`` could move, so no record run came first. The release run at d6e681e in a clean clone gave SIGNOFF PASS with the release bars at all fifteen levels, passed every project script, built the hand-off views of all five and exited 0 after 4 h 38 min (run 021). Every other figure equals release 1.4's, and the repack partition's 20 ps setup margin stays open in W and W1 at +9.6 ps, as do the A0 and A1 aims.

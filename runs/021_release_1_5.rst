@@ -86,6 +86,48 @@ The sign-off figures with the partitions' currents come from the release run bel
      - 0.678%
      - 0.650%
      - the same pins as A0's
+   * - ``rri_bank_w``
+     - SIGNOFF PASS
+     - +76.1
+     - +13.3
+     - 1,195.7
+     - 17.04
+     - 15:50
+   * - ``rri_repack_w``
+     - SIGNOFF PASS
+     - +9.6
+     - +7.8
+     - 9,747.1
+     - 15.47
+     - 16:13
+   * - ``rri_w``
+     - SIGNOFF PASS
+     - +57.6
+     - +6.4
+     - 1,729.7
+     - 99.92 (block)
+     - 16:28
+   * - ``rri_bank_w1``
+     - SIGNOFF PASS
+     - +76.1
+     - +13.3
+     - 1,195.7
+     - 16.71
+     - 16:47
+   * - ``rri_repack_w1``
+     - SIGNOFF PASS
+     - +9.6
+     - +7.8
+     - 9,747.1
+     - 15.47
+     - 17:10
+   * - ``rri_w1``
+     - SIGNOFF PASS
+     - +45.6
+     - +2.7
+     - 2,036.4
+     - 95.00 (block)
+     - 17:25
 
 Against release 1.4 the worst drop of A0 and A1 rose by 0.10 points on VDD and by 0.01 points on VSS, and B0's worst drop by 0.04 points. Where the former worst points lay was not read, so this record gives no cause for the rise. Every top stays under its 1.5% with about half of it to spare, so no grid was changed. The partitions were not touched, and their drops equal those of release 1.4.
 
@@ -168,9 +210,11 @@ The release run is ``make signoff RELEASE=--release`` at d6e681e in a clean clon
      - 96.33 (block)
      - 15:33
 
-The setup, hold, area and power figures are each run's report and equal release 1.4's. Every run's record check passed against ``runs/signoff.csv``. A0's, A1's and B0's project scripts passed: flat timing in both modes at SS, TT and FF (setup at SS +6, +6 and +27 ps at worst), the target checks (the top's IR items read 0.769, 0.769 and 0.678%), the scan shift through 18 chains and the reset simulation (33 and 33) on each, the equivalence of A1's and B0's final netlists with their RTL at every level, A1's GDS XOR against A0 (M2 to M6 and V1 to V5 differ, nothing else), the pin orders and the spare records, which came out unchanged. No result line of the log starts with FAIL. The verdict lines and figures of these nine runs are in ``runs/excerpts/signoff_LEVEL.txt``, and flat timing and the target checks in ``runs/excerpts/flat_timing*.txt`` and ``targets_final*.txt``, copied from the run's log.
+The setup, hold, area and power figures are each run's report and equal release 1.4's at every level. Every run's record check passed against ``runs/signoff.csv``. A0's, A1's and B0's project scripts passed: flat timing in both modes at SS, TT and FF (setup at SS +6, +6 and +27 ps at worst), the target checks (the top's IR items read 0.769, 0.769 and 0.678%), the scan shift through 18 chains and the reset simulation (33 and 33) on each, the equivalence of A1's and B0's final netlists with their RTL at every level, A1's GDS XOR against A0 (M2 to M6 and V1 to V5 differ, nothing else), the pin orders and the spare records, which came out unchanged. No result line of the log starts with FAIL. The verdict lines and figures of the fifteen runs are in ``runs/excerpts/signoff_LEVEL.txt``, and flat timing and the target checks in ``runs/excerpts/flat_timing*.txt`` and ``targets_final*.txt``, copied from the run's log.
 
-W's and W1's parts of the run, their hand-off views and the run's exit were still to come when this record was written; their excerpts stay those of release 1.4's release run (run 020).
+W's and W1's parts passed as well: every project script of W and W1 (flat timing, the target checks with W1's power bars, the credit sample gates, the scan shift and reset simulations, the lock-step run of W1's RTL against B0's, the equivalence of W's and W1's final netlists with their RTL, the pin orders against W's and the spare records), and the hand-off views of all five were built, 11 files a level. make exited 0 at 17:34:46 UTC, 4 h 38 min after the start, against 3 h 31 min for release 1.4's release run on the former machine, whose sign-off runs were about a quarter faster. The two PENDING lines of the log are W's and W1's repack setup margin, as in release 1.4. After the run the clone's tree was clean.
+
+Release 1.5 is commit d6e681e, and it meets its definition of done: every level of A0, A1, B0, W and W1 gives SIGNOFF PASS with the release bars, every project script passes on each, the hand-off views of all five are built in ``build/handoff/``, and make exited 0.
 
 What was not run
 ----------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the fifteen sign-off runs and the output of the flat timing and target checks of A0, A1, B0, W and W1, copied from the logs of the release run at d6e681e (run 021) for A0, A1 and B0 and of release 1.4's release run (run 020) for W and W1; files ending in ``_a1``, ``_b0``, ``_w`` and ``_w1`` belong to those steppings, W and W1.
+One row for each run of a level that decided something. WNS, TNS and hold are at the slow corner (hold at the corner named) with 5% OCV; before the clock tree the clocks are ideal. Area is placed standard-cell area without the SRAMs. ``runs/excerpts/`` holds the verdict lines and figures of the fifteen sign-off runs and the output of the flat timing and target checks of A0, A1, B0, W and W1, copied from the log of release 1.5's release run (run 021); files ending in ``_a1``, ``_b0``, ``_w`` and ``_w1`` belong to those steppings, W and W1.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +430,8 @@ One row for each run of a level that decided something. WNS, TNS and hold are at
      - 
      - 
    * - 021
-     - every level of A0, A1 and B0
-     - release run at d6e681e with the tops' IR fed on VSS rows at 2.45 + 40 j um and VDD rows at 22.45 + 40 j um: SIGNOFF PASS at all nine with the release bars, every project script of the three passed; top drops 0.77, 0.77 and 0.68%, other figures equal to run 020; W's and W1's parts still running when recorded
+     - every level of A0, A1, B0, W and W1
+     - release run of release 1.5 at d6e681e, with the tops of A0, A1 and B0 fed on VSS rows at 2.45 + 40 j um and VDD rows at 22.45 + 40 j um: SIGNOFF PASS at all fifteen with the release bars, every project script passed (W's and W1's repack setup margin pending), the hand-off views of all five built, make exited 0; top drops of A0, A1 and B0 0.77, 0.77 and 0.68%, every other figure equal to run 020
      - 
      - 
      - 
