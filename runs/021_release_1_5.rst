@@ -86,48 +86,6 @@ The sign-off figures with the partitions' currents come from the release run bel
      - 0.678%
      - 0.650%
      - the same pins as A0's
-   * - ``rri_bank_w``
-     - SIGNOFF PASS
-     - +76.1
-     - +13.3
-     - 1,195.7
-     - 17.04
-     - 15:50
-   * - ``rri_repack_w``
-     - SIGNOFF PASS
-     - +9.6
-     - +7.8
-     - 9,747.1
-     - 15.47
-     - 16:13
-   * - ``rri_w``
-     - SIGNOFF PASS
-     - +57.6
-     - +6.4
-     - 1,729.7
-     - 99.92 (block)
-     - 16:28
-   * - ``rri_bank_w1``
-     - SIGNOFF PASS
-     - +76.1
-     - +13.3
-     - 1,195.7
-     - 16.71
-     - 16:47
-   * - ``rri_repack_w1``
-     - SIGNOFF PASS
-     - +9.6
-     - +7.8
-     - 9,747.1
-     - 15.47
-     - 17:10
-   * - ``rri_w1``
-     - SIGNOFF PASS
-     - +45.6
-     - +2.7
-     - 2,036.4
-     - 95.00 (block)
-     - 17:25
 
 Against release 1.4 the worst drop of A0 and A1 rose by 0.10 points on VDD and by 0.01 points on VSS, and B0's worst drop by 0.04 points. Where the former worst points lay was not read, so this record gives no cause for the rise. Every top stays under its 1.5% with about half of it to spare, so no grid was changed. The partitions were not touched, and their drops equal those of release 1.4.
 
@@ -209,6 +167,48 @@ The release run is ``make signoff RELEASE=--release`` at d6e681e in a clean clon
      - 1,712.4
      - 96.33 (block)
      - 15:33
+   * - ``rri_bank_w``
+     - SIGNOFF PASS
+     - +76.1
+     - +13.3
+     - 1,195.7
+     - 17.04
+     - 15:50
+   * - ``rri_repack_w``
+     - SIGNOFF PASS
+     - +9.6
+     - +7.8
+     - 9,747.1
+     - 15.47
+     - 16:13
+   * - ``rri_w``
+     - SIGNOFF PASS
+     - +57.6
+     - +6.4
+     - 1,729.7
+     - 99.92 (block)
+     - 16:28
+   * - ``rri_bank_w1``
+     - SIGNOFF PASS
+     - +76.1
+     - +13.3
+     - 1,195.7
+     - 16.71
+     - 16:47
+   * - ``rri_repack_w1``
+     - SIGNOFF PASS
+     - +9.6
+     - +7.8
+     - 9,747.1
+     - 15.47
+     - 17:10
+   * - ``rri_w1``
+     - SIGNOFF PASS
+     - +45.6
+     - +2.7
+     - 2,036.4
+     - 95.00 (block)
+     - 17:25
 
 The setup, hold, area and power figures are each run's report and equal release 1.4's at every level. Every run's record check passed against ``runs/signoff.csv``. A0's, A1's and B0's project scripts passed: flat timing in both modes at SS, TT and FF (setup at SS +6, +6 and +27 ps at worst), the target checks (the top's IR items read 0.769, 0.769 and 0.678%), the scan shift through 18 chains and the reset simulation (33 and 33) on each, the equivalence of A1's and B0's final netlists with their RTL at every level, A1's GDS XOR against A0 (M2 to M6 and V1 to V5 differ, nothing else), the pin orders and the spare records, which came out unchanged. No result line of the log starts with FAIL. The verdict lines and figures of the fifteen runs are in ``runs/excerpts/signoff_LEVEL.txt``, and flat timing and the target checks in ``runs/excerpts/flat_timing*.txt`` and ``targets_final*.txt``, copied from the run's log.
 
