@@ -17,7 +17,7 @@ This record holds two mends and the release that signs off after them. ``make ch
 CI on every patch
 -----------------
 
-Each case below ran ``.ci/run`` (which installs pytest and runs ``make check``) in a clean clone with ``build/`` a link to an empty folder and an empty HOME, on the commit named, with the change named made to the clone's working tree alone:
+Each case below ran ``.ci/run`` (which installs pytest and runs ``make check``) in a clean clone with ``build/`` a link to an empty folder and an empty HOME, on the commit named, with the change named made to the clone's working tree alone. The third case reused the second case's clone and build folder, with ``eco/rtl.patch`` restored before its change. These clones did not stand beside the locked limits, so the sign-off command's lock check read N/A in them; it passed in the release run below.
 
 .. list-table::
    :header-rows: 1
