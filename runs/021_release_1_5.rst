@@ -39,7 +39,7 @@ Each case below ran ``.ci/run`` (which installs pytest and runs ``make check``) 
      - none
      - exit 0 after 12 min 48 s, with a release run of the same commit working on the machine beside it: both benches 16 of 16 with coverage and mutants passed, the floorplan and scan checks of A0's and W1's placed banks, the early checks of the six levels and the short lock-step run (26 passed)
 
-In the working build, with layout runs beside them, ``bench-w1`` took 5 min, ``early-w1`` 2 min 15 s and ``floorplan-check-w1`` 2 s; the former ``make check`` took 6 min 10 s in the first case above. CI's aim is 20 minutes. ``make check`` does not route or sign off a layout, and it builds A1, B0 and W only as far as the B0 netlists that W1 takes; ``make signoff`` does the rest. The equivalence check in CI is still A0's placed bank, and the lock-step run compares W1 with B0, which share A1's and B0's patches.
+In the working build, with layout runs beside them, ``bench-w1`` took 5 min, ``early-w1`` 2 min 15 s and ``floorplan-check-w1`` 2 s; the former ``make check`` took 6 min 10 s in the first case above. At 9b37a44, after the release run and with no other run on the machine, ``.ci/run`` passed in a clean clone with an empty HOME in 13 min 44 s. CI's aim is 20 minutes. ``make check`` does not route or sign off a layout, and it builds A1, B0 and W only as far as the B0 netlists that W1 takes; ``make signoff`` does the rest. The equivalence check in CI is still A0's placed bank, and the lock-step run compares W1 with B0, which share A1's and B0's patches.
 
 Supply points of the tops of A0, A1 and B0
 ------------------------------------------
