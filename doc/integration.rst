@@ -296,7 +296,7 @@ Reset interface
      - 4 ``fab_clk`` cycles
      - AHB-Lite address phase at F1, the first edge that samples it high
 
-``ctrl_rst_n`` is a channel reset. The scheduler, the PHY read path and the requesters are reset with it, as the Falun-RRI interface lists in section Integration notes. The outputs during each reset and the register accesses around them are given in the Falun-RRI interface, sections Outputs during reset and Register access around resets. In the shift mode both resets are held high.
+Either reset may be asserted again at any time after its release, for at least its minimum length. ``ctrl_rst_n`` is a channel reset. The scheduler, the PHY read path and the requesters are reset with it, as the Falun-RRI interface lists in section Integration notes. The outputs during each reset and the register accesses around them are given in the Falun-RRI interface, sections Outputs during reset and Register access around resets. In the shift mode both resets are held high.
 
 
 Scan interface

@@ -32,7 +32,7 @@ Input and output delays are given against the port's clock. Their minimum is zer
      - 1
      - west
      -
-     - 2.5 ns, asynchronous to ``ctrl_clk``, 10 ns in shift mode
+     - 2.5 ns, asynchronous to ``ctrl_clk``, 10 ns in shift mode. It may stop while no AHB transfer is in flight, also during a ctrl reset. The ctrl domain does not need it.
    * - ``ctrl_rst_n``
      - in
      - 1
@@ -423,7 +423,7 @@ The edges A1, A5, E1, E5 and F1 are those of Falun-RRI specification, section Re
    * - address phase while ``fab_rst_n`` is asserted
      - not a transfer. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY.
    * - address phase at F1, the first edge after ``fab_rst_n``
-     - taken and completed normally if the ctrl domain is out of reset
+     - completed normally if F1 is the fourth ``fab_clk`` edge after E5 or later. Before that, the rows for E5 below apply.
    * - address phase after A5 and before the third ``fab_clk`` edge after E5
      - ERROR, no effect
    * - address phase at the third ``fab_clk`` edge after E5

@@ -461,7 +461,7 @@ Resets
 
 ``ctrl_rst_n`` is a channel reset. The scheduler, the PHY read path and the requesters are reset with it, because a reset of the ctrl domain alone loses the credits and the slots in flight. It passes a two-flop synchronizer, then a distribution register at the top for each level, and each level registers it once more before use. The ctrl logic of the top has the same depth, so all ctrl flops enter and leave reset at the same edge.
 
-Let E1 be the first ``ctrl_clk`` edge that samples ``ctrl_rst_n`` high. The ctrl logic works normally from E5. DFI sectors and credit pulses sampled at E5 or later are accepted, and those sampled earlier are dropped without a count. Entry into reset takes the same four edges. If A1 is the first edge that samples ``ctrl_rst_n`` low, the ctrl flops are reset at A5 and stay in reset until E5. The register crossing's ready flag is low from A5 until E5.
+Let E1 be the first ``ctrl_clk`` edge that samples ``ctrl_rst_n`` high. The ctrl logic works normally from E5. Entry into reset takes the same four edges. If A1 is the first edge that samples ``ctrl_rst_n`` low, the ctrl logic works normally until A5, so DFI sectors and credit pulses sampled at A1 to A4 are still taken. At A5 the ctrl flops are reset, which clears what they hold, credit counts included, and they stay in reset until E5. DFI sectors and credit pulses sampled from A5 until E5 are dropped without a count, and those sampled at E5 or later are accepted. The register crossing's ready flag is low from A5 until E5.
 
 ``fab_rst_n`` is the bus HRESETn, which deasserts in step with ``fab_clk``. The slave uses it without a synchronizer, and only its copy in the ctrl domain passes two flops. Let F1 be the first ``fab_clk`` edge that samples ``fab_rst_n`` high. An address phase sampled at F1 is accepted.
 
@@ -479,7 +479,7 @@ Let E1 be the first ``ctrl_clk`` edge that samples ``ctrl_rst_n`` high. The ctrl
      - 4 ``fab_clk`` cycles
      - AHB address phase sampled at F1
 
-The logic of each domain works with either reset held for two cycles of its own clock, since every flop resets synchronously and the synchronizers carry the level. The minimum lengths are longer for the crossing. The fab side learns of a ctrl reset only from the ready flag, which is low for as many cycles as the reset is asserted, and its two-flop synchronizer on the 2.5 ns clock is certain to see a level only when it lasts more than two ``fab_clk`` cycles. If it missed a reset, a transfer in flight would wait for an acknowledge that the reset ctrl side never sends. Sixteen ``ctrl_clk`` cycles hold the flag low for more than six ``fab_clk`` cycles. Four ``fab_clk`` cycles give the ctrl side of the crossing, which sees the fab reset through two ``ctrl_clk`` flops, ample time to drop its acknowledge before F1, and keep a margin of two cycles over what the slave itself needs.
+Either reset may be asserted again at any time after its release, for at least its minimum length. The logic of each domain works with either reset held for two cycles of its own clock, since every flop resets synchronously and the synchronizers carry the level. The minimum lengths are longer for the crossing. The fab side learns of a ctrl reset only from the ready flag, which is low for as many cycles as the reset is asserted, and its two-flop synchronizer on the 2.5 ns clock is certain to see a level only when it lasts more than two ``fab_clk`` cycles. If it missed a reset, a transfer in flight would wait for an acknowledge that the reset ctrl side never sends. Sixteen ``ctrl_clk`` cycles hold the flag low for more than six ``fab_clk`` cycles. Four ``fab_clk`` cycles give the ctrl side of the crossing, which sees the fab reset through two ``ctrl_clk`` flops, ample time to drop its acknowledge before F1, and keep a margin of two cycles over what the slave itself needs.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -1230,9 +1230,11 @@ Figures below name the run that made them. Run 001 is the first synthesis count 
 Slot count
 ~~~~~~~~~~
 
-The block holds 4 x SLOTS lines of 128 bytes. At 32 slots that is 16 KB, which covers 16384 / 51.2 = 320 ns of loaded read latency at the channel's full rate. At 24 slots it would cover 240 ns.
+The block holds 4 x SLOTS lines of 128 bytes, one for each tag. At 32 slots that is 16 KB, which keeps the channel's full rate of 51.2 GB/s while each tag is held for at most 16384 / 51.2 = 320 ns from its issue to its reuse. At 24 slots the bound would be 240 ns.
 
-SLOTS is 32. The first synthesis was run at 32, the largest legal value, and the bank was already below its size estimate at that value. A smaller SLOTS would only have moved the bank further from the estimate and cut the latency that the block covers, so it stays at 32 (run 001).
+The block's own hold counts against this bound. A line keeps its tag for at least 18 cycles from the edge that samples its last sector to the edge that raises ``rel_valid``, since beat 0 is loaded at edge 11, beat 3 at edge 14 and ``rel_valid`` rises 5 edges later. The scheduler reuses the tag a cycle after ``rel_tag`` shows it. The read latency from issue to data at the DFI pins that 32 slots cover at the full rate is therefore shorter than 320 ns by this hold, under 300 ns.
+
+SLOTS is 32. The first synthesis was run at 32, the largest legal value, and the bank was already below its size estimate at that value. A smaller SLOTS would only have moved the bank further from the estimate and cut the read latency that the block covers, so it stays at 32 (run 001).
 
 Cell counts
 ~~~~~~~~~~~
