@@ -32,7 +32,7 @@ Input and output delays are given against the port's clock. Their minimum is zer
      - 1
      - west
      -
-     - 2.5 ns, asynchronous to ``ctrl_clk``, 10 ns in shift mode. It may stop while no AHB transfer is in flight, also during a ctrl reset. The ctrl domain does not need it.
+     - 2.5 ns, asynchronous to ``ctrl_clk``, 10 ns in shift mode. It may stop while no AHB transfer is in flight, also during a ctrl reset. The ctrl domain does not need it. Accesses after a restart are given in section Register access around resets.
    * - ``ctrl_rst_n``
      - in
      - 1
@@ -413,6 +413,8 @@ Register access around resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The edges A1, A5, E1, E5 and F1 are those of Falun-RRI specification, section Resets. The fab side learns of a ctrl reset through a ready flag, which is low from A5 until E5 and passes a two-flop synchronizer on ``fab_clk``. The fab side therefore sees the flag change at the second or third ``fab_clk`` edge after A5 or E5.
+
+While ``fab_clk`` is stopped, the synchronizer keeps the flag's value from before the stop, and the fab side reads that value at the first two edges after the restart. If A5 falls while the clock is stopped, an address phase at those two edges can therefore complete normally where the rows below give ERROR. One at the first edge can also end with ERROR after its access was performed, when E5 follows that edge within two ``fab_clk`` cycles. From the third edge after a restart the rows below hold.
 
 .. list-table::
    :header-rows: 1
