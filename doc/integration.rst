@@ -99,7 +99,7 @@ Power
 
 The block has one supply pair, VDD and VSS. Its supply pins are ten M9 straps for each net, 1.6 um wide and 10.8 um apart, running north to south from 2.151 to 502.749 um in the layout of run S-top. The VDD straps are centred at x = 10.76 + 10.8 k um and the VSS straps at x = 7.56 + 10.8 k um, for k = 0 to 9.
 
-The chip grid must connect to every VSS strap at the 13 points y = 2.45 + 40 j um and to every VDD strap at the 13 points y = 22.45 + 40 j um, for j = 0 to 12, or more densely on the same rows. VDD and VSS take rows of their own, 20 um apart, because Pad, the chip's layer over the block, runs horizontally and reaches one net along a row; the VSS rows start at the south edge, under the south strip. These 130 points for each net are the sources of the block's static IR analysis, which takes no current from the rest of a strap. A1 and B0 have the same straps and the same points. Until release 1.4 the analysis was fed at y = 12.45 + 40 j um on the VDD and the VSS straps alike, which no single horizontal layer above M9 can supply, and the figures below replace the ones measured there.
+The chip grid must connect to every VSS strap at the 13 points y = 2.45 + 40 j um and to every VDD strap at the 13 points y = 22.45 + 40 j um, for j = 0 to 12, or more densely on the same rows. VDD and VSS take rows of their own, 20 um apart, because Pad, the chip's layer over the block, runs horizontally and reaches one net along a row; the VSS rows start at the south edge, under the south strip. These 130 points for each net are the sources of the block's static IR analysis, which takes no current from the rest of a strap. A1 and B0 have the same straps and the same points.
 
 The specification's static drop limit of 3% per rail is counted from those points and is split equally between the levels, because their drops add. The drop of the chip grid above the points comes on top of it and is the chip's own budget.
 
@@ -124,7 +124,7 @@ The specification's static drop limit of 3% per rail is counted from those point
      - 16.21 mW
      - 106.23 mW for the whole block
 
-The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1) and static drops of 0.77% and 0.74% at the top, as A0's (run I-top-A1). B0 draws 16.89 mW in each bank, 15.93 mW in the repack partition and 96.33 mW for the whole block, with static drops of 0.57, 0.59 and 0.68% (runs S-bank-B0, S-repack-B0, I-top-B0). Fed at y = 12.45 + 40 j um on both nets, the tops of A0, A1 and B0 read 0.67% and 0.73%, 0.67% and 0.73%, and 0.64% at worst (runs S-top, S-top-A1, S-top-B0). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
+The sign-off runs of A1 give the same figures, except 16.22 mW for the repack partition (runs S-bank-A1, S-repack-A1, S-top-A1) and static drops of 0.77% and 0.74% at the top, as A0's (run I-top-A1). B0 draws 16.89 mW in each bank, 15.93 mW in the repack partition and 96.33 mW for the whole block, with static drops of 0.57, 0.59 and 0.68% (runs S-bank-B0, S-repack-B0, I-top-B0). The power comes from the testbench's sustained workload at 60.36 GB/s. The top counts each partition with the figure of its own run, and 13.75 mW of each bank's figure is its ten SRAMs. The SRAMs' power and the drops that follow from it rest on the macro's typical-only view, with each SRAM taken at no less than 1.2 mW, so they are estimates.
 
 
 Clocks
